@@ -20,10 +20,10 @@ endif
 
 FPGA_RTL := $(FPGA_CELLS) $(CORE_RTL) $(SHELL_RTL)
 
-.PHONY: FORCE unit-stat test lint model-test decoder-tb bridge-tb trace-tb tb synth pack pins resets faults \
+.PHONY: FORCE unit-stat test lint model-test decoder-tb bridge-tb trace-tb gate-tb tb synth pack pins crossings resets faults \
         model pnr pnr-seeds long release clean
 
-test: lint model-test decoder-tb bridge-tb trace-tb tb synth pack pins resets faults
+test: lint model-test decoder-tb bridge-tb trace-tb gate-tb tb synth pack pins crossings resets faults
 	@echo "make test: every stage passed"
 
 # lint
@@ -48,6 +48,9 @@ bridge-tb:
 
 trace-tb:
 	$(MAKE) -C tb/trace test
+
+gate-tb:
+	$(MAKE) -C tb/gate test
 
 tb:
 	$(MAKE) -C tb/top test
@@ -85,6 +88,10 @@ pack: $(BUILD)/synth/$(TOP).json
 pins: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/check_pins.py --json $< --lpf $(LPF)
 	$(PYTHON) scripts/check_pins.py --self-test
+
+crossings: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) scripts/check_crossings.py --json $<
+	$(PYTHON) scripts/check_crossings.py --self-test
 
 resets: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/check_resets.py --json $<

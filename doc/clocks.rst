@@ -64,6 +64,86 @@ though, and in the testbench's model it pauses for about 160 UI while that
 clock is stopped (see "One domain alone"), which a far end does not count as
 a clock loss.
 
+Clock gates
+~~~~~~~~~~~
+
+One branch of ``core_clk`` is gated, inside the error injector. Its flops
+are the sequencer settings and counters and the sixteen random symbol
+generators, which step only on a frame start or on a valid word with random
+errors on. Every flop on the branch keeps its own enable, and each of those
+enables implies the gate enable, so the branch behaves exactly as the same
+flops on ``core_clk`` with their enables alone.
+
+=============== ===================================================================
+Item            Value
+=============== ===================================================================
+Cell instance   ``core.transmit.injector.clock_gate`` (``cell_clock_gate``)
+Clock           ``gated_clk`` in ``tx_injector``
+Enable          ``frame_begin || (in_valid && random_on)``, where ``frame_begin`` is
+                a valid word 0 of row 0 at the injector input
+Flops           703: 512 of the random generators, 92 active settings (mode, mask
+                select, random flag, period, frame count limit, threshold), and
+                ``frame_count``, ``phase``, ``masked_frames``, ``mask_on``,
+                ``mask_b_on``, ``random_on``
+Clocked         on one clock a frame with random errors off (about 1 in 1,088), on
+                every valid word with them on
+``test_enable`` tied low, the core has no scan input
+=============== ===================================================================
+
+The flop count is that of the flattened synthesis of the whole design. The
+arm flag, the plan registers, the mask RAM ports and the output and
+accounting pipelines stay on ``core_clk``, because they change while the gate
+is closed. In a pack-only run of the whole design nextpnr derived 60 MHz for
+``core.transmit.injector.gated_clk`` through the ``DCCA`` and promoted it to
+a global net, so the gate takes one of the 16 global clocks.
+
+The enable is built from four registers, 12 bits in all (``coded_valid``,
+``coded_row``, ``coded_word`` and ``random_on``), through a few LUTs,
+because the FPGA cell samples it on the falling edge, 8.33 ns after the
+rising edge, and nextpnr times that path from rising to falling edge. The
+flop output then reaches the ``DCCA`` CE pin, which nextpnr does not time.
+That route is bounded at a quarter period, 4.17 ns, which leaves the other
+quarter before the next rising edge for the flop's clock to output time, the
+CE setup and the clock insertion that nextpnr does not model. The crossing
+check reads the routed delay into the CE pin (entry
+``injector_gate_enable``).
+
+nextpnr does not time the paths between ``core_clk`` and ``gated_clk`` as
+related clocks. In the toy run of ``make -C tb/gate crossing`` (nextpnr
+0.11.1, seed 1) it timed each clock alone and listed the paths between the
+two as cross-domain paths with a maximum delay only, with neither a setup nor
+a hold check. It also placed its own buffer on ``core_clk`` first and fed the
+gate's ``DCCA`` from that global net. That route leaves the global network
+and comes back into the centre mux through fabric routing, so the gated
+branch would lag ``core_clk`` by a delay that nextpnr does not model, because
+it gives every global route a delay of 0 ns.
+
+Two steps of the flow close these gaps. Before routing,
+``scripts/pnr_pre_route.py`` moves the ``CLKI`` pin of every gate's ``DCCA``
+onto the source of the global buffer of its clock (the PLL output), so both
+``DCCA`` are fed through the centre mux alone, as an ICG is fed from its
+clock tree. After routing, ``scripts/pnr_post.py`` finds the related global
+of every gate, and ``scripts/pnr_summary.py`` checks the paths between the
+two in each direction:
+
+========================= ===========================================================
+Check                     Rule
+========================= ===========================================================
+setup                     longest path (nextpnr's cross-domain figure) at most the
+                          period less the skew allowance
+hold                      shortest path at least the skew allowance, counted as the
+                          0.40 ns clock to output of the nextpnr flop model plus the
+                          routed delays, with no delay for logic cells
+skew allowance            0.5 ns between two globals fed from one PLL output, an
+                          assumed figure (no data sheet value has been read)
+gate fed from a global    fails the run
+========================= ===========================================================
+
+The toy run passes (setup 2.81 ns and 1.56 ns against 16.17 ns, shortest
+paths 1.10 ns and 0.88 ns against 0.5 ns), and a run of the toy without the
+pre-route script and a planted short path each fail. The figures of the
+whole design come from its routed run.
+
 Crossings
 ---------
 
@@ -101,7 +181,7 @@ PLL ``LOCK`` to ``osc_clk``              lock                            one bit
 ``tx_sclk`` to ``core_clk``              transmit gearbox underflow      one bit, two flops                              under 16.7 ns
 ``core_clk`` to receive I/O              ``DELAYF`` LOADN and MOVE       pulses of 8 and 2 ``core_clk`` cycles           under 33.3 ns
 ``core_clk`` to edge clocks              STOP and RST of the sequence    steps 8 ``core_clk`` cycles apart               under 133 ns
-``core_clk`` to gated branches           ``DCCA`` CE                     falling-edge enable flop in                     under 4.17 ns (a quarter period)
+``core_clk`` to the injector gate        ``DCCA`` CE of ``clock_gate``   falling-edge enable flop in                     under 4.17 ns (a quarter period)
                                                                          ``cell_clock_gate``
 ``rgmii_rxc``, ``mac_clk``, ``core_clk`` MAC and bridge                  inside ``host_bridge``, see its section         as given there
 ======================================== =============================== ============================================== =====================================

@@ -107,9 +107,20 @@ names the test or run that covers it.
      - The FPGA gate cell registers the enable on the falling edge beside
        the DCCA, as the ICG latch does, and the crossing script bounds the
        route to CE.
-     - Crossing script on the routed design (runs/pnr-first.md), and the
-       tb/top set run with the ASIC and the FPGA gate models giving the
-       same results. The core has no gated branch yet, so neither has run.
+     - ``make gate-tb``: ``otn_tx_core`` with its injector gate, built with
+       the ASIC gate model, with the FPGA gate cell and the ``DCCA`` model,
+       and with the gate as a wire, gives identical outputs on every clock
+       (267,564 clocks at seed 1, seeds 2 to 4 as well), and
+       ``make -C tb/gate bad`` shows an enable one term short and a
+       rising-edge enable flop caught. The crossing check records the route
+       into the ``DCCA`` CE pin (``injector_gate_enable``), so far only on
+       the routed toy design of ``tb/gate``. nextpnr does not time
+       ``core_clk`` and the gated branch as related clocks (toy run: no
+       setup or hold check between them, and the gate fed from the global
+       through fabric), so the flow feeds the gate from the PLL output
+       before routing and the run summary checks setup and hold between
+       the two (Clock and reset plan, "Clock gates"). The tb/top set runs
+       the FPGA cell only.
    * - DR-9
      - ``--out-of-context`` cannot place IDDRX2F, ODDRX2F or DELAYF, so the
        planned out-of-context run of the line unit cannot run.

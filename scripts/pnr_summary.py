@@ -10,6 +10,10 @@ import sys
 # not in the route delay; this allowance is an assumed figure
 FLOP_ALLOWANCE_NS = 1.0
 
+# skew between a gated branch and its related clock, both DCCAs fed from the
+# same source in the centre mux; an assumed figure, no data sheet value is used
+SKEW_ALLOWANCE_NS = 0.5
+
 
 def fail(message):
     print("pnr_summary: " + message, file=sys.stderr)
@@ -69,23 +73,37 @@ def main():
         lines.append("    %s -> %s: %.3f ns, %s to %s" % (path["from"], path["to"], total, start, end))
 
     crossing_path = os.path.join(run, "crossing_delays.csv")
+    crossing_list = os.environ.get("CROSSINGS", "fpga/crossings.txt")
+    if not os.path.isfile(crossing_list):
+        fail("missing " + crossing_list)
     expected = set()
-    if os.path.isfile("fpga/crossings.txt"):
-        for text in open("fpga/crossings.txt"):
-            text = text.split("#", 1)[0].split()
-            if text:
-                expected.add(text[0])
+    for text in open(crossing_list):
+        text = text.split("#", 1)[0].split()
+        if len(text) == 3:
+            expected.add(text[0])
+        elif text:
+            fail("%s: unparsed line: %s" % (crossing_list, " ".join(text)))
+    if not expected:
+        fail(crossing_list + " lists no crossing")
     if os.path.isfile(crossing_path):
         worst = {}
+        missing = []
         for row in csv.DictReader(open(crossing_path)):
             key = row["crossing"]
+            if row["route_ns"] == "missing":
+                missing.append(row["sink"])
+                continue
             delay = float(row["route_ns"])
             if key not in worst or delay > worst[key][0]:
                 worst[key] = (delay, float(row["bound_ns"]), row["net"])
+        if missing:
+            lines.append("")
+            lines.append("crossing sinks of the netlist not found after routing: %s" % " ".join(missing))
+            met = False
         unmatched = sorted(expected - set(worst))
         if not worst or unmatched:
             lines.append("")
-            lines.append("crossings that matched no routed flop: %s" % (" ".join(unmatched) or "all"))
+            lines.append("crossings that matched no routed sink: %s" % (" ".join(unmatched) or "all"))
             met = False
         lines.append("")
         lines.append("| crossing | worst route ns | with %.1f ns flop allowance | bound ns | net |"
@@ -99,6 +117,41 @@ def main():
         lines.append("")
         lines.append("no crossing_delays.csv: the post-route script did not run")
         met = False
+
+    # gated branches: nextpnr times them as clocks of their own, so the paths
+    # to and from the related clock are checked here against its period
+    gate_path = os.path.join(run, "gate_paths.csv")
+    if not os.path.isfile(gate_path):
+        fail("missing " + gate_path + ": the post-route script did not run")
+    rows = list(csv.DictReader(open(gate_path)))
+    if rows:
+        lines.append("")
+        lines.append("| gate | direction | longest ns | allowed ns | shortest ns | required ns |")
+        lines.append("|---|---|---|---|---|---|")
+    for row in rows:
+        related, gated = row["related_clock"], row["gated_clock"]
+        if row["direction"] not in ("into gate", "out of gate"):
+            lines.append("| %s | %s | | | | |" % (row["gate"], row["direction"]))
+            met = False
+            continue
+        first, second = (related, gated) if row["direction"] == "into gate" else (gated, related)
+        if related not in report["fmax"]:
+            fail("no constraint for %s, the related clock of %s" % (related, row["gate"]))
+        allowed = 1000.0 / report["fmax"][related]["constraint"] - SKEW_ALLOWANCE_NS
+        longest = None
+        for path in report.get("critical_paths", []):
+            if path["from"] == "posedge " + first and path["to"] == "posedge " + second:
+                longest = sum(step.get("delay", 0.0) for step in path.get("path", []))
+        shortest = None if row["shortest_ns"] == "none" else float(row["shortest_ns"])
+        if (longest is None) != (shortest is None):
+            fail("%s %s: the report and the post-route search disagree on whether a path exists"
+                 % (row["gate"], row["direction"]))
+        if longest is None:
+            lines.append("| %s | %s | no path | | no path | |" % (row["gate"], row["direction"]))
+            continue
+        lines.append("| %s | %s | %.3f | %.3f | %.3f | %.3f |"
+                     % (row["gate"], row["direction"], longest, allowed, shortest, SKEW_ALLOWANCE_NS))
+        met = met and longest <= allowed and shortest >= SKEW_ALLOWANCE_NS
 
     text = "\n".join(lines) + "\n"
     open(os.path.join(run, "summary.md"), "w").write(text)

@@ -6,13 +6,15 @@ top=otn_fpga_top
 out=build/pnr-$seed
 mkdir -p "$out"
 
+python3 scripts/check_crossings.py --json build/synth/$top.json --out "$out/crossing_cells.csv"
+
 start=$(date +%s)
 set +e
-PNR_OUT="$out" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+CROSSING_CELLS="$out/crossing_cells.csv" PNR_OUT="$out" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json build/synth/$top.json --lpf fpga/$top.lpf \
     --seed "$seed" --placer static --router router2 \
     --report "$out/report.json" --detailed-timing-report \
-    --post-route scripts/pnr_post.py \
+    --pre-route scripts/pnr_pre_route.py --post-route scripts/pnr_post.py \
     --textcfg "$out/$top.config" \
     --log "$out/nextpnr.log" > "$out/stdout.txt" 2>&1
 status=$?

@@ -130,9 +130,31 @@ module tx_injector (
     wire [31:0] phase_next = (take ? 32'd0 : phase) + 32'd1;
     wire [31:0] period_now = take ? plan_period : active_period;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            arm_pending <= 1'b0;
+        else if (arm)
+            arm_pending <= 1'b1;
+        else if (take)
+            arm_pending <= 1'b0;
+
+    // clock gate of the sequencer and random generators
+
+    // the flops on gated_clk keep their own enables, and the gate opens on every
+    // clock on which one of them can be true. the enable comes straight from
+    // flops because the fpga cell samples it on the falling edge.
+    wire gate_enable = frame_begin || (in_valid && random_on);
+    wire gated_clk;
+
+    cell_clock_gate clock_gate (
+        .clk_in      (clk),
+        .enable      (gate_enable),
+        .test_enable (1'b0),
+        .clk_out     (gated_clk)
+    );
+
+    always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            arm_pending      <= 1'b0;
             active_mode      <= MODE_OFF;
             active_mask_b    <= 1'b0;
             active_random    <= 1'b0;
@@ -146,11 +168,6 @@ module tx_injector (
             random_on        <= 1'b0;
             masked_frames    <= 32'd0;
         end else begin
-            if (arm)
-                arm_pending <= 1'b1;
-            else if (take)
-                arm_pending <= 1'b0;
-
             if (take) begin
                 active_mode      <= plan_mode;
                 active_mask_b    <= plan_mask_b;
@@ -188,7 +205,7 @@ module tx_injector (
             wire [31:0] lane_seed = (plan_seed ^ OFFSET) == 32'd0 ? 32'd1 : plan_seed ^ OFFSET;
             wire [31:0] current   = take ? lane_seed : random_state[32*j +: 32];
 
-            always @(posedge clk or negedge rst_n)
+            always @(posedge gated_clk or negedge rst_n)
                 if (!rst_n)
                     random_state[32*j +: 32] <= 32'd1;
                 else if (in_valid && random_word)
