@@ -86,7 +86,7 @@ Port                  Dir   Width Meaning
 ===================== ===== ===== ============================================================
 ``clk``               in    1     ``core_clk``
 ``rst_n``             in    1     core reset
-``ready``             out   1     GF tables written after reset, lane accepts words
+``ready``             out   1     lane accepts words (high from the first clock after reset)
 ``in_valid``          in    1     a symbol is present
 ``in_start``          in    1     symbol 0 of a codeword
 ``in_symbol``         in    8     received symbol

@@ -271,17 +271,13 @@ Byte *j* of every word goes to lane *j*, so lane *j* decodes codeword *j* of
 each row. A lane is a four-stage pipeline at codeword granularity. The
 syndromes S0 to S15 (S\ *i* = r(a^i)) are computed as the symbols arrive.
 The key equation is then solved by Berlekamp-Massey, folded onto a few GF
-multipliers, which gives the error locator and its register length *L*. A
-Chien search counts the roots of the locator among the 255 symbol positions
-and Forney's algorithm gives the error values. The output pass applies them
-as the symbols leave the buffer.
-
-The key-equation and Chien passes must each finish within 255 clocks,
-because 255 valid words can arrive in 255 consecutive clocks. The symbol
-buffer holds four codewords in one EBR (512 x 18, two 9-bit symbols a word)
-with the sideband bit as the ninth bit of each symbol. The lane holds no GF
-table. Its products are logic, and the Forney division is done by
-exponentiation, so the second EBR of the plan is not used.
+multipliers, which gives the error locator Lambda, the evaluator Omega and
+the register length *L*. A Chien search evaluates the locator at one symbol
+position a clock, and every root passes through a Forney pipeline that gives
+its error value. The output pass applies the values as the symbols leave the
+buffer. Symbol *p* of a codeword (0 first) is in error when
+Lambda(a^(p+1)) = 0, and its error value is Omega(x) / (x Lambda'(x)) at
+x = a^(p+1).
 
 A codeword is corrected only when the locator degree equals *L*, equals the
 number of roots found, and is at most 8, and every error value is non-zero.
@@ -296,13 +292,106 @@ registers the inputs of every lane once more, because its feed spans the
 die, so the bank's delay is 3 clocks, and its ``ready`` is the registered
 AND of the lanes' ``ready``.
 
+Schedule
+^^^^^^^^
+
+The key equation starts on ``last``, the clock that takes symbol 254, and
+asserts ``done`` a fixed 198 clocks later. The Chien search of the codeword
+starts in the clock of ``done``. It evaluates position 254 first, then
+positions 0 to 253, one a clock, so that the locator terms start from the
+coefficients themselves and need no step before the first position. Position
+255 does not exist and is never evaluated. The output pass latches the
+corrections of the codeword on the ``last`` of the codeword two after it,
+as the codeword starts to leave the buffer. Every stage counts clocks, not
+words, so the worst case is a valid word on every clock, where ``last``
+comes every 255 clocks. The table gives that case for codeword *n*, with
+its ``last`` in clock 0.
+
+======== ===================================================================
+Clock    Event
+======== ===================================================================
+0        ``last`` of *n*, the key equation of *n* starts
+198      ``done``, the search of *n* starts
+199      position 254 evaluated
+200-453  positions 0 to 253 evaluated
+453      ``done`` of *n* + 1, the search of *n* + 1 starts in the same clock
+456      position 253 of *n* in the tally stage, the last root list entry
+457      position 254 of *n* + 1 in the tally stage, the results of *n* are
+         moved to the result registers
+510      ``last`` of *n* + 2, the output pass latches the results of *n*
+======== ===================================================================
+
+The search takes exactly the 255 clocks between two ``done`` pulses, so a
+new start is taken in the clock that evaluates position 253. The results of
+a codeword are complete 5 clocks after the next search starts, in clock
+198 + 255 + 5 = 458, and are latched in clock 510. The margin is
+250 - 198 = 52 clocks. Stalls only widen the gaps between ``last`` pulses
+and so widen the margin. The run of the key equation, the back-to-back
+starts, the margin and the lookups are measured by
+``make -C tb/decoder schedule``, which drives 28 codewords with a valid word
+on every clock. It reports a key-equation run of 198 clocks and a margin of
+52 clocks on each of the 13 codewords that it times.
+
+Forney pipeline
+^^^^^^^^^^^^^^^
+
+For every position the search registers Lambda(x), its odd-term sum
+x Lambda'(x) and Omega(x). The next stage inverts x Lambda'(x), the one after it
+multiplies the inverse by Omega(x), and the tally stage writes the root and
+its value into the root list and adds its corrected ones and zeros. A root
+is therefore finished three clocks after its position is evaluated, and the
+pipeline takes one root a clock. The tail of codeword *n* (the pipeline, the
+last lookups and the list writes) overlaps the first clocks of the search of
+*n* + 1, so the lane holds three root lists: the list being built, the
+results of the codeword before it, and the output pass's copy of the
+codeword leaving.
+
+The inverter is combinational. It maps its input from the polynomial basis
+of the code field, modulo x^8 + x^4 + x^3 + x^2 + 1 (ITU-T G.709, Annex A),
+into GF((2^4)^2), inverts there with one GF(16) inversion and three GF(16)
+products, and maps the result back. The inverse of 0 is 0, so a root with
+x Lambda'(x) = 0 gets the error value 0 and its codeword is uncorrectable.
+``make -C tb/decoder inverse`` checks the inverter against a^254 and against
+a a^-1 = 1 for all 256 inputs. The lane holds no GF table and no memory
+besides the symbol buffer.
+
+Symbol buffer and lookups
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The symbol buffer holds four codewords in one EBR (512 x 18, two 9-bit
+symbols a word, pairs 0 to 126 of each slot) with the sideband bit as the
+ninth bit of each symbol. Symbol 254 bypasses the buffer. The lane keeps it
+for the last three codewords in registers, from which the output pass and
+the tally of position 254 take it. The tally of position 254 of codeword *n*
+comes in clock 202 of the schedule, before the ``last`` of *n* + 1 replaces
+the register in clock 255. The output pass reads a pair on symbols
+0, 2 and so on to 252, so it never holds the read port on two clocks in a
+row.
+
+The ones and zeros counts need the received symbol at every root. The search
+reads the pair of positions 2*q* and 2*q* + 1 in the clock that evaluates
+2*q*, or in the next clock if the output pass has the port. The pair is then
+in place when position 2*q* reaches the tally stage. The search reads only
+for codewords with *L* from 1 to 8, because any other codeword is either
+free of errors or uncorrectable. Writes, output reads and lookups each work
+in their own slot, so no address is ever read and written in one clock. The
+search runs past the ``last`` of the next codeword, at which the write slot
+moves on, so it latches its own slot at its start.
+
+Misaligned start
+^^^^^^^^^^^^^^^^
+
 The aligner never cuts a row short, so ``in_start`` comes on every 255th
 valid symbol. If one came early, the lane would start a new codeword there
 and drop every codeword that it holds, whose words would then leave as zero
-and without a report. The words that leave the
-lane before the first codeword has passed through its buffer after reset are
-zero, with the sideband bit zero, so no unknown value reaches the analyzer
-in the ASIC model.
+and without a report. Only such a start lets the output pass read on two
+clocks in a row, and a lookup that it blocks belongs to a dropped codeword.
+The words that leave the lane before the first codeword has passed through
+its buffer after reset are zero, with the sideband bit zero, so no unknown
+value reaches the analyzer in the ASIC model.
+``make -C tb/decoder schedule`` cuts one codeword short after 100 symbols and checks that the 765
+words before the early start leave as zero and that the codewords after it
+are corrected.
 
 Analyzer
 ~~~~~~~~

@@ -44,7 +44,7 @@ module rs_decoder_lane (
             chien_live <= 1'b0;
             output_live <= 1'b0;
         end else begin
-            // forney divides by exponentiation, so there is no table to load
+            // the forney inverse is logic, so there is no table to load
             ready <= 1'b1;
 
             if (symbol_valid) begin
@@ -81,6 +81,7 @@ module rs_decoder_lane (
     wire [71:0] locator;
     wire [63:0] evaluator;
     wire [4:0]  length;
+    wire        key_done;
 
     rs_key_equation key_equation (
         .clk(clk),
@@ -89,12 +90,30 @@ module rs_decoder_lane (
         .syndromes(syndromes),
         .locator(locator),
         .evaluator(evaluator),
-        .length(length)
+        .length(length),
+        .done(key_done)
     );
 
+    // symbol 254 of the last three codewords
+    reg  [8:0] final_symbol [0:2];
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            final_symbol[0] <= 9'd0;
+            final_symbol[1] <= 9'd0;
+            final_symbol[2] <= 9'd0;
+        end else if (last) begin
+            final_symbol[0] <= {in_side, in_symbol};
+            final_symbol[1] <= final_symbol[0];
+            final_symbol[2] <= final_symbol[1];
+        end
+
     // chien search and forney
-    wire        output_read = symbol_valid && !index[0];
+    // The search starts when its key equation is done, by which time write_slot has
+    // moved on to the next codeword, so the slot of the search is one behind it.
+    wire        output_read = symbol_valid && !index[0] && !last;
     wire        lookup_en;
+    wire [1:0]  lookup_slot;
     wire [6:0]  lookup_pair;
     wire [17:0] read_data;
     wire [63:0] positions;
@@ -107,12 +126,15 @@ module rs_decoder_lane (
     rs_chien_forney chien_forney (
         .clk(clk),
         .rst_n(rst_n),
-        .start(last),
+        .start(key_done),
         .locator(locator),
         .evaluator(evaluator),
         .length(length),
+        .slot(write_slot - 2'd1),
+        .last_symbol(final_symbol[0][7:0]),
         .port_free(!output_read),
         .lookup_en(lookup_en),
+        .lookup_slot(lookup_slot),
         .lookup_pair(lookup_pair),
         .lookup_data({read_data[16:9], read_data[7:0]}),
         .positions(positions),
@@ -123,15 +145,17 @@ module rs_decoder_lane (
         .zeros(zeros)
     );
 
-    // symbol buffer, four codeword slots of 128 symbol pairs
+    // symbol buffer, four codeword slots of 127 symbol pairs
     // Symbols are kept in pairs so that the output reads on every other word only and
-    // the forney lookups get the port in between. Writes, output reads and lookups each
-    // work in their own slot, so no address is ever read and written in one clock.
+    // the lookups of the search get the port in between. Symbol 254 bypasses the
+    // buffer, so the output never reads on two clocks in a row. Writes, output reads
+    // and lookups each work in their own slot, so no address is ever read and written
+    // in one clock.
     reg  [8:0]  even_half;
-    wire        write_en = symbol_valid && (index[0] || index == 8'd254);
-    wire [17:0] write_data = index[0] ? {even_half, in_side, in_symbol} : {in_side, in_symbol, 9'd0};
+    wire        write_en = symbol_valid && index[0];
+    wire [17:0] write_data = {even_half, in_side, in_symbol};
     wire [8:0]  write_address = {write_slot, index[7:1]};
-    wire [8:0]  read_address = output_read ? {write_slot + 2'd1, index[7:1]} : {write_slot + 2'd2, lookup_pair};
+    wire [8:0]  read_address = output_read ? {write_slot + 2'd1, index[7:1]} : {lookup_slot, lookup_pair};
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -235,7 +259,9 @@ module rs_decoder_lane (
             pass_even <= output_read;
             pass_hit <= hit;
             pass_error <= error;
-            if (pass_even)
+            if (last)
+                odd_half <= final_symbol[2];
+            else if (pass_even)
                 odd_half <= read_data[8:0];
 
             // unwritten slots read as X in the asic model, so words of no codeword leave as zero

@@ -5,7 +5,8 @@ module rs_key_equation (
     input  [127:0] syndromes,
     output [71:0]  locator,
     output [63:0]  evaluator,
-    output [4:0]   length
+    output [4:0]   length,
+    output reg     done
 );
 
     localparam IDLE    = 2'd0;
@@ -30,6 +31,7 @@ module rs_key_equation (
     reg       mac_valid;
     reg       mac_first;
     reg       mac_last;
+    reg       mac_final;
     reg [7:0] mac_lambda;
     reg [7:0] mac_syndrome;
     reg [7:0] accumulator;
@@ -83,6 +85,8 @@ module rs_key_equation (
             mac_valid <= 1'b0;
             mac_first <= 1'b0;
             mac_last <= 1'b0;
+            mac_final <= 1'b0;
+            done <= 1'b0;
             mac_lambda <= 8'd0;
             mac_syndrome <= 8'd0;
             accumulator <= 8'd0;
@@ -97,6 +101,10 @@ module rs_key_equation (
         end else begin
             mac_valid <= 1'b0;
             mac_last <= 1'b0;
+            mac_final <= 1'b0;
+
+            // outputs hold their final values from the clock of done
+            done <= mac_final;
 
             if (mac_valid)
                 accumulator <= accumulator_next;
@@ -161,6 +169,7 @@ module rs_key_equation (
                 mac_valid <= 1'b1;
                 mac_first <= omega_term == 3'd0;
                 mac_last <= omega_term == omega_index;
+                mac_final <= omega_term == 3'd7;
                 mac_lambda <= lambda[{1'b0, omega_term}];
                 mac_syndrome <= syndrome_term;
                 if (omega_term == omega_index) begin

@@ -18,7 +18,7 @@ SOURCES := $(abspath decoder_tb.cpp) $(MODEL)/otn_model.cpp
 
 RUN_ARGS := +verilator+rand+reset+2 $(if $(DECODER_P),+P=$(DECODER_P))
 
-.PHONY: test test-bad build clean
+.PHONY: test test-bad build clean inverse inverse-bad schedule schedule-bad
 
 build: $(BUILD)/asic/Vrs_decoder_lane $(BUILD)/fpga/Vrs_decoder_lane
 
@@ -35,7 +35,7 @@ $(BUILD)/fpga/Vrs_decoder_lane: decoder_tb.cpp $(MODEL)/otn_model.cpp $(MODEL)/o
 	    $(LANE_RTL)/rs_decoder_lane.v $(SOURCES) > $(BUILD)/fpga.build.txt 2>&1 || { tail -30 $(BUILD)/fpga.build.txt; exit 1; }
 
 # asic cells with two random fills of the x state, then the fpga cells
-test: build
+test: build inverse schedule
 	@mkdir -p $(BUILD)
 	@rm -f $(BUILD)/summary.txt
 	@for run in "asic 1" "asic 2" "fpga 3"; do \
@@ -61,6 +61,41 @@ test-bad: $(BUILD)/asic/Vrs_decoder_lane
 	last=$$(tail -n 1 $(BUILD)/bad.txt); echo "$$last"; \
 	if [[ "$$last" =~ ^0\ passed,\ [1-9][0-9]*\ failed$$ ]]; then echo "every check failed on the wrong expectations"; \
 	else echo "a check passed on a wrong expectation"; exit 1; fi
+
+# icarus runs: $(1) is the program, $(2) its arguments, and the log must end in
+# "$(3) passed, $(4) failed"
+define icarus_run
+	@timeout 300 vvp -n $(1) $(2) > $(1).txt 2>&1; status=$$?; cat $(1).txt; last=$$(tail -n 1 $(1).txt); \
+	if [ $$status -ne 0 ] || [ "$$last" != "$(3) passed, $(4) failed" ]; then \
+	    echo "$(1): the run did not end in $(3) passed, $(4) failed"; exit 1; fi
+endef
+
+# gf inverter against a^254 for all 256 inputs
+$(BUILD)/icarus/gf_inverse: gf_inverse_tb.v $(LANE_RTL)/gf_inverse.v
+	@mkdir -p $(@D)
+	iverilog -g2005 -o $@ gf_inverse_tb.v $(LANE_RTL)/gf_inverse.v
+
+inverse: $(BUILD)/icarus/gf_inverse
+	$(call icarus_run,$<,,2,0)
+
+# the same test on a copy with one bit of the return basis change flipped
+inverse-bad: gf_inverse_tb.v $(LANE_RTL)/gf_inverse.v
+	@mkdir -p $(BUILD)/icarus/bad
+	sed 's/FROM_COMPOSITE = 64.hfa/FROM_COMPOSITE = 64'"'"'hfb/' $(LANE_RTL)/gf_inverse.v > $(BUILD)/icarus/bad/gf_inverse.v
+	@! cmp -s $(LANE_RTL)/gf_inverse.v $(BUILD)/icarus/bad/gf_inverse.v || { echo "inverse-bad: the fault was not planted"; exit 1; }
+	iverilog -g2005 -o $(BUILD)/icarus/bad/gf_inverse gf_inverse_tb.v $(BUILD)/icarus/bad/gf_inverse.v
+	$(call icarus_run,$(BUILD)/icarus/bad/gf_inverse,,0,2)
+
+# lane schedule with valid on every clock, then a misaligned start
+$(BUILD)/icarus/lane_schedule: lane_schedule_tb.v $(wildcard $(LANE_RTL)/*.v $(ASIC_CELLS)/*.v)
+	@mkdir -p $(@D)
+	iverilog -g2005 -o $@ -y $(LANE_RTL) -y $(ASIC_CELLS) lane_schedule_tb.v
+
+schedule: $(BUILD)/icarus/lane_schedule
+	$(call icarus_run,$<,,6,0)
+
+schedule-bad: $(BUILD)/icarus/lane_schedule
+	$(call icarus_run,$<,+bad,0,6)
 
 clean:
 	rm -rf $(BUILD)

@@ -6,11 +6,15 @@ out=build/txcore/ooc
 mkdir -p "$out"
 
 export TMPDIR=/tmp
+rm -f "$out"/report-*.json
+
+# nextpnr aborts on a DCCA out of context, so the gate is a wire here and the
+# gated branch is timed as core_clk; the full run times the real gate
 export TOP=otn_tx_core
 export OUT=$out
 export RTL_FILES="rtl/core/otn_tx_core.v rtl/core/tx_registers.v rtl/core/tx_frame_generator.v
     rtl/core/rs_encoder.v rtl/core/tx_injector.v rtl/core/otn_scrambler.v
-    rtl/cells/fpga/cell_sram_dp.v rtl/cells/fpga/ebr_dp16kd.v"
+    rtl/cells/fpga/cell_sram_dp.v rtl/cells/fpga/ebr_dp16kd.v tb/gate/cell_clock_gate_wire.v"
 yosys -q -l "$out/yosys.log" -c fpga/synth.tcl
 
 # two seeds at a time, nextpnr is single-threaded

@@ -3,20 +3,23 @@
 The lane was synthesized alone with `fpga/ooc/decoder/run.sh lane SEED`
 (`synth_ecp5 -nowidelut -noflatten`, then `nextpnr-ecp5 --85k --package
 CABGA554 --speed 8 --out-of-context --freq 80 --placer static`) on seeds 1, 2
-and 3. The symbol buffer uses the FPGA implementation of `cell_sram_2p`
+and 3, and again on seeds 1 and 2 after the Chien and Forney stage was rebuilt
+to evaluate one position a clock (last section). The symbol buffer uses the FPGA implementation of `cell_sram_2p`
 (512 x 18, one DP16KD). `fpga/ooc/decoder/summary.py` prints the figures below
 from the nextpnr report and fails if the report is missing, has no figure for
 `clk`, or shows less than 80 MHz. The failing branch was seen once on a copy
 of the seed 1 report with the constraint raised to 200 MHz.
 
-| Seed | LUT4 | FF | EBR | Fmax (MHz) | Worst path (ns) |
-|---|---|---|---|---|---|
-| 1 | 2,494 | 1,295 | 1 | 162.6 | 6.15 |
-| 2 | 2,494 | 1,295 | 1 | 153.7 | 6.51 |
-| 3 | 2,494 | 1,295 | 1 | 154.8 | 6.46 |
+| Chien stage | Seed | LUT4 | FF | EBR | Fmax (MHz) | Worst path (ns) |
+|---|---|---|---|---|---|---|
+| two positions a clock | 1 | 2,494 | 1,295 | 1 | 162.6 | 6.15 |
+| two positions a clock | 2 | 2,494 | 1,295 | 1 | 153.7 | 6.51 |
+| two positions a clock | 3 | 2,494 | 1,295 | 1 | 154.8 | 6.46 |
+| one position a clock | 1 | 1,756 | 1,351 | 1 | 153.1 | 6.53 |
+| one position a clock | 2 | 1,756 | 1,351 | 1 | 142.8 | 7.00 |
 
 LUT4 is the `TRELLIS_COMB` count of the nextpnr report, carry cells included.
-Sixteen lanes therefore take about 39,900 LUT4, 20,700 FF and 16 EBRs. The plan
+With two positions a clock, sixteen lanes take about 39,900 LUT4, 20,700 FF and 16 EBRs. The plan
 estimated 1,900 LUTs and 2 EBRs a lane. The second EBR is not needed because
 the lane holds no GF table (the Forney division is done by exponentiation).
 Of the 2,414 LUT4 that Yosys maps, the Chien and Forney stage takes 1,299, the
@@ -88,6 +91,64 @@ register loaded with the count, and the write enable can be decoded ahead of
 the fan-out. Neither was done. An earlier bank run with the hierarchy
 flattened and the index adder still in place was stopped during routing and
 gave no figure.
+
+## Chien stage at one position a clock
+
+The full design did not route, and the sixteen lanes were the largest part of
+it. The Chien stage evaluated two positions a clock only to leave time for a
+serial Forney pass (8 clocks a root) before the next start at `last`. It now
+starts when its key equation is done, evaluates one position a clock, and
+passes every root through a pipeline of a combinational GF(2^8) inverter over
+GF((2^4)^2) and one `gf_mul`. The root list is double-buffered, and symbol 254
+of the last three codewords is kept in registers so that the output pass
+never reads the buffer on two clocks in a row (the schedule and its margin
+are in the decoder section of the specification).
+
+Module counts from `synth_ecp5 -nowidelut` of each module alone, flattened,
+and the lane out of context (seeds 1 and 2 of each version, the earlier
+version rerun from a copy of the committed files, which gave the figures of
+the table above again):
+
+| Unit | Two positions a clock | One position a clock |
+|---|---|---|
+| `rs_chien_forney`, LUT4 + CCU2C | 1,241 + 12 | 509 + 12 |
+| `rs_chien_forney`, FF | 521 | 548 |
+| `rs_key_equation`, LUT4 + CCU2C / FF | 603 + 9 / 414 | 617 + 9 / 416 |
+| `rs_decoder_lane`, LUT4 + CCU2C | 2,325 + 25 | 1,563 + 25 |
+| `rs_decoder_lane`, FF | 1,295 | 1,351 |
+| lane out of context, `TRELLIS_COMB` | 2,494 | 1,756 |
+| lane out of context, Fmax seed 1 / seed 2 (MHz) | 162.6 / 153.7 | 153.1 / 142.8 |
+
+Sixteen lanes now take about 28,100 LUT4, 11,800 fewer than before and below
+the plan's 1,900 a lane. The flip-flops grow by 56 a lane: 27 for symbol 254,
+27 in the Chien stage (the second root list replaces the numerator and
+denominator lists) and 2 for the `done` pulse. Of the 509 LUT4 of the Chien
+stage, the inverter takes about 70 and the multiplier about 54 when the
+hierarchy is kept. The inverter's basis pair was picked from the 64
+isomorphisms by synthesizing each, and they ranged from 70 to about 90 LUT4.
+
+The worst path of seed 1 runs from a tally-stage register through the
+received-symbol select, the popcount and the carry chain into `list_ones`.
+On seed 2 it is the inverter, from `found_odd_sum` to `forney_inverse` in
+eight LUT levels:
+
+```
+clk-to-q  0.40  0.40 Source chien_forney.found_odd_sum_TRELLIS_FF_Q_1.Q
+   logic  0.18  1.35 Source chien_forney.invert.inverse_LUT4_Z_2_B_LUT4_Z_1_A_LUT4_Z.F
+   ...
+   setup  0.00  7.00 Source chien_forney.forney_inverse_TRELLIS_FF_Q_2.DI
+1.84 ns logic, 5.17 ns routing
+```
+
+The first timed run of the new stage reached 127.9 and 140.0 MHz (1,769
+`TRELLIS_COMB`), with the worst path through an 8-bit compare of the tally
+position against 254 in front of the same popcount. The compare is gone,
+because the first position of every search is 254 and the tally stage
+already carries that flag. That run also had the first basis pair tried for
+the inverter, which took 82 LUT4 alone.
+
+The bank was not placed again, and no full place and route was run with
+this stage.
 
 ## Not covered
 

@@ -128,6 +128,29 @@ about 5,300 without the region) and were stopped. Crowding the whole ring
 into one band concentrates its chain and read tree instead of spreading them,
 so the script was not kept.
 
+## Attempt 5: router without timing weights (worse)
+
+Router2 scales the congestion cost of an arc by 1 - crit^2 (at least 0.05),
+so arcs near the worst core_clk path, which the placer already estimated
+below 60 MHz, are charged almost nothing for the wires that they share. If
+those arcs kept the overuse alive, routing the same placement without timing
+weights would converge. Seed 2 was placed as in attempt 3 (`--no-route
+--write`), and the placed design was routed with router2 and the
+`timing_driven` setting of the placed netlist cleared (the setting stored in
+the written JSON overrides the command line, so it was edited there). The
+placer estimate was core_clk 58.04 MHz, as before. Overuse fell more slowly
+than with timing weights from the second iteration on, and the run was
+stopped at iteration 11:
+
+| iteration | 1 | 3 | 5 | 7 | 9 | 11 |
+|---|---|---|---|---|---|---|
+| attempt 3, seed 2, timing-driven | 95,283 | 24,465 | 8,344 | 4,589 | 2,812 | 1,946 |
+| attempt 5, seed 2, no timing weights | 99,142 | 26,536 | 13,265 | 10,726 | 9,725 | 9,221 |
+
+The timing weights are therefore not what keeps the router from converging.
+The cause is the demand for wires where the design is dense, so the fix is
+to lower that demand.
+
 ## Where this leaves the full run
 
 No run of the complete design has routed. Every well-founded change so far
