@@ -81,24 +81,24 @@ Cell instance   ``core.transmit.injector.clock_gate`` (``cell_clock_gate``)
 Clock           ``gated_clk`` in ``tx_injector``
 Enable          ``frame_begin || (in_valid && random_on)``, where ``frame_begin`` is
                 a valid word 0 of row 0 at the injector input
-Flops           703: 512 of the random generators, 92 active settings (mode, mask
+Flops           702: 512 of the random generators, 92 active settings (mode, mask
                 select, random flag, period, frame count limit, threshold), and
                 ``frame_count``, ``phase``, ``masked_frames``, ``mask_on``,
-                ``mask_b_on``, ``random_on``
+                ``mask_b_on``
 Clocked         on one clock a frame with random errors off (about 1 in 1,088), on
                 every valid word with them on
 ``test_enable`` tied low, the core has no scan input
 =============== ===================================================================
 
 The flop count is that of the flattened synthesis of the whole design. The
-arm flag, the plan registers, the mask RAM ports and the output and
+arm flag, ``random_on`` (which feeds the enable), the plan registers, the mask RAM ports and the output and
 accounting pipelines stay on ``core_clk``, because they change while the gate
 is closed. In a pack-only run of the whole design nextpnr derived 60 MHz for
 ``core.transmit.injector.gated_clk`` through the ``DCCA`` and promoted it to
 a global net, so the gate takes one of the 16 global clocks.
 
-The enable is built from four registers, 12 bits in all (``coded_valid``,
-``coded_row``, ``coded_word`` and ``random_on``), through a few LUTs,
+The enable is built from four ``core_clk`` registers, 12 bits in all
+(``coded_valid``, ``coded_row``, ``coded_word`` and ``random_on``), through a few LUTs,
 because the FPGA cell samples it on the falling edge, 8.33 ns after the
 rising edge, and nextpnr times that path from rising to falling edge. The
 flop output then reaches the ``DCCA`` CE pin, which nextpnr does not time.
@@ -122,27 +122,36 @@ Two steps of the flow close these gaps. Before routing,
 ``scripts/pnr_pre_route.py`` moves the ``CLKI`` pin of every gate's ``DCCA``
 onto the source of the global buffer of its clock (the PLL output), so both
 ``DCCA`` are fed through the centre mux alone, as an ICG is fed from its
-clock tree. After routing, ``scripts/pnr_post.py`` finds the related global
-of every gate, and ``scripts/pnr_summary.py`` checks the paths between the
-two in each direction:
+clock tree. A gate fed from another gate stops the run. After routing,
+``scripts/pnr_post.py`` groups every gated branch with the global of its
+source into a family, and ``scripts/pnr_summary.py`` checks every path
+between two clocks of one family in each direction:
 
 ========================= ===========================================================
 Check                     Rule
 ========================= ===========================================================
 setup                     longest path (nextpnr's cross-domain figure) at most the
-                          period less the skew allowance
+                          period less the skew allowance, or half the period between
+                          opposite edges (a gated flop into the falling-edge enable
+                          flop, for example)
 hold                      shortest path at least the skew allowance, counted as the
                           0.40 ns clock to output of the nextpnr flop model plus the
-                          routed delays, with no delay for logic cells
+                          minimum delay of every routed pip, with no delay for logic
+                          cells and no hold time of the capturing flop, so it is a
+                          model-based figure
 skew allowance            0.5 ns between two globals fed from one PLL output, an
                           assumed figure (no data sheet value has been read)
+consistency               a path that the search finds and the report does not time
+                          fails the run
 gate fed from a global    fails the run
 ========================= ===========================================================
 
 The toy run passes (setup 2.81 ns and 1.56 ns against 16.17 ns, shortest
-paths 1.10 ns and 0.88 ns against 0.5 ns), and a run of the toy without the
-pre-route script and a planted short path each fail. The figures of the
-whole design come from its routed run.
+paths 0.93 ns and 0.77 ns against 0.5 ns). Runs of the toy without the
+pre-route script, with a planted short path, with a gated flop in the gate's
+own enable (24.1 ns against 7.83 ns) and with a second gate fed from the
+first through deep logic (34.6 ns against 16.17 ns) each fail. The figures
+of the whole design come from its routed run.
 
 Crossings
 ---------

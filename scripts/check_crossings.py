@@ -13,9 +13,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_JSON = os.path.join(ROOT, "build", "synth", "otn_fpga_top.json")
 DEFAULT_LIST = os.path.join(ROOT, "fpga", "crossings.txt")
 
-# sink pins whose routed delay is bounded, by cell type, the first driven one
-# (a reset synchronizer has a constant D, so its crossing is the LSR pin)
-SINK_PINS = {"TRELLIS_FF": ("DI", "M", "LSR"), "DCCA": ("CE",)}
+# sink pins whose routed delay is bounded, by cell type: the first driven one
+# of a flop (a reset synchronizer has a constant D, so its crossing is the LSR
+# pin) and every driven one of another cell
+SINK_PINS = {"TRELLIS_FF": ("DI", "M", "LSR"), "DCCA": ("CE",), "DELAYF": ("LOADN", "MOVE"),
+             "ECLKSYNCB": ("STOP",), "CLKDIVF": ("RST",)}
 
 
 class CheckError(Exception):
@@ -81,7 +83,11 @@ def match(netlist, entries):
             if any(pattern.fullmatch(name) for name in names):
                 if pin is None:
                     raise CheckError(f"{crossing}: {cell_name} has no driven {'/'.join(pins)} pin")
-                found.append((cell_name, pin))
+                if cell["type"] == "TRELLIS_FF":
+                    found.append((cell_name, pin))
+                else:
+                    found.extend((cell_name, p) for p in pins
+                                 if connections.get(p, ["x"])[0] not in ("x", "0", "1"))
         if not found:
             raise CheckError(f"{crossing}: pattern {pattern.pattern} matches no flop or gate")
         rows.extend((crossing, cell_name, pin, bound) for cell_name, pin in sorted(found))

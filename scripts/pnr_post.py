@@ -29,33 +29,38 @@ cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
 
-# a flop's D can sit on DI or M after packing, so either is taken
+# a flop's D can sit on DI or M after packing, so either is taken, and a sink
+# that is not found gets a row that fails the summary
 with open(os.path.join(report_dir, "crossing_delays.csv"), "w") as handle:
     handle.write("crossing,net,sink,route_ns,bound_ns\n")
     for crossing, cell_name, pin, bound in sinks:
-        if cell_name not in cells:
-            handle.write("%s,,%s.%s,missing,%.3f\n" % (crossing, cell_name, pin, bound))
-            continue
+        measured = False
+        cell = cells.get(cell_name)
         pins = ("DI", "M") if pin in ("DI", "M") else (pin,)
         for port in pins:
-            if port not in cells[cell_name].ports:
+            if cell is None or port not in cell.ports or cell.ports[port].net is None:
                 continue
-            net = cells[cell_name].ports[port].net
-            if net is None or net.driver.cell is None:
+            net = cell.ports[port].net
+            if net.driver.cell is None:
                 continue
             for user in net.users:
                 if user.cell.name == cell_name and user.port == port:
                     delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
                     handle.write("%s,%s,%s.%s,%.3f,%.3f\n"
                                  % (crossing, net.name, cell_name, port, delay, bound))
+                    measured = True
+        if not measured:
+            handle.write("%s,,%s.%s,missing,%.3f\n" % (crossing, cell_name, pin, bound))
 
-# clock gates: the related clock of every gated branch, and the shortest path
-# between the two in each direction, for the hold check of the summary. Logic
-# cells count as no delay and every flop as the 0.40 ns clock-to-q of the
-# nextpnr model, so the figure is a lower bound.
+# clock gates: every gated branch and the global of its source make one
+# family, and the shortest path between any two clocks of a family is found
+# for the hold check of the summary. Routes count with the minimum delay of
+# each pip, logic cells with none and every launch with the 0.40 ns clock to
+# output of the nextpnr flop model, so the figure is a model-based lower
+# bound that leaves out the hold time of the capturing flop.
 CLOCK_TO_Q_NS = 0.40
 
-buffers = {}
+families = {}
 gates = []
 for name, cell in ctx.cells:
     if cell.type != "DCCA":
@@ -64,16 +69,43 @@ for name, cell in ctx.cells:
     output = cell.ports["CLKO"].net
     if source is None or output is None:
         continue
+    family = families.setdefault(source.name, {"globals": [], "gates": []})
     if name.startswith("$gbuf"):
-        buffers.setdefault(source.name, []).append(output.name)
+        family["globals"].append(output.name)
     else:
-        gates.append((name, source, output.name))
+        family["gates"].append(output.name)
+        gates.append((name, source))
 
 
-def flop_clock(cell):
-    if cell.type != "TRELLIS_FF" or "CLK" not in cell.ports or cell.ports["CLK"].net is None:
-        return None
-    return cell.ports["CLK"].net.name
+def launch_clocks(cell):
+    if cell.type == "TRELLIS_FF":
+        ports = ("CLK",)
+    elif cell.type == "DP16KD":
+        ports = ("CLKA", "CLKB")
+    else:
+        return ()
+    return [cell.ports[port].net.name for port in ports
+            if port in cell.ports and cell.ports[port].net is not None]
+
+
+def minimum_route(net, user):
+    if net.driver.cell is None or net.driver.cell.bel is None or user.cell.bel is None:
+        return 0.0
+    source = ctx.getBelPinWire(net.driver.cell.bel, net.driver.port)
+    cursor = ctx.getBelPinWire(user.cell.bel, user.port)
+    driving = {}
+    for wire, pip_map in net.wires:
+        driving[str(wire)] = pip_map.pip
+    total = 0
+    for _ in range(100000):
+        if str(cursor) == str(source):
+            return ctx.getDelayNS(total)
+        pip = driving.get(str(cursor))
+        if pip is None:
+            return 0.0
+        total += ctx.getPipDelay(pip).minDelay()
+        cursor = ctx.getPipSrcWire(pip)
+    return 0.0
 
 
 def shortest(from_clock, to_clock):
@@ -81,11 +113,13 @@ def shortest(from_clock, to_clock):
     arrival = {}
     queue = []
     for name, cell in ctx.cells:
-        if flop_clock(cell) == from_clock and "Q" in cell.ports and cell.ports["Q"].net is not None:
-            net = cell.ports["Q"].net
-            if CLOCK_TO_Q_NS < arrival.get(net.name, 1e9):
-                arrival[net.name] = CLOCK_TO_Q_NS
-                heapq.heappush(queue, (CLOCK_TO_Q_NS, net.name, name))
+        if from_clock not in launch_clocks(cell):
+            continue
+        for port_name, port in cell.ports:
+            if port.type == PortType.PORT_OUT and port.net is not None:
+                if CLOCK_TO_Q_NS < arrival.get(port.net.name, 1e9):
+                    arrival[port.net.name] = CLOCK_TO_Q_NS
+                    heapq.heappush(queue, (CLOCK_TO_Q_NS, port.net.name, name))
     nets = {}
     for name, net in ctx.nets:
         nets[name] = net
@@ -93,15 +127,15 @@ def shortest(from_clock, to_clock):
     done = set()
     while queue:
         time, net_name, source = heapq.heappop(queue)
-        if net_name in done:
+        if net_name in done or net_name.startswith("$glbnet"):
             continue
         done.add(net_name)
         net = nets[net_name]
         for user in net.users:
-            delay = time + ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+            delay = time + minimum_route(net, user)
             cell = user.cell
             if cell.type == "TRELLIS_FF":
-                if flop_clock(cell) == to_clock and user.port != "CLK":
+                if to_clock in launch_clocks(cell) and user.port != "CLK":
                     if best is None or delay < best[0]:
                         best = (delay, source, "%s.%s" % (cell.name, user.port))
             elif cell.type == "TRELLIS_COMB":
@@ -114,19 +148,25 @@ def shortest(from_clock, to_clock):
 
 
 with open(os.path.join(report_dir, "gate_paths.csv"), "w") as handle:
-    handle.write("gate,related_clock,gated_clock,direction,shortest_ns,source,sink\n")
-    for name, source, gated in gates:
-        if source.driver.cell is not None and source.driver.cell.type == "DCCA":
-            handle.write("%s,%s,%s,fed from a global,,,\n" % (name, source.name, gated))
+    handle.write("source,from_clock,to_clock,status,shortest_ns,launch,sink\n")
+    for name, source in gates:
+        driver = source.driver.cell
+        if driver is not None and driver.type == "DCCA":
+            handle.write("%s,%s,,fed from a global,,,\n" % (source.name, name))
+    for source_name, family in sorted(families.items()):
+        if not family["gates"]:
             continue
-        related = buffers.get(source.name, [])
-        if len(related) != 1:
-            handle.write("%s,%s,%s,no related global,,,\n" % (name, source.name, gated))
+        if len(family["globals"]) != 1:
+            handle.write("%s,,,no single related global,,,\n" % source_name)
             continue
-        for direction, first, second in (("into gate", related[0], gated), ("out of gate", gated, related[0])):
-            best = shortest(first, second)
-            if best is None:
-                handle.write("%s,%s,%s,%s,none,,\n" % (name, related[0], gated, direction))
-            else:
-                handle.write("%s,%s,%s,%s,%.3f,%s,%s\n"
-                             % (name, related[0], gated, direction, best[0], best[1], best[2]))
+        clocks = family["globals"] + family["gates"]
+        for first in clocks:
+            for second in clocks:
+                if first == second:
+                    continue
+                best = shortest(first, second)
+                if best is None:
+                    handle.write("%s,%s,%s,no path,,,\n" % (source_name, first, second))
+                else:
+                    handle.write("%s,%s,%s,path,%.3f,%s,%s\n"
+                                 % (source_name, first, second, best[0], best[1], best[2]))

@@ -118,40 +118,57 @@ def main():
         lines.append("no crossing_delays.csv: the post-route script did not run")
         met = False
 
-    # gated branches: nextpnr times them as clocks of their own, so the paths
-    # to and from the related clock are checked here against its period
+    # gated branches: nextpnr times them as clocks of their own, so every path
+    # between two clocks of one family (a gated branch and the global of its
+    # source) is checked here against the period, or half of it between edges
     gate_path = os.path.join(run, "gate_paths.csv")
     if not os.path.isfile(gate_path):
         fail("missing " + gate_path + ": the post-route script did not run")
     rows = list(csv.DictReader(open(gate_path)))
-    if rows:
-        lines.append("")
-        lines.append("| gate | direction | longest ns | allowed ns | shortest ns | required ns |")
-        lines.append("|---|---|---|---|---|---|")
+    family_of = {}
     for row in rows:
-        related, gated = row["related_clock"], row["gated_clock"]
-        if row["direction"] not in ("into gate", "out of gate"):
-            lines.append("| %s | %s | | | | |" % (row["gate"], row["direction"]))
+        if row["status"] not in ("path", "no path"):
+            lines.append("")
+            lines.append("clock gate %s: %s" % (row["source"] or row["from_clock"], row["status"]))
             met = False
             continue
-        first, second = (related, gated) if row["direction"] == "into gate" else (gated, related)
-        if related not in report["fmax"]:
-            fail("no constraint for %s, the related clock of %s" % (related, row["gate"]))
-        allowed = 1000.0 / report["fmax"][related]["constraint"] - SKEW_ALLOWANCE_NS
-        longest = None
-        for path in report.get("critical_paths", []):
-            if path["from"] == "posedge " + first and path["to"] == "posedge " + second:
-                longest = sum(step.get("delay", 0.0) for step in path.get("path", []))
-        shortest = None if row["shortest_ns"] == "none" else float(row["shortest_ns"])
-        if (longest is None) != (shortest is None):
-            fail("%s %s: the report and the post-route search disagree on whether a path exists"
-                 % (row["gate"], row["direction"]))
-        if longest is None:
-            lines.append("| %s | %s | no path | | no path | |" % (row["gate"], row["direction"]))
+        family_of[row["from_clock"]] = row["source"]
+        family_of[row["to_clock"]] = row["source"]
+    if rows:
+        lines.append("")
+        lines.append("| from | to | longest ns | allowed ns | shortest ns | required ns |")
+        lines.append("|---|---|---|---|---|---|")
+    periods = {}
+    for clock, source in family_of.items():
+        if clock not in report["fmax"]:
+            fail("no constraint for %s, a clock of the gate family of %s" % (clock, source))
+        periods[clock] = 1000.0 / report["fmax"][clock]["constraint"]
+    checked = set()
+    for path in report.get("critical_paths", []):
+        first = path["from"].split(" ", 1)
+        second = path["to"].split(" ", 1)
+        if len(first) != 2 or len(second) != 2:
             continue
-        lines.append("| %s | %s | %.3f | %.3f | %.3f | %.3f |"
-                     % (row["gate"], row["direction"], longest, allowed, shortest, SKEW_ALLOWANCE_NS))
-        met = met and longest <= allowed and shortest >= SKEW_ALLOWANCE_NS
+        if first[1] not in family_of or second[1] not in family_of or first[1] == second[1]:
+            continue
+        if family_of[first[1]] != family_of[second[1]]:
+            continue
+        share = 1.0 if first[0] == second[0] else 0.5
+        allowed = share * min(periods[first[1]], periods[second[1]]) - SKEW_ALLOWANCE_NS
+        longest = sum(step.get("delay", 0.0) for step in path.get("path", []))
+        lines.append("| %s | %s | %.3f | %.3f | | |" % (path["from"], path["to"], longest, allowed))
+        met = met and longest <= allowed
+        checked.add((first[1], second[1]))
+    for row in rows:
+        if row["status"] != "path":
+            continue
+        shortest = float(row["shortest_ns"])
+        lines.append("| %s | %s | | | %.3f | %.3f |"
+                     % (row["from_clock"], row["to_clock"], shortest, SKEW_ALLOWANCE_NS))
+        met = met and shortest >= SKEW_ALLOWANCE_NS
+        if (row["from_clock"], row["to_clock"]) not in checked:
+            fail("%s -> %s: the post-route search found a path that the report does not time"
+                 % (row["from_clock"], row["to_clock"]))
 
     text = "\n".join(lines) + "\n"
     open(os.path.join(run, "summary.md"), "w").write(text)

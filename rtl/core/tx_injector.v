@@ -138,11 +138,19 @@ module tx_injector (
         else if (take)
             arm_pending <= 1'b0;
 
+    // random_on feeds the gate enable, so it stays on the free clock
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            random_on <= 1'b0;
+        else if (frame_begin)
+            random_on <= plan_random;
+
     // clock gate of the sequencer and random generators
 
     // the flops on gated_clk keep their own enables, and the gate opens on every
-    // clock on which one of them can be true. the enable comes straight from
-    // flops because the fpga cell samples it on the falling edge.
+    // clock on which one of them can be true. the enable comes from core_clk
+    // flops through little logic because the fpga cell samples it on the
+    // falling edge.
     wire gate_enable = frame_begin || (in_valid && random_on);
     wire gated_clk;
 
@@ -165,7 +173,6 @@ module tx_injector (
             phase            <= 32'd0;
             mask_on          <= 1'b0;
             mask_b_on        <= 1'b0;
-            random_on        <= 1'b0;
             masked_frames    <= 32'd0;
         end else begin
             if (take) begin
@@ -183,7 +190,6 @@ module tx_injector (
                 phase     <= phase_next >= period_now ? 32'd0 : phase_next;
                 mask_on   <= plan_mask;
                 mask_b_on <= plan_mask_b;
-                random_on <= plan_random;
                 if (plan_mask)
                     masked_frames <= masked_frames + 32'd1;
             end

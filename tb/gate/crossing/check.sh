@@ -7,28 +7,33 @@ export TMPDIR=/tmp
 out=build/gate/crossing
 list=tb/gate/crossing/crossings.txt
 rm -rf "$out"
-mkdir -p "$out/run"
+mkdir -p "$out"
 
-RTL_FILES="tb/gate/crossing/toy.v rtl/cells/fpga/cell_clock_gate.v rtl/shell/sync_bit.v" \
-TOP=toy OUT=$out yosys -q -l "$out/yosys.log" -c fpga/synth.tcl \
-    || { echo "crossing: synthesis of the toy failed"; exit 1; }
-
-python3 scripts/check_crossings.py --json "$out/toy.json" --list $list --out "$out/crossing_cells.csv" \
-    > "$out/cells.txt" || { echo "crossing: sink cells of the toy not found"; cat "$out/cells.txt"; exit 1; }
-
-# the committed flow, and once without the pre-route script that feeds the gate
-for run in run run_unfed; do
-    pre="--pre-route scripts/pnr_pre_route.py"
-    [ $run = run_unfed ] && pre=""
+# synthesize a toy and route it with the committed flow (or without the
+# pre-route script that feeds the gate)
+route_toy() {
+    local source=$1 run=$2 pre="--pre-route scripts/pnr_pre_route.py"
+    [ "${3:-}" = unfed ] && pre=""
     mkdir -p "$out/$run"
-    CROSSING_CELLS="$out/crossing_cells.csv" PNR_OUT=$out/$run nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-        --json "$out/toy.json" --lpf tb/gate/crossing/toy.lpf --seed 1 \
+    RTL_FILES="tb/gate/crossing/$source rtl/cells/fpga/cell_clock_gate.v rtl/shell/sync_bit.v" \
+    TOP=toy OUT=$out/$run yosys -q -l "$out/$run/yosys.log" -c fpga/synth.tcl \
+        || { echo "crossing: synthesis of $source failed"; exit 1; }
+    python3 scripts/check_crossings.py --json "$out/$run/toy.json" --list $list \
+        --out "$out/$run/crossing_cells.csv" > "$out/$run/cells.txt" \
+        || { echo "crossing: sink cells of $source not found"; cat "$out/$run/cells.txt"; exit 1; }
+    CROSSING_CELLS="$out/$run/crossing_cells.csv" PNR_OUT=$out/$run nextpnr-ecp5 --85k --package CABGA554 \
+        --speed 8 --json "$out/$run/toy.json" --lpf tb/gate/crossing/toy.lpf --seed 1 \
         --placer static --router router2 $pre \
         --report "$out/$run/report.json" --detailed-timing-report \
         --post-route scripts/pnr_post.py \
         --log "$out/$run/nextpnr.log" > "$out/$run/stdout.txt" 2>&1 \
-        || { echo "crossing: nextpnr failed on the toy, see $out/$run/nextpnr.log"; exit 1; }
-done
+        || { echo "crossing: nextpnr failed on $source, see $out/$run/nextpnr.log"; exit 1; }
+}
+
+route_toy toy.v run
+route_toy toy.v run_unfed unfed
+route_toy toy_gated_enable.v run_gated_enable
+route_toy toy_two_gates.v run_two_gates
 
 status=0
 
@@ -71,10 +76,18 @@ expect_failure unfed_gate 2 "fed from a global" "$list" "$out/run_unfed"
 
 # a path into the gated branch shorter than the skew allowance
 cp -r "$out/run" "$out/run_short"
-sed -i 's/^\(clock_gate\.gate,[^,]*,[^,]*,into gate,\)[0-9.]*,/\10.100,/' "$out/run_short/gate_paths.csv"
+sed -i 's/^\(core_clk,\$glbnet\$core_clk,gated_clk,path,\)[0-9.]*,/\10.100,/' "$out/run_short/gate_paths.csv"
 cmp -s "$out/run/gate_paths.csv" "$out/run_short/gate_paths.csv" \
     && { echo "crossing: the gate path was not found"; status=1; }
-expect_failure short_gate_path 2 "| clock_gate.gate | into gate | .* | 0.100 | 0.500 |" "$list" "$out/run_short"
+expect_failure short_gate_path 2 "| \$glbnet\$core_clk | gated_clk | | | 0.100 | 0.500 |" "$list" "$out/run_short"
+
+# a gated flop in the gate's own enable, timed to the falling edge
+expect_failure gated_enable 2 "| posedge gated_clk | negedge \$glbnet\$core_clk |" "$list" "$out/run_gated_enable"
+grep "^| posedge gated_clk | negedge" "$out/gated_enable.txt"
+
+# a deep path between two gated branches of one clock
+expect_failure two_gates 2 "| posedge gated_clk | posedge gated_clk_2 |" "$list" "$out/run_two_gates"
+grep "^| posedge gated_clk | posedge gated_clk_2" "$out/two_gates.txt"
 
 expect_failure missing_list 1 "missing" "$out/no_such_list.txt" "$out/run"
 
