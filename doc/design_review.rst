@@ -5,8 +5,12 @@ The architecture was reviewed before any design work, from the requirements
 and the plan alone, by working concrete cases through it and recomputing its
 budgets. Only faults that could be shown with a failing case were kept.
 Findings DR-1 to DR-10 came from that review and SR-1 to SR-4 from a second
-reading of the plan. Every fix is part of the specification, and each row
-names the test or run that covers it.
+reading of the plan. Two later changes to the architecture were reviewed in
+the same way: the decoder lane's schedule (a Chien search of one position a
+clock that starts when the key equation is done, with a Forney pipeline)
+and the clock gate of the injector with the flow steps that time it. Those
+findings are CR-1 to CR-7. Every fix is part of the specification, and each
+row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +192,76 @@ names the test or run that covers it.
        the core it acts as LOS does, so the core goes out of frame, sends
        fill words and re-acquires after the release.
      - tb/top scenario ``host_reset_los``.
+   * - CR-1
+     - The gate enable of the injector used ``random_on``, a flop of the
+       gated branch, so part of the enable ran from a ``gated_clk`` edge to
+       the falling ``core_clk`` edge of the enable flop. nextpnr lists such
+       a path only as a cross-domain delay, and the run summary checked
+       rising-to-rising pairs only. A toy with a gated flop in its enable
+       through deep logic (24.5 ns against half a period) passed.
+     - major
+     - ``random_on`` moved to ``core_clk`` (it changes only on a frame
+       start, so the behaviour is the same). The summary checks every pair
+       of clocks of one gate family on either edge, against half the period
+       between opposite edges.
+     - ``make gate-tb`` (three builds identical), and the toy
+       ``toy_gated_enable.v`` of ``tb/gate/crossing``, which must fail.
+   * - CR-2
+     - With two gates on one clock, the paths between the two gated
+       branches were not checked. A toy with two gates had a 34.6 ns path
+       between them against a 16.67 ns period and passed.
+     - major
+     - Every gated branch and the global of its source form a family, and
+       every ordered pair of clocks of a family is checked for setup and
+       hold.
+     - Toy ``toy_two_gates.v`` of ``tb/gate/crossing``, which must fail.
+   * - CR-3
+     - The pre-route script treated any ``DCCA`` that drives a gate as a
+       nextpnr global buffer, so a gate fed from another gate was rewired
+       and the first gate vanished from the second branch's clock path.
+     - minor
+     - Only a ``$gbuf`` buffer is replaced, and a gate fed from a gate stops
+       the run.
+     - Code reading only. No design has a cascade.
+   * - CR-4
+     - The shortest-path search for hold added the maximum pip delays, so it
+       was not a lower bound (0.93 ns and 0.77 ns with minimum delays on the
+       toy against 1.10 ns and 0.88 ns), and it started at flops only.
+     - minor
+     - Minimum pip delays, and block RAM outputs as launch points. The
+       figure stays model-based (fixed clock to output, no hold time of the
+       capturing flop, an assumed skew allowance), and the clock and reset
+       plan says so.
+     - Toy run of ``tb/gate/crossing``, which reproduces the minimum-delay
+       figures.
+   * - CR-5
+     - Three rows of the crossing table (``RX_LANE_DELAY``, ``DELAYF`` LOADN
+       and MOVE, the edge-clock STOP and RST) had no entry in the crossing
+       list, so nothing measured them.
+     - minor
+     - Entries for all three, with the pins of ``DELAYF``, ``ECLKSYNCB`` and
+       ``CLKDIVF`` as sinks.
+     - ``make crossings`` finds 36, 24, 2 and 2 sinks for them in the
+       netlist. The routed delays come from the full run.
+   * - CR-6
+     - A sink of a crossing whose pin or net was not found after routing
+       left no row, so one bit of a pointer could drop out of the check.
+     - minor
+     - Every sink that is not measured gets a ``missing`` row, which fails
+       the summary.
+     - Code reading, and the toy run.
+   * - CR-7
+     - The early start in ``make -C tb/decoder schedule`` came after an even
+       number of symbols, which never makes the output pass read on two
+       clocks in a row, so the blocked lookup that the specification
+       describes was never reached. The specification also said that the
+       codeword leaving at an early start goes without a report, although
+       its report has already been given.
+     - minor
+     - A directed test with an odd-length cut that must see a blocked
+       lookup, and the sentence corrected.
+     - ``make -C tb/decoder edge``.
+
 
 The review found sound the rate arithmetic (1,020 of 1,088 core clocks,
 2,720 line clocks, the 8-to-3 gearbox and the 15 in 16 pacing), the frame,
@@ -195,3 +269,11 @@ scrambler, interleave and BIP-8 placement, the order of the transmit steps,
 the RAM sizes and the total of 128 of 208 EBRs, the PLL settings, the pin
 count of each bank, 11 of the 16 global clocks, the 48-bit counters, the
 accounting table depth and the trace depth.
+
+The review of the later changes found sound the lane's clock budget at full
+rate (a margin of 52 clocks) and at the 15 in 16 pacing (69 clocks), the
+handling of position 254, the sharing of the buffer port between writes,
+output reads and lookups, the hand-over of the three root lists, the cases
+of L = 0, L above 8 and the DR-3 word, reset in mid-codeword, the inverter
+for all 256 inputs, and that every flop of the gated branch changes only
+while the gate enable is 1.

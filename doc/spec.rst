@@ -383,15 +383,26 @@ Misaligned start
 
 The aligner never cuts a row short, so ``in_start`` comes on every 255th
 valid symbol. If one came early, the lane would start a new codeword there
-and drop every codeword that it holds, whose words would then leave as zero
-and without a report. Only such a start lets the output pass read on two
-clocks in a row, and a lookup that it blocks belongs to a dropped codeword.
+and drop every codeword that it holds, so the 765 words before the early
+start would leave as zero. They are the rest of the codeword that is
+leaving, the two codewords behind it and the cut codeword. The codeword that
+is leaving has already been reported on its first word with its full
+correction count, and as many of its words have left corrected as the cut
+codeword received. Only such a start lets the output pass read on two clocks
+in a row, which it does when it directly follows an odd number of symbols,
+and a lookup that it blocks belongs to a dropped codeword.
+
 The words that leave the lane before the first codeword has passed through
 its buffer after reset are zero, with the sideband bit zero, so no unknown
 value reaches the analyzer in the ASIC model.
+
 ``make -C tb/decoder schedule`` cuts one codeword short after 100 symbols and checks that the 765
 words before the early start leave as zero and that the codewords after it
-are corrected.
+are corrected. ``make -C tb/decoder edge`` makes such a start after 1, 100,
+101, 253 and 254 symbols among codewords with roots at positions 246 to 254,
+with *L* = 0 and with 9 errors, under three pacings, checks every word that
+leaves, and requires the starts after 1 and 101 symbols with a valid word on
+every clock to block a lookup.
 
 Analyzer
 ~~~~~~~~

@@ -18,7 +18,7 @@ SOURCES := $(abspath decoder_tb.cpp) $(MODEL)/otn_model.cpp
 
 RUN_ARGS := +verilator+rand+reset+2 $(if $(DECODER_P),+P=$(DECODER_P))
 
-.PHONY: test test-bad build clean inverse inverse-bad schedule schedule-bad
+.PHONY: test test-bad build clean inverse inverse-bad schedule schedule-bad edge edge-bad
 
 build: $(BUILD)/asic/Vrs_decoder_lane $(BUILD)/fpga/Vrs_decoder_lane
 
@@ -35,7 +35,7 @@ $(BUILD)/fpga/Vrs_decoder_lane: decoder_tb.cpp $(MODEL)/otn_model.cpp $(MODEL)/o
 	    $(LANE_RTL)/rs_decoder_lane.v $(SOURCES) > $(BUILD)/fpga.build.txt 2>&1 || { tail -30 $(BUILD)/fpga.build.txt; exit 1; }
 
 # asic cells with two random fills of the x state, then the fpga cells
-test: build inverse schedule
+test: build inverse schedule edge
 	@mkdir -p $(BUILD)
 	@rm -f $(BUILD)/summary.txt
 	@for run in "asic 1" "asic 2" "fpga 3"; do \
@@ -96,6 +96,93 @@ schedule: $(BUILD)/icarus/lane_schedule
 
 schedule-bad: $(BUILD)/icarus/lane_schedule
 	$(call icarus_run,$<,+bad,0,6)
+
+# directed corner cases of the lane, named pacing-cut. Pacing 0 has a valid word
+# on every clock, 1 on 15 clocks of 16 and 2 a random stall on one clock in four.
+# With -reach the early start must make the output read on two clocks in a row
+# and block a lookup.
+EDGE := $(ROOT)/build/edge
+EDGE_JOBS ?= 2
+EDGE_CASES := 0-0 0-1-reach 0-100 0-101-reach 0-253 0-254 \
+    1-0 1-1 1-100 1-101 1-253 1-254 \
+    2-0 2-1 2-100 2-101 2-253 2-254
+
+edge_args = +pacing=$(word 2,$(subst -, ,$(1))) +cut=$(word 3,$(subst -, ,$(1))) $(if $(word 4,$(subst -, ,$(1))),+reach)
+
+$(EDGE)/good/lane_edge: lane_edge_tb.v $(wildcard $(LANE_RTL)/*.v $(ASIC_CELLS)/*.v)
+	@mkdir -p $(@D)
+	iverilog -g2005 -o $@ -y $(LANE_RTL) -y $(ASIC_CELLS) lane_edge_tb.v
+
+# the log of one run ends in the exit status of vvp, so that make goes on to
+# the other runs and the summary sees every failure
+$(EDGE)/%.txt:
+	@echo "vvp $(notdir $*) $(call edge_args,$(notdir $*))"
+	@timeout 300 vvp -n $(EDGE)/$(dir $*)lane_edge $(call edge_args,$(notdir $*)) > $@ 2>&1; echo "exit $$?" >> $@
+
+edge: $(EDGE)/good/lane_edge
+	@rm -f $(EDGE)/good/case-*.txt
+	@$(MAKE) --no-print-directory -j $(EDGE_JOBS) $(EDGE_CASES:%=$(EDGE)/good/case-%.txt)
+	@passed=0; failed=0; \
+	for run in $(EDGE_CASES); do \
+	    log=$(EDGE)/good/case-$$run.txt; \
+	    echo "== case $$run"; grep -v "^exit " $$log; \
+	    summary=$$(tail -n 2 $$log | head -n 1); status=$$(tail -n 1 $$log); \
+	    if [[ "$$summary" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$$ ]] && [ "$$status" = "exit 0" ]; then \
+	        passed=$$((passed + BASH_REMATCH[1])); failed=$$((failed + BASH_REMATCH[2])); \
+	    else \
+	        echo "case $$run did not end in a summary line and exit 0 ($$status)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "edge: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# planted faults, each with the run and the check that must fail on it
+EDGE_DEFERRAL := s/deferred <= pair_start && !port_free;/deferred <= 0;/
+EDGE_FINAL := s/\.last_symbol(final_symbol\[0\]/.last_symbol(final_symbol[1]/
+EDGE_DROP := /if (misaligned) begin/,/end else if (last)/s/output_live <= 1.b0;/output_live <= output_live;/
+EDGE_STARTUP := 0,/output_live <= 1.b0;/s/\(output_live <= 1.b\)0/\11/
+EDGE_PORT := s/output_read = symbol_valid && !index\[0\] && !last;/output_read = symbol_valid \&\& !index[0];/
+
+define edge_fault
+$(EDGE)/$(1)/lane_edge: lane_edge_tb.v $(wildcard $(LANE_RTL)/*.v $(ASIC_CELLS)/*.v)
+	@mkdir -p $$(@D)/rtl
+	cp $(LANE_RTL)/*.v $$(@D)/rtl/
+	sed -i '$(3)' $$(@D)/rtl/$(2)
+	@! cmp -s $(LANE_RTL)/$(2) $$(@D)/rtl/$(2) || { echo "$(1): the fault was not planted"; exit 1; }
+	iverilog -g2005 -o $$@ -y $$(@D)/rtl -y $(ASIC_CELLS) lane_edge_tb.v
+endef
+
+$(eval $(call edge_fault,no-deferral,rs_chien_forney.v,$(EDGE_DEFERRAL)))
+$(eval $(call edge_fault,final-swapped,rs_decoder_lane.v,$(EDGE_FINAL)))
+$(eval $(call edge_fault,drop-kept,rs_decoder_lane.v,$(EDGE_DROP)))
+$(eval $(call edge_fault,startup-live,rs_decoder_lane.v,$(EDGE_STARTUP)))
+$(eval $(call edge_fault,port-at-254,rs_decoder_lane.v,$(EDGE_PORT)))
+
+# each bad run with the check that must fail on it, the last being the good lane
+# cut after 100 symbols, which never blocks a lookup
+EDGE_BAD := no-deferral/case-0-101-reach:live_words_decoded \
+    no-deferral/case-0-101-reach:early_start_reached \
+    final-swapped/case-0-0:live_words_decoded \
+    drop-kept/case-0-101-reach:dropped_words_zero \
+    startup-live/case-0-0:startup_words_zero \
+    port-at-254/case-0-0:port_clash_only_at_early_start \
+    good/case-0-100-reach:early_start_reached
+EDGE_BAD_RUNS := $(sort $(foreach bad,$(EDGE_BAD),$(firstword $(subst :, ,$(bad)))))
+
+edge-bad: $(sort $(foreach run,$(EDGE_BAD_RUNS),$(EDGE)/$(dir $(run))lane_edge))
+	@rm -f $(EDGE_BAD_RUNS:%=$(EDGE)/%.txt)
+	@$(MAKE) --no-print-directory -j $(EDGE_JOBS) $(EDGE_BAD_RUNS:%=$(EDGE)/%.txt)
+	@missed=0; \
+	for bad in $(EDGE_BAD); do \
+	    log=$(EDGE)/$${bad%%:*}.txt; check=$${bad#*:}; \
+	    summary=$$(tail -n 2 $$log | head -n 1); status=$$(tail -n 1 $$log); \
+	    if [[ "$$summary" =~ ^[0-9]+\ passed,\ [1-9][0-9]*\ failed$$ ]] && [ "$$status" = "exit 0" ] \
+	        && grep -Eq "^$$check +FAIL " $$log; then \
+	        echo "$${bad%%:*}: $$(grep -E "^$$check +FAIL " $$log)"; \
+	    else \
+	        echo "$${bad%%:*}: $$check did not fail ($$summary, $$status)"; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	[ $$missed -eq 0 ] && echo "edge-bad: every bad run failed its check" || { echo "edge-bad: $$missed bad runs passed"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
