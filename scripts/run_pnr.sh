@@ -12,7 +12,7 @@ start=$(date +%s)
 set +e
 CROSSING_CELLS="$out/crossing_cells.csv" PNR_OUT="$out" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json build/synth/$top.json --lpf fpga/$top.lpf \
-    --seed "$seed" --placer static --router router2 \
+    --seed "$seed" --placer static --router router2 --pre-place fpga/floorplan.py \
     --report "$out/report.json" --detailed-timing-report \
     --pre-route scripts/pnr_pre_route.py --post-route scripts/pnr_post.py \
     --textcfg "$out/$top.config" \
