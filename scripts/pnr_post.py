@@ -77,6 +77,11 @@ for name, cell in ctx.cells:
         gates.append((name, source))
 
 
+all_nets = {}
+for name, net in ctx.nets:
+    all_nets[name] = net
+
+
 def launch_clocks(cell):
     if cell.type == "TRELLIS_FF":
         ports = ("CLK",)
@@ -88,17 +93,23 @@ def launch_clocks(cell):
             if port in cell.ports and cell.ports[port].net is not None]
 
 
+driving_pips = {}
+
+
 def minimum_route(net, user):
     if net.driver.cell is None or net.driver.cell.bel is None or user.cell.bel is None:
         return 0.0
-    source = ctx.getBelPinWire(net.driver.cell.bel, net.driver.port)
+    if net.name not in driving_pips:
+        driving = {}
+        for wire, pip_map in net.wires:
+            driving[str(wire)] = pip_map.pip
+        source = ctx.getBelPinWire(net.driver.cell.bel, net.driver.port)
+        driving_pips[net.name] = (driving, str(source))
+    driving, source = driving_pips[net.name]
     cursor = ctx.getBelPinWire(user.cell.bel, user.port)
-    driving = {}
-    for wire, pip_map in net.wires:
-        driving[str(wire)] = pip_map.pip
     total = 0
     for _ in range(100000):
-        if str(cursor) == str(source):
+        if str(cursor) == source:
             return ctx.getDelayNS(total)
         pip = driving.get(str(cursor))
         if pip is None:
@@ -120,17 +131,17 @@ def shortest(from_clock, to_clock):
                 if CLOCK_TO_Q_NS < arrival.get(port.net.name, 1e9):
                     arrival[port.net.name] = CLOCK_TO_Q_NS
                     heapq.heappush(queue, (CLOCK_TO_Q_NS, port.net.name, name))
-    nets = {}
-    for name, net in ctx.nets:
-        nets[name] = net
     best = None
     done = set()
     while queue:
         time, net_name, source = heapq.heappop(queue)
+        # arrivals leave the queue in order, so nothing later can be shorter
+        if best is not None and time >= best[0]:
+            break
         if net_name in done or net_name.startswith("$glbnet"):
             continue
         done.add(net_name)
-        net = nets[net_name]
+        net = all_nets[net_name]
         for user in net.users:
             delay = time + minimum_route(net, user)
             cell = user.cell
