@@ -45,3 +45,35 @@ place_along(trace, rows[row_order[0]][2:-2])
 place_along(lanes, rows[row_order[1]])
 print("floorplan.py: 48 trace EBRs in row y=%d, 16 decoder EBRs along row y=%d"
       % (row_order[0], row_order[1]))
+
+# Every clock gate's DCCA goes to the top centre, where nextpnr puts the
+# core_clk buffer, and its falling-edge enable flop into the slices below it,
+# because nextpnr does not time the flop to CE route and its bound is a quarter
+# period. The enable logic before the flop has half a period and stays free.
+centre = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DCCA":
+        loc = ctx.getBelLocation(bel)
+        centre.append((loc.y, loc.x, loc.z, bel))
+top = min(centre)[0]
+centre = sorted(entry for entry in centre if entry[0] == top)
+centre_x = centre[0][1]
+
+gates = []
+flops = []
+for name, cell in ctx.cells:
+    if cell.type == "DCCA" and name.endswith("clock_gate.gate"):
+        gates.append((name, cell))
+    if cell.type == "TRELLIS_FF" and re.search(r"(^|\.)clock_gate\.enable_falling", name):
+        flops.append(name)
+if len(flops) != len(gates):
+    raise SystemExit("floorplan.py: %d gates but %d enable flops" % (len(gates), len(flops)))
+
+free = [entry[3] for entry in reversed(centre) if ctx.checkBelAvail(entry[3])]
+for (name, cell), bel in zip(sorted(gates), free):
+    ctx.bindBel(bel, cell, STRENGTH_USER)
+ctx.createRectangularRegion("gate_enable", centre_x - 6, top + 1, centre_x + 6, top + 3)
+for name in flops:
+    ctx.constrainCellToRegion(name, "gate_enable")
+print("floorplan.py: %d clock gates at x=%d y=%d, enable flops within 6 columns and 3 rows"
+      % (len(gates), centre_x, top))

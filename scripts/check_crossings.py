@@ -54,9 +54,13 @@ def top_module(netlist):
 def match(netlist, entries):
     module = top_module(netlist)
     names_of_bit = {}
+    nets_of_bit = {}
     for name, net in module["netnames"].items():
-        for bit in net["bits"]:
+        offset = int(net.get("offset", 0))
+        for index, bit in enumerate(net["bits"]):
             names_of_bit.setdefault(bit, []).append(name)
+            label = name if len(net["bits"]) == 1 else "%s[%d]" % (name, offset + index)
+            nets_of_bit.setdefault(bit, []).append(label)
 
     # a flop is named by the register that its Q drives, a gate by its instance,
     # and a pattern after "<" names the register that drives the flop's D
@@ -84,13 +88,15 @@ def match(netlist, entries):
                 if pin is None:
                     raise CheckError(f"{crossing}: {cell_name} has no driven {'/'.join(pins)} pin")
                 if cell["type"] == "TRELLIS_FF":
-                    found.append((cell_name, pin))
+                    found.append((cell_name, pin, ""))
                 else:
-                    found.extend((cell_name, p) for p in pins
-                                 if connections.get(p, ["x"])[0] not in ("x", "0", "1"))
+                    # a DELAYF is packed into its I/O logic and loses its name, so
+                    # the net names let the post-route script find the pin again
+                    found.extend((cell_name, p, "|".join(nets_of_bit.get(connections[p][0], [])))
+                                 for p in pins if connections.get(p, ["x"])[0] not in ("x", "0", "1"))
         if not found:
             raise CheckError(f"{crossing}: pattern {pattern.pattern} matches no flop or gate")
-        rows.extend((crossing, cell_name, pin, bound) for cell_name, pin in sorted(found))
+        rows.extend((crossing, cell_name, pin, bound, nets) for cell_name, pin, nets in sorted(found))
     return rows
 
 
@@ -101,10 +107,10 @@ def run(json_path, list_path, out_path):
     rows = match(json.load(open(json_path)), entries)
     with open(out_path, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["crossing", "cell", "pin", "bound_ns"])
+        writer.writerow(["crossing", "cell", "pin", "bound_ns", "nets"])
         writer.writerows(rows)
     counts = {}
-    for crossing, _, _, _ in rows:
+    for crossing, _, _, _, _ in rows:
         counts[crossing] = counts.get(crossing, 0) + 1
     for crossing, _, bound in entries:
         print(f"{crossing:26s} {counts[crossing]:4d} sink cells, bound {bound} ns")
@@ -124,7 +130,7 @@ def self_test():
         good = os.path.join(folder, "good.txt")
         open(good, "w").write("sync sync\\.meta 6.67\n")
         rows = match(netlist, read_list(good))
-        if rows != [("sync", "sync.meta_TRELLIS_FF_Q", "DI", 6.67)]:
+        if rows != [("sync", "sync.meta_TRELLIS_FF_Q", "DI", 6.67, "")]:
             raise CheckError(f"self-test: wrong sink cells {rows}")
         for text, why in (("sync sync\\.wrong 6.67\n", "a pattern that matches nothing"),
                           ("sync sync\\.meta\n", "a line without a bound"),

@@ -21,19 +21,23 @@ cell_list = os.environ.get("CROSSING_CELLS", "build/synth/crossing_cells.csv")
 sinks = []
 with open(cell_list) as handle:
     for row in csv.DictReader(handle):
-        sinks.append((row["crossing"], row["cell"], row["pin"], float(row["bound_ns"])))
+        sinks.append((row["crossing"], row["cell"], row["pin"], float(row["bound_ns"]),
+                      [name for name in row.get("nets", "").split("|") if name]))
 if not sinks:
     raise SystemExit("pnr_post.py: %s lists no sink" % cell_list)
 
 cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
+all_nets = {}
+for name, net in ctx.nets:
+    all_nets[name] = net
 
 # a flop's D can sit on DI or M after packing, so either is taken, and a sink
 # that is not found gets a row that fails the summary
 with open(os.path.join(report_dir, "crossing_delays.csv"), "w") as handle:
     handle.write("crossing,net,sink,route_ns,bound_ns\n")
-    for crossing, cell_name, pin, bound in sinks:
+    for crossing, cell_name, pin, bound, net_names in sinks:
         measured = False
         cell = cells.get(cell_name)
         pins = ("DI", "M") if pin in ("DI", "M") else (pin,)
@@ -49,6 +53,20 @@ with open(os.path.join(report_dir, "crossing_delays.csv"), "w") as handle:
                     handle.write("%s,%s,%s.%s,%.3f,%.3f\n"
                                  % (crossing, net.name, cell_name, port, delay, bound))
                     measured = True
+        # a cell packed into another one is found by the net into its pin
+        if cell is None:
+            for net_name in net_names:
+                net = all_nets.get(net_name)
+                if net is None or net.driver.cell is None:
+                    continue
+                for user in net.users:
+                    if user.port == pin and user.cell.type in ("IOLOGIC", "SIOLOGIC"):
+                        delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+                        handle.write("%s,%s,%s.%s,%.3f,%.3f\n"
+                                     % (crossing, net.name, user.cell.name, user.port, delay, bound))
+                        measured = True
+                if measured:
+                    break
         if not measured:
             handle.write("%s,,%s.%s,missing,%.3f\n" % (crossing, cell_name, pin, bound))
 
@@ -75,11 +93,6 @@ for name, cell in ctx.cells:
     else:
         family["gates"].append(output.name)
         gates.append((name, source))
-
-
-all_nets = {}
-for name, net in ctx.nets:
-    all_nets[name] = net
 
 
 def launch_clocks(cell):

@@ -21,4 +21,14 @@ status=$?
 set -e
 echo "seed $seed: nextpnr exit $status after $(( $(date +%s) - start )) s" | tee "$out/status.txt"
 python3 scripts/pnr_summary.py "$out" || status=1
+
+# the bitstream stays in build/
+if [ -s "$out/$top.config" ]; then
+    ecppack --compress "$out/$top.config" "$out/$top.bit" \
+        && echo "seed $seed: ecppack wrote $out/$top.bit" | tee -a "$out/status.txt" \
+        || { echo "seed $seed: ecppack failed" | tee -a "$out/status.txt"; status=1; }
+else
+    echo "seed $seed: no configuration written, ecppack not run" | tee -a "$out/status.txt"
+    status=1
+fi
 exit $status
