@@ -236,6 +236,19 @@ bridge core half)                   for 16 cycles
 clock presence counter              root only                                         the 4-bit Gray counter on ``rx_sclk``
 =================================== ================================================= ==========================================================
 
+The core reset (about 32,000 flops) and the receive line reset leave their
+last flop active high through a ``DCCA`` with CE tied high, so they reach
+their flops on a global line and drive the LSR pins without an inverter. In
+fabric routing the core reset took 15.45 ns from its LUT to the farthest flop
+and the receive line reset 7.13 ns (routed runs of commit 7fe7a70, seeds 3
+and 1), more than the periods allow. nextpnr gives a global route no delay,
+so the release of these two resets is bounded in two parts: the route from
+the reset flop into the ``DCCA`` by the crossing check (half a period,
+entries ``core_reset_global`` and ``rx_reset_global``), and the global line
+itself, which has the same structure as the clock's own, by assumption. A
+``DCCA`` passes its input whether or not a clock runs, so the receive reset
+still asserts while ``rx_sclk`` is stopped.
+
 The bridge reset starts 65,536 ``core_clk`` cycles (1.09 ms) after the write
 that asks for it, because that write travels through the bridge and its
 response must leave first. A host must send no request in that time.

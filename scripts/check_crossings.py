@@ -15,8 +15,8 @@ DEFAULT_LIST = os.path.join(ROOT, "fpga", "crossings.txt")
 
 # sink pins whose routed delay is bounded, by cell type: the first driven one
 # of a flop (a reset synchronizer has a constant D, so its crossing is the LSR
-# pin) and every driven one of another cell
-SINK_PINS = {"TRELLIS_FF": ("DI", "M", "LSR"), "DCCA": ("CE",), "DELAYF": ("LOADN", "MOVE"),
+# pin) or a DCCA, and every driven one of another cell
+SINK_PINS = {"TRELLIS_FF": ("DI", "M", "LSR"), "DCCA": ("CE", "CLKI"), "DELAYF": ("LOADN", "MOVE"),
              "ECLKSYNCB": ("STOP",), "CLKDIVF": ("RST",)}
 
 
@@ -87,7 +87,8 @@ def match(netlist, entries):
             if any(pattern.fullmatch(name) for name in names):
                 if pin is None:
                     raise CheckError(f"{crossing}: {cell_name} has no driven {'/'.join(pins)} pin")
-                if cell["type"] == "TRELLIS_FF":
+                if cell["type"] in ("TRELLIS_FF", "DCCA"):
+                    # a gate's DCCA is bounded at CE, a reset buffer (CE tied) at CLKI
                     found.append((cell_name, pin, ""))
                 else:
                     # a DELAYF is packed into its I/O logic and loses its name, so

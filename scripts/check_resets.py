@@ -190,6 +190,9 @@ def reset_sources(netlist, bit, cache, trail=()):
                                         trail + (bit,))
         elif cell_type in ("$_BUF_", "$_NOT_") and pin == "Y":
             result = reset_sources(netlist, cell["connections"]["A"][0], cache, trail + (bit,))
+        elif cell_type == "DCCA" and pin == "CLKO" and cell["connections"].get("CE") == ["1"]:
+            # a reset buffer onto a global line passes its input unchanged
+            result = reset_sources(netlist, cell["connections"]["CLKI"][0], cache, trail + (bit,))
         else:
             raise CheckError(f"unknown cell {name} ({cell_type}.{pin}) in reset path at "
                              f"{netlist.names[bit] or bit}")

@@ -234,7 +234,7 @@ module otn_fpga_top #(
     wire         trace_valid;
     wire         trace_ready;
     wire [31:0]  trace_rdata;
-    reg          core_rst_n;
+    wire         core_rst_n;
 
     shell_regs #(
         .BRIDGE_RESET_DELAY(BRIDGE_RESET_DELAY)
@@ -283,11 +283,26 @@ module otn_fpga_top #(
     );
 
     // the core reset follows the shell's own and the host's pulse
+    reg core_reset_line;
+
     always @(posedge core_clk or negedge core_root_rst_n)
         if (!core_root_rst_n)
-            core_rst_n <= 1'b0;
+            core_reset_line <= 1'b1;
         else
-            core_rst_n <= !core_reset;
+            core_reset_line <= core_reset;
+
+    // The core and receive resets reach their flops on global lines. In
+    // fabric routing the core reset took 15 ns to its 32,000 flops. Both are
+    // active high on the line because the flops take them on LSR directly.
+    wire core_reset_global;
+
+    DCCA core_reset_buffer (
+        .CLKI(core_reset_line),
+        .CE(1'b1),
+        .CLKO(core_reset_global)
+    );
+
+    assign core_rst_n = !core_reset_global;
 
     // ethernet bridge
     wire bridge_core_rst_n;
@@ -341,6 +356,7 @@ module otn_fpga_top #(
     wire [11:0] rx_delay_move;
     wire        rx_core_rst_n;
     wire        rx_in_reset;
+    wire        rx_rst_n_line;
     wire        rx_rst_n;
 
     clock_presence presence (
@@ -382,8 +398,18 @@ module otn_fpga_top #(
         .target_in_reset(rx_in_reset),
         .target_clk(rx_sclk),
         .target_root_rst_n(rx_root_rst_n),
-        .target_rst_n(rx_rst_n)
+        .target_rst_n(rx_rst_n_line)
     );
+
+    wire rx_reset_global;
+
+    DCCA rx_reset_buffer (
+        .CLKI(!rx_rst_n_line),
+        .CE(1'b1),
+        .CLKO(rx_reset_global)
+    );
+
+    assign rx_rst_n = !rx_reset_global;
 
     // receive line
     wire [47:0]  rx_lane_bits;

@@ -151,14 +151,16 @@ The timing weights are therefore not what keeps the router from converging.
 The cause is the demand for wires where the design is dense, so the fix is
 to lower that demand.
 
-## Where this leaves the full run
+## What made it route
 
-No run of the complete design has routed. Every well-founded change so far
-(removing the trace hot spot, flattening, a region for the ring) lowered the
-congestion minimum but did not stop router2 from diverging at 72 to 77 % LUT
-fill. The routed figures of the trial run (`runs/pnr-trial.md`, 61 % fill,
-bridge stubbed) are the only routed figures of the top level. The next steps
-are to lower the fill where the heatmap points (the decoder lanes, whose
-Chien and Forney stage is 1,303 LUT4 of the 2,420 a lane, and the trace
-read path), and to see whether the router converges once the timing-critical
-core paths no longer compete for the congested band.
+The design was then made smaller and placed differently (`runs/pnr-full.md`).
+The decoder lane's Chien and Forney stage was rebuilt (16 lanes from about
+39,900 to 28,100 LUT4), which alone did not help: at commit d19b41e the
+router stalled at about 4,500 overused wires on seeds 3 and 4. The heatmap of
+that run put the congestion in a band over the EBR rows at y = 70 and 82.
+The placer had filled exactly those two rows (104 sites) with the 103 EBRs,
+so every EBR user crowded around them while the rows at y = 22 and 46 stayed
+empty. A pre-place floorplan (`fpga/floorplan.py`) binds the 48 trace EBRs
+in the top row and spreads the 16 decoder buffers along the second. The
+same netlist then routed to zero overuse on seeds 1, 3 and 4 in 261 to
+296 s of routing.

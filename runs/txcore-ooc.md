@@ -49,6 +49,12 @@ The third run reached 75.2 MHz. The injector decided at the frame start, in the 
 | 3 | symbol count one clock later, tree population count | 75.2 |
 | 4 | sequencer plan registered a clock ahead | 109.2 |
 | 5 | settings taken at the frame start instead of at the arm | 101.8 |
+| 6 | injector clock gate (commit 8ab5d9a), the gate a wire out of context | 102.6 (seed 2: 104.6) |
+
+Out of context nextpnr 0.11.1 aborts while routing a design with a DCCA, so
+run 6 builds the gate cell as a wire (`tb/gate/cell_clock_gate_wire.v`), and
+the gated flops are timed as `core_clk` flops. The gate itself and the paths
+between `core_clk` and the gated branch are timed only in the full run.
 
 ## Not covered
 
