@@ -405,6 +405,32 @@ module reset_test (
 endmodule
 """
 
+# a reset passed through a DCCA whose CE is logic, which only a tied CE may be
+GATED_RESET_DESIGN = """
+module reset_test (
+    input        clk_a,
+    input        rst_n,
+    input        enable,
+    output reg   q
+);
+
+    reg enable_q;
+    wire reset_line;
+
+    always @(posedge clk_a)
+        enable_q <= enable;
+
+    DCCA buffer (.CLKI(!rst_n), .CE(enable_q), .CLKO(reset_line));
+
+    always @(posedge clk_a or posedge reset_line)
+        if (reset_line)
+            q <= 1'b0;
+        else
+            q <= !q;
+
+endmodule
+"""
+
 SHELL_SOURCES = ["power_on_reset.v", "reset_sync.v", "sync_bit.v", "reset_crossing.v"]
 
 
@@ -443,6 +469,7 @@ def self_test(plan_path):
         crossed = synthesize(folder, "crossed", TEST_DESIGN.replace("B_ASYNC", "1")
                              .replace("B_DIRECT", "a_rst_n"))
         ripple = synthesize(folder, "ripple", RIPPLE_DESIGN)
+        gated = synthesize(folder, "gated", GATED_RESET_DESIGN)
     except CheckError as error:
         print(f"self-test: FAIL {error}")
         return 1
@@ -477,6 +504,18 @@ def self_test(plan_path):
     except CheckError as error:
         print(f"self-test: FAIL crossed design: {error}")
         failures += 1
+
+    # gated: a reset through a DCCA with a CE that is not tied high
+    try:
+        check(gated, plan_path)
+        print("self-test: FAIL reset through a gated DCCA was not refused")
+        failures += 1
+    except CheckError as error:
+        if "reset path" in str(error):
+            print("self-test: reset through a gated DCCA refused")
+        else:
+            print(f"self-test: FAIL gated reset design: {error}")
+            failures += 1
 
     # ripple: a flop in the clock path is not a known clock cell
     try:
