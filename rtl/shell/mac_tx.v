@@ -33,6 +33,9 @@ module mac_tx (
     reg [10:0]  position;
     reg [10:0]  frame_length;
     reg [10:0]  data_end;
+    reg [10:0]  data_last;
+    reg [10:0]  fcs_start;
+    reg [10:0]  frame_last;
     reg [207:0] header;
     reg [31:0]  word;
     reg [8:0]   next_word;
@@ -89,6 +92,9 @@ module mac_tx (
             position <= 11'd0;
             frame_length <= 11'd0;
             data_end <= 11'd0;
+            data_last <= 11'd0;
+            fcs_start <= 11'd0;
+            frame_last <= 11'd0;
             header <= 208'd0;
             word <= 32'd0;
             next_word <= 9'd0;
@@ -122,6 +128,10 @@ module mac_tx (
                     pipe_byte <= position == 11'd7 ? 8'hD5 : 8'h55;
                     position <= position + 11'd1;
                     next_word <= 9'd1;
+                    // limits of the byte compares, so that no adder sits in front of them
+                    data_last <= data_end - 11'd1;
+                    fcs_start <= frame_length - 11'd1;
+                    frame_last <= frame_length + 11'd3;
                     in_header <= 1'b1;
                     in_data <= 1'b0;
                     in_fcs <= 1'b0;
@@ -139,9 +149,9 @@ module mac_tx (
                     position <= position + 11'd1;
                     header <= {header[199:0], 8'd0};
                     in_header <= position < 11'd25;
-                    in_data <= position >= 11'd25 && position + 11'd1 < data_end;
-                    in_fcs <= position + 11'd1 >= frame_length;
-                    if (in_fcs && fcs_byte == 2'd3) begin
+                    in_data <= position >= 11'd25 && position < data_last;
+                    in_fcs <= position >= fcs_start;
+                    if (position == frame_last) begin
                         state <= T_GAP;
                         position <= 11'd0;
                     end

@@ -283,13 +283,13 @@ module otn_fpga_top #(
     );
 
     // the core reset follows the shell's own and the host's pulse
-    reg core_reset_line;
+    reg core_rst_n_line;
 
     always @(posedge core_clk or negedge core_root_rst_n)
         if (!core_root_rst_n)
-            core_reset_line <= 1'b1;
+            core_rst_n_line <= 1'b0;
         else
-            core_reset_line <= core_reset;
+            core_rst_n_line <= !core_reset;
 
     // The core and receive resets reach their flops on global lines. In
     // fabric routing the core reset took 15 ns to its 32,000 flops. Both are
@@ -297,7 +297,7 @@ module otn_fpga_top #(
     wire core_reset_global;
 
     DCCA core_reset_buffer (
-        .CLKI(core_reset_line),
+        .CLKI(!core_rst_n_line),
         .CE(1'b1),
         .CLKO(core_reset_global)
     );

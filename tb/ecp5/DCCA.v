@@ -11,7 +11,8 @@ module DCCA (
     import "DPI-C" function void tb_model_fault(input string where, input string what);
 `endif
 
-    always @(CE)
+    // edges only, so a tied CE (a reset buffer) never reports
+    always @(posedge CE or negedge CE)
         if (CLKI) begin
             $display("DCCA %m: CE changed to %b while CLKI is high", CE);
 `ifdef OTN_TB_HARNESS
