@@ -87,11 +87,13 @@ for name, cell in ctx.cells:
     output = cell.ports["CLKO"].net
     if source is None or output is None:
         continue
-    family = families.setdefault(source.name, {"globals": [], "gates": []})
+    # a gate's CE comes from its enable flop, a reset buffer's CE is tied high
+    enable = cell.ports["CE"].net if "CE" in cell.ports else None
+    gated = enable is not None and enable.driver.cell is not None and enable.driver.cell.type == "TRELLIS_FF"
     if name.startswith("$gbuf"):
-        family["globals"].append(output.name)
-    else:
-        family["gates"].append(output.name)
+        families.setdefault(source.name, {"globals": [], "gates": []})["globals"].append(output.name)
+    elif gated:
+        families.setdefault(source.name, {"globals": [], "gates": []})["gates"].append(output.name)
         gates.append((name, source))
 
 
