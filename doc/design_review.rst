@@ -117,11 +117,11 @@ row names the test or run that covers it.
        (267,564 clocks at seed 1, seeds 2 to 4 as well), and
        ``make -C tb/gate bad`` shows an enable one term short and a
        rising-edge enable flop caught. The crossing check records the route
-       into the ``DCCA`` CE pin (``injector_gate_enable``), so far only on
-       the routed toy design of ``tb/gate``. nextpnr does not time
-       ``core_clk`` and the gated branch as related clocks (toy run: no
-       setup or hold check between them, and the gate fed from the global
-       through fabric), so the flow feeds the gate from the PLL output
+       into the ``DCCA`` CE pin (``injector_gate_enable``): 0.65 ns on the
+       routed design against 3.17 ns (runs/pnr-full.md, seed 1). nextpnr does not time
+       ``core_clk`` and the gated branch as related clocks (toy run and
+       full run: no setup or hold check between them; toy run: the gate fed
+       from the global through fabric), so the flow feeds the gate from the PLL output
        before routing and the run summary checks setup and hold between
        the two (Clock and reset plan, "Clock gates"). The tb/top set runs
        the FPGA cell only.
@@ -140,8 +140,9 @@ row names the test or run that covers it.
      - minor
      - The SRAM cell uses PDPW16KD for 512 x 36. If nextpnr rejects it,
        1024 x 18 pairs raise the total to 136 EBRs.
-     - runs/pnr-trial.md: nextpnr accepts PDPW16KD and places it on a
-       DP16KD site, so the 512 x 36 memories stay at one EBR each.
+     - runs/pnr-trial.md and runs/pnr-full.md: nextpnr accepts PDPW16KD
+       and places it on a DP16KD site, so the 512 x 36 memories stay at one
+       EBR each and the design uses 103.
    * - SR-1
      - The decoder's GF tables sat in an SRAM that nothing loads. They work
        on the FPGA, where the EBR can be initialized, but an ASIC SRAM
