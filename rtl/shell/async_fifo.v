@@ -75,7 +75,7 @@ module async_fifo #(
     reg  [ADDR_WIDTH:0] write_gray;
     reg  [ADDR_WIDTH:0] write_binary_next;
     reg  [ADDR_WIDTH:0] write_gray_next;
-    reg  [ADDR_WIDTH:0] read_binary;
+    reg  [ADDR_WIDTH-1:0] read_binary;
     reg  [ADDR_WIDTH:0] read_gray;
     reg  [ADDR_WIDTH:0] read_gray_meta;
     reg  [ADDR_WIDTH:0] read_gray_sync;
@@ -111,20 +111,23 @@ module async_fifo #(
             end
         end
 
-    // read pointer, empty registered in the same way
+    // read pointer, empty and the next pointer registered in the same way
     reg  [ADDR_WIDTH:0] write_gray_meta;
     reg  [ADDR_WIDTH:0] write_gray_sync;
+    reg  [ADDR_WIDTH:0] read_binary_next;
+    reg  [ADDR_WIDTH:0] read_gray_next;
     reg                 empty;
     wire                read = rd_en && rd_ready && !empty;
-    wire [ADDR_WIDTH:0] read_binary_next = read_binary + 1'b1;
-    wire [ADDR_WIDTH:0] read_gray_next = read_binary_next ^ (read_binary_next >> 1);
+    wire [ADDR_WIDTH:0] read_after_next = read_binary_next + 1'b1;
 
     assign rd_empty = empty;
 
     always @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n) begin
             read_gray <= {(ADDR_WIDTH + 1){1'b0}};
-            read_binary <= {(ADDR_WIDTH + 1){1'b0}};
+            read_binary <= {ADDR_WIDTH{1'b0}};
+            read_binary_next <= {{ADDR_WIDTH{1'b0}}, 1'b1};
+            read_gray_next <= {{ADDR_WIDTH{1'b0}}, 1'b1};
             write_gray_meta <= {(ADDR_WIDTH + 1){1'b0}};
             write_gray_sync <= {(ADDR_WIDTH + 1){1'b0}};
             empty <= 1'b1;
@@ -136,7 +139,9 @@ module async_fifo #(
             rd_valid <= read;
             if (read) begin
                 read_gray <= read_gray_next;
-                read_binary <= read_binary_next;
+                read_binary <= read_binary_next[ADDR_WIDTH-1:0];
+                read_binary_next <= read_after_next;
+                read_gray_next <= read_after_next ^ (read_after_next >> 1);
             end
         end
 
