@@ -28,9 +28,9 @@ faults. `.ci/run` runs the same stages one by one and ends with
 `N passed, M failed`. It needs Verilator, Yosys, nextpnr-ecp5 with the
 Trellis database, Icarus Verilog, g++ and Python 3, and installs the Debian
 packages of any that are missing. A clean run from a fresh clone, with an
-empty HOME, took 1,178 s on the development machine at commit 16b9965 (13
-stages: decoder testbench 145 s, clock gate testbench 121 s, top-level
-testbench 190 s, flattened synthesis 329 s, planted faults 293 s).
+empty HOME, took 731 s on the development machine at commit 06f917b (13
+stages: decoder testbench 95 s, clock gate testbench 82 s, top-level
+testbench 123 s, flattened synthesis 186 s, planted faults 182 s).
 
 Other targets, outside CI:
 
@@ -55,13 +55,14 @@ Met:
 
 - The complete design places and routes on the LFE5U-85F-8 with the
   committed constraints, and `ecppack` writes its bitstream
-  (`runs/pnr-full.md`, commit 39e5e16, seeds 1 to 4, about 14 minutes a
-  seed). `core_clk` (60 MHz) is met on every seed at 65.3 to 75.2 MHz, the
-  gated injector branch at 129 to 145 MHz, `rgmii_rxc` at 133 to 139 MHz,
-  and nextpnr reports no hold violation. Every crossing of
-  `fpga/crossings.txt` is found after routing and is within its bound, and
-  the paths between `core_clk` and the gated branch pass the run summary's
-  setup and hold checks. nextpnr accepts PDPW16KD (DR-10).
+  (`runs/pnr-full.md`, commit 06f917b, seeds 1 to 4, 442 to 573 s a seed).
+  On the committed seed 1 and on seed 4 every clock is met: `core_clk`
+  71.6 MHz (60), `rx_sclk` 164.4 and `tx_sclk` 163.7 MHz (150), `mac_clk`
+  136.7 MHz (125), `rgmii_rxc` 144.5 MHz (125) and the gated injector
+  branch 150.7 MHz (60) on seed 1. nextpnr reports no hold violation, every
+  crossing of `fpga/crossings.txt` is found after routing and is within its
+  bound, and the paths between `core_clk` and the gated branch pass the run
+  summary's setup and hold checks. nextpnr accepts PDPW16KD (DR-10).
 - The bit-exact C++ model and its 16 unit tests, each seen to fail on a bad
   input (`make -C model test-bad`). Miscorrection rates from the model alone
   are in `runs/model-miscorrection.md` (9 errors: 1.75e-5, 10 errors:
@@ -97,14 +98,12 @@ Met:
 
 Known issues:
 
-1. **`tx_sclk` and `mac_clk` miss on every seed of the current commit.**
-   `tx_sclk` (150 MHz) reaches 128.6 to 138.5 MHz and `mac_clk` (125 MHz)
-   102.5 to 122.0 MHz, and `rx_sclk` misses on seed 3 (147.8 MHz)
-   (`runs/pnr-full.md`, commit 39e5e16). At commit 16b9965 seeds 1, 2 and 4
-   met every clock, but its crossing checks failed on two faults fixed
-   since. The worst paths now have single routes of 3 to 4 ns inside small
-   units (the transmit FIFO pointer logic, the MAC's management and byte
-   compares), so the limit is placement, and closure is open.
+1. **Closure holds on two seeds of four.** At commit 06f917b seeds 2 and 3
+   miss `mac_clk` (93.9 and 112.5 MHz against 125) and seed 2 also
+   `tx_sclk` (141.0 MHz against 150) (`runs/pnr-full.md`). Their worst
+   paths have single routes of 3 to 4 ns inside the MAC, so the margin of
+   `mac_clk` depends on the placement, and each earlier commit passed or
+   missed `mac_clk` and `tx_sclk` on different seeds.
 2. nextpnr gives global routes no delay and models IOLOGIC with placeholder
    delays. Clock skew, the insertion delay of the core and receive reset
    globals, the 0.5 ns skew allowance between `core_clk` and the gated
@@ -115,7 +114,7 @@ Known issues:
    clock to output, minimum pip delays, no hold time of the capturing flop).
 4. The design is a little smaller than the plan's estimate now: 48,445 LUT4
    and 1,758 CCU2C with the hierarchy kept (`make unit-stat`, commit
-   39e5e16), 49,331 LUTs flat, against 50,900. Each decoder lane is 1,671 LUT4 and 25 CCU2C (plan
+   39e5e16), 48,956 LUTs flat (commit 06f917b), against 50,900. Each decoder lane is 1,671 LUT4 and 25 CCU2C (plan
    1,900) and uses 1 EBR, so the design uses 103 EBRs (plan 128).
 5. Not yet run: line coverage of the testbench (target 90 %), the smoke
    test on the synthesized netlist, and the four-state Icarus run of the top

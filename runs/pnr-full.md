@@ -8,8 +8,8 @@ static --router router2` with the committed constraints (no
 `--lpf-allow-unconstrained`), the pre-place floorplan `fpga/floorplan.py`,
 the pre-route script `scripts/pnr_pre_route.py`, the post-route measurements
 of `scripts/pnr_post.py`, the run summary `scripts/pnr_summary.py` and
-`ecppack`. A seed took 682 to 715 s in all, with four side by side. The
-figures below are from commit 39e5e16 unless a row names another commit.
+`ecppack`. A seed took 442 to 573 s in all, with four side by side. The
+figures below are from commit 06f917b unless a row names another commit.
 The bitstreams stay in `build/`.
 
 ## What made it route
@@ -23,7 +23,7 @@ in a band over the EBR rows at y = 70 and 82. The placer had filled exactly
 those two rows (104 sites) with the 103 EBRs, while the rows at y = 22 and
 46 stayed empty. The floorplan binds the 48 trace EBRs along the top row and
 spreads the 16 decoder buffers along the second, and every run since has
-routed to zero overuse in 160 to 300 s of routing.
+routed to zero overuse in 107 to 300 s of routing.
 
 ## Resources
 
@@ -32,8 +32,8 @@ synthesis that keeps the hierarchy, so its totals are above the flat ones).
 
 | resource | used | available |
 |---|---|---|
-| TRELLIS_COMB (LUT4 and carry halves) | 50,640 | 83,640 (61 %) |
-| TRELLIS_FF | 39,285 | 83,640 (47 %) |
+| TRELLIS_COMB (LUT4 and carry halves) | 50,253 | 83,640 (60 %) |
+| TRELLIS_FF | 39,323 | 83,640 (47 %) |
 | DP16KD bels (42 DP16KD and 61 PDPW16KD) | 103 | 208 |
 | DCCA | 10 | 56 |
 | EHXPLLL | 2 | 4 |
@@ -58,43 +58,47 @@ synthesis that keeps the hierarchy, so its totals are above the flat ones).
 
 The unit table comes from `python3 scripts/unit_table.py
 build/units/stat_units.txt ...` after `make unit-stat` at commit 39e5e16.
+Commit 06f917b changed only the FIFO read pointer (two more 10-bit
+registers a FIFO).
 
 ## Clocks
 
 | clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| core_clk | 60.00 | 71.13 | 65.33 | 75.19 | 71.64 |
-| gated injector branch | 60.00 | 145.31 | 140.86 | 129.07 | 145.10 |
-| rx_sclk | 150.01 | 174.31 | 159.39 | **147.82** | 174.52 |
-| tx_sclk | 150.01 | **138.54** | **128.58** | **133.92** | **129.30** |
-| mac_clk | 125.00 | **112.88** | **119.01** | **102.47** | **122.03** |
-| rgmii_rxc | 125.00 | 138.66 | 133.19 | 138.43 | 134.12 |
-| osc_clk | 25.00 | 306.18 | 378.64 | 353.48 | 378.64 |
+| core_clk | 60.00 | 71.63 | 73.27 | 70.96 | 71.50 |
+| gated injector branch | 60.00 | 150.67 | 139.08 | 135.83 | 145.52 |
+| rx_sclk | 150.01 | 164.37 | 180.60 | 177.18 | 163.21 |
+| tx_sclk | 150.01 | 163.72 | **141.04** | 170.01 | 164.80 |
+| mac_clk | 125.00 | 136.69 | **93.95** | **112.49** | 126.81 |
+| rgmii_rxc | 125.00 | 144.49 | 145.16 | 141.64 | 144.24 |
+| osc_clk | 25.00 | 369.41 | 357.14 | 357.14 | 379.08 |
 
-From the nextpnr log of seed 1:
+From the nextpnr log of seed 1, the committed seed:
 
 ```
-Info:     iter=91 wires=983717 overused=0 overuse=0 archfail=0
-Info: Router2 time 186.34s
-ERROR: Max frequency for clock                  '$glbnet$tx_sclk': 138.54 MHz (FAIL at 150.01 MHz)
-Info: Max frequency for clock                 '$glbnet$core_clk': 71.13 MHz (PASS at 60.00 MHz)
-ERROR: Max frequency for clock                  '$glbnet$mac_clk': 112.88 MHz (FAIL at 125.00 MHz)
+Info:     iter=100 wires=982594 overused=0 overuse=0 archfail=0
+Info: Router2 time 143.78s
+Info: Max frequency for clock                  '$glbnet$tx_sclk': 163.72 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock                  '$glbnet$rx_sclk': 164.37 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock                 '$glbnet$core_clk': 71.63 MHz (PASS at 60.00 MHz)
+Info: Max frequency for clock                  '$glbnet$mac_clk': 136.69 MHz (PASS at 125.00 MHz)
 ```
 
-Misses are in bold. nextpnr reported no hold violation on any seed; it
-prints hold figures only for a violating path, so there is no hold slack to
-quote. No seed of this commit meets every clock.
+Misses are in bold. Seeds 1 and 4 meet every clock, and seeds 2 and 3 miss
+`mac_clk` (seed 2 also `tx_sclk`). nextpnr reported no hold violation on
+any seed; it prints hold figures only for a violating path, so there is no
+hold slack to quote.
 
 Worst paths of seed 1, from the summary:
 
 | clock | ns | from | to |
 |---|---|---|---|
-| core_clk | 14.06 | frame generator word index | encoder of lane 1, parity select |
-| tx_sclk | 7.22 | transmit FIFO read pointer | FIFO state, 12 LUT levels after the pointer adder |
-| mac_clk | 8.86 | MDIO management edge detector | MDIO read register, one 4.07 ns route |
-| rx_sclk | 5.74 | lane 0 deskewed data | lane 0 PRBS-7 compare |
-| rgmii_rxc | 7.21 | receive frame start compare | receive frame start flag |
-| gated branch | 6.88 | injector period compare | injector phase |
+| core_clk | 13.96 | decoder lane 15 report | analyzer counter step |
+| tx_sclk | 6.11 | transmit FIFO read enable | gearbox output word |
+| rx_sclk | 6.08 | receive gearbox hold enable | receive gearbox hold register |
+| mac_clk | 7.32 | MAC byte compares | MAC transmit state |
+| rgmii_rxc | 6.92 | receive frame start compare | receive frame start flag |
+| gated branch | 6.64 | injector mask plan | injector sequencer |
 
 ## Runs that led here
 
@@ -104,17 +108,19 @@ Worst paths of seed 1, from the summary:
 | 16b9965 | the same with the post-route search made faster | 1, 2, 4 (seed 3: rx_sclk 134.26, mac_clk 119.05) | failed: gate enable route 3.76 to 4.16 ns against 3.17 ns, DELAYF pins not found |
 | 7fe7a70 | gate DCCA and enable flop placed together, DELAYF pins found | none (core reset 15.45 ns in fabric on seed 3, receive reset 7.13 ns on seed 1) | crossings met |
 | 310adb7 | core and receive resets on global lines | none (mac_clk 120.5 and 121.4 on seeds 1 and 2, tx_sclk 141.6 and 149.4 on seeds 3 and 4) | crossings met |
-| 8cda82f | MAC byte compares against registered limits | none, as in the table above | failed on the reset buffers, taken for gates |
-| 39e5e16 | the reset buffers no longer taken for gates | none, as in the table above (placements identical to 8cda82f) | crossings and gate checks met, clock misses as above |
+| 8cda82f | MAC byte compares against registered limits | none (tx_sclk 128.6 to 138.5 and mac_clk 102.5 to 122.0 on every seed, rx_sclk 147.8 on seed 3) | failed on the reset buffers, taken for gates |
+| 39e5e16 | the reset buffers no longer taken for gates | none (placements and figures identical to 8cda82f) | crossings and gate checks met |
+| 06f917b | FIFO read pointer after the next read kept in registers | 1 and 4, as in the table above | crossings and gate checks met |
 
-The best run so far is 16b9965, where three seeds met every clock, but its
-gate enable route and its missing DELAYF sinks failed the crossing check.
-Each later change that the reports asked for (the gate's enable flop beside
-its DCCA, the two large resets on global lines, the MAC compares) fixed the
-path it aimed at, and moved the placement enough that other paths of
-`tx_sclk` and `mac_clk` now miss: in the runs of 8cda82f the worst paths of
-both clocks have single routes of 3 to 4 ns inside small units. That is
-placement quality, not logic depth, and it is where closure work goes next.
+Each change that the reports asked for (the gate's enable flop beside its
+DCCA, the two large resets on global lines, the MAC compares, the FIFO read
+pointer) fixed the path it aimed at, and each moved the placement, so the
+clocks with the least margin (`mac_clk`, `tx_sclk`) passed or missed from
+one commit to the next. At 06f917b the worst `tx_sclk` path of 39e5e16 (the
+read pointer incrementer in front of the empty compare) is gone, and the
+misses of seeds 2 and 3 are `mac_clk` paths inside the MAC with single
+routes of 3 to 4 ns. That is placement quality, so `mac_clk` keeps the
+least margin of any clock and is where closure work goes next.
 
 ## Crossings and the clock gate
 
@@ -123,19 +129,19 @@ after routing and is within its bound on all four seeds. Seed 1:
 
 | crossing | worst route ns | with 1.0 ns flop allowance | bound ns |
 |---|---|---|---|
-| injector_gate_enable (enable flop to DCCA CE) | 0.649 | 1.649 | 4.17 |
-| core_reset_global (reset flop to its DCCA) | 1.248 | 2.248 | 8.33 |
-| rx_reset_global | 0.874 | 1.874 | 3.33 |
-| delay_control (DELAYF LOADN and MOVE) | 3.666 | 4.666 | 33.3 |
-| training_enable | 1.855 | 2.855 | 6.67 |
-| rx_fifo_read_pointer | 1.078 | 2.078 | 6.67 |
-| tx_line_reset | 1.351 | 2.351 | 6.67 |
+| injector_gate_enable (enable flop to DCCA CE) | 0.958 | 1.958 | 4.17 |
+| core_reset_global (reset flop to its DCCA) | 0.969 | 1.969 | 8.33 |
+| rx_reset_global | 1.740 | 2.740 | 3.33 |
+| delay_control (DELAYF LOADN and MOVE) | 2.962 | 3.962 | 33.3 |
+| training_enable | 2.100 | 3.100 | 6.67 |
+| rx_lane_delay | 1.413 | 2.413 | 6.67 |
+| clock_presence | 0.822 | 1.822 | 6.67 |
 
-The other 22 are under 2.6 ns with the allowance against bounds of 6.67 ns
-or more, except the edge-clock STOP and RST (3.57 ns against 133 ns). nextpnr fed the gate's DCCA from the PLL output after the pre-route
+The other 22 are under 2.4 ns with the allowance against bounds of 6.67 ns
+or more, except the edge-clock RST (3.67 ns against 133 ns). nextpnr fed the gate's DCCA from the PLL output after the pre-route
 script moved it, and timed `core_clk` and the gated branch as two unrelated
-clocks, so the summary checks them (seed 1): `core_clk` to the branch 11.51
-ns and back 8.75 ns against 16.17 ns, shortest paths 0.704 ns and 0.776 ns
+clocks, so the summary checks them (seed 1): `core_clk` to the branch 13.27
+ns and back 8.15 ns against 16.17 ns, shortest paths 0.706 ns and 0.804 ns
 against the 0.5 ns skew allowance.
 
 ## Answers for the design review
