@@ -114,8 +114,9 @@ Known issues:
    clock to output, minimum pip delays, no hold time of the capturing flop).
 4. The design is a little smaller than the plan's estimate now: 48,445 LUT4
    and 1,758 CCU2C with the hierarchy kept (`make unit-stat`, commit
-   39e5e16), 48,956 LUTs flat (commit 06f917b), against 50,900. Each decoder lane is 1,671 LUT4 and 25 CCU2C (plan
-   1,900) and uses 1 EBR, so the design uses 103 EBRs (plan 128).
+   39e5e16) and 48,956 LUTs flat (commit 06f917b), against 50,900. Each
+   decoder lane is 1,671 LUT4 and 25 CCU2C (plan 1,900) and uses 1 EBR, so
+   the design uses 103 EBRs (plan 128).
 5. Not yet run: line coverage of the testbench (target 90 %), the smoke
    test on the synthesized netlist, and the four-state Icarus run of the top
    level (units have their own: decoder lane, trace, accounting, transmit
