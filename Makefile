@@ -21,7 +21,7 @@ endif
 FPGA_RTL := $(FPGA_CELLS) $(CORE_RTL) $(SHELL_RTL)
 
 .PHONY: FORCE unit-stat test lint model-test decoder-tb bridge-tb trace-tb gate-tb tb synth pack pins crossings resets faults \
-        model pnr pnr-seeds long release clean
+        icarus icarus-bad model pnr pnr-seeds long release clean
 
 test: lint model-test decoder-tb bridge-tb trace-tb gate-tb tb synth pack pins crossings resets faults
 	@echo "make test: every stage passed"
@@ -57,6 +57,13 @@ tb:
 
 long:
 	$(MAKE) -C tb/top long
+
+# four-state run of the top after reset, and the same run with a planted reset fault
+icarus:
+	$(MAKE) -C tb/icarus test
+
+icarus-bad:
+	$(MAKE) -C tb/icarus bad
 
 # implementation
 

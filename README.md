@@ -37,6 +37,7 @@ Other targets, outside CI:
 | command | what it does |
 |---|---|
 | `make long` | more than 1,000 frames in the top-level testbench, the LOF alarm and the CI scenarios on three more seeds |
+| `make icarus` | four-state Icarus run of the top level after reset (about 80 s); `make icarus-bad` plants an unreset router state and must fail |
 | `make model` | the Murphi models of the host protocol (installs Debian's `rumur`), about 10 minutes |
 | `make pnr` | place and route on the committed seed 1 with `ecppack`, figures in `build/pnr-1/summary.md` |
 | `make unit-stat` | resources of every unit from a synthesis that keeps the hierarchy |
@@ -117,10 +118,15 @@ Known issues:
    39e5e16) and 48,956 LUTs flat (commit 06f917b), against 50,900. Each
    decoder lane is 1,671 LUT4 and 25 CCU2C (plan 1,900) and uses 1 EBR, so
    the design uses 103 EBRs (plan 128).
-5. Not yet run: line coverage of the testbench (target 90 %), the smoke
-   test on the synthesized netlist, and the four-state Icarus run of the top
-   level (units have their own: decoder lane, trace, accounting, transmit
-   core, gate).
+5. `make icarus` fails: in the four-state run of the top level,
+   `line_tx_data` is unknown for 247 ns after the transmit line leaves
+   reset, because the output word and held bits of `gearbox_128_48` have no
+   reset and nothing loads them until the first FIFO word (so the pins
+   carry power-up or stale data for about 37 `tx_sclk` cycles). The other
+   74 watched signals stay known. The run shortens the power-on and LOS
+   counts and forces the PLL clocks, which the Icarus ECP5 models do not
+   drive. Not yet run: line coverage of the testbench (target 90 %) and the
+   smoke test on the synthesized netlist.
 6. The top-level testbench builds only the FPGA clock gate cell; the ASIC
    gate model is compared on the transmit core alone.
 7. Tandem-connection BIP-8 monitoring and injection (six levels) and the
