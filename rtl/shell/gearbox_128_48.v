@@ -32,8 +32,12 @@ module gearbox_128_48 (
                 underflow <= 1'b1;
         end
 
-    always @(posedge clk)
-        if (advance)
+    // reset to zero, so the line carries zeros until the first word
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            out_data <= 48'd0;
+            held <= 112'd0;
+        end else if (advance)
             case (phase)
                 3'd0: begin
                     out_data <= next_word[127:80];
