@@ -23,7 +23,7 @@ FPGA_RTL := $(FPGA_CELLS) $(CORE_RTL) $(SHELL_RTL)
 .PHONY: FORCE unit-stat test lint model-test decoder-tb bridge-tb trace-tb gate-tb tb synth pack pins crossings resets faults \
         icarus icarus-bad model pnr pnr-seeds long release clean
 
-test: lint model-test decoder-tb bridge-tb trace-tb gate-tb tb synth pack pins crossings resets faults
+test: lint model-test decoder-tb bridge-tb trace-tb gate-tb tb icarus synth pack pins crossings resets faults
 	@echo "make test: every stage passed"
 
 # lint

@@ -21,8 +21,8 @@ design review table (`design_review.rst`). Run records are in `runs/`.
     make test
 
 runs every CI stage: lint, the model's unit tests, the decoder lane, bridge,
-trace and clock gate testbenches, the top-level testbench, synthesis of the
-whole design, nextpnr's packer with the constraints, the pin and clock
+trace and clock gate testbenches, the top-level testbench, a four-state
+Icarus run of the top level after reset, synthesis of the whole design, nextpnr's packer with the constraints, the pin and clock
 check, the crossing list check, the netlist reset check and the planted
 faults. `.ci/run` runs the same stages one by one and ends with
 `N passed, M failed`. It needs Verilator, Yosys, nextpnr-ecp5 with the
@@ -37,7 +37,7 @@ Other targets, outside CI:
 | command | what it does |
 |---|---|
 | `make long` | more than 1,000 frames in the top-level testbench, the LOF alarm and the CI scenarios on three more seeds |
-| `make icarus` | four-state Icarus run of the top level after reset (about 80 s); `make icarus-bad` plants an unreset router state and must fail |
+| `make icarus-bad` | the four-state run with an unreset router state planted, which must fail |
 | `make model` | the Murphi models of the host protocol (installs Debian's `rumur`), about 10 minutes |
 | `make pnr` | place and route on the committed seed 1 with `ecppack`, figures in `build/pnr-1/summary.md` |
 | `make unit-stat` | resources of every unit from a synthesis that keeps the hierarchy |
@@ -56,11 +56,11 @@ Met:
 
 - The complete design places and routes on the LFE5U-85F-8 with the
   committed constraints, and `ecppack` writes its bitstream
-  (`runs/pnr-full.md`, commit 06f917b, seeds 1 to 4, 442 to 573 s a seed).
-  On the committed seed 1 and on seed 4 every clock is met: `core_clk`
-  71.6 MHz (60), `rx_sclk` 164.4 and `tx_sclk` 163.7 MHz (150), `mac_clk`
-  136.7 MHz (125), `rgmii_rxc` 144.5 MHz (125) and the gated injector
-  branch 150.7 MHz (60) on seed 1. nextpnr reports no hold violation, every
+  (`runs/pnr-full.md`, commit 9c8a3f0, seeds 1 to 4, 430 to 505 s a seed).
+  On the committed seed 1 and on seed 2 every clock is met: `core_clk`
+  70.6 MHz (60), `rx_sclk` 183.5 and `tx_sclk` 180.3 MHz (150), `mac_clk`
+  126.0 MHz (125), `rgmii_rxc` 143.9 MHz (125) and the gated injector
+  branch 145.7 MHz (60) on seed 1. nextpnr reports no hold violation, every
   crossing of `fpga/crossings.txt` is found after routing and is within its
   bound, and the paths between `core_clk` and the gated branch pass the run
   summary's setup and hold checks. nextpnr accepts PDPW16KD (DR-10).
@@ -82,6 +82,12 @@ Met:
   check of its GF inverter. The injector's clock gate gives identical
   outputs with the ASIC gate model, the FPGA gate cell and a wire
   (`make gate-tb`, DR-8).
+- In a four-state Icarus run of the top level, 75 signals (every output,
+  the domain resets, line control, core status, router, FIFO flags and
+  bridge) stay known from the release of their own domain's reset
+  (`make icarus`; `make icarus-bad` plants an unreset flop and fails). The
+  run found the transmit line data unknown for 247 ns after its reset, and
+  the gearbox now resets its output word.
 - Every unit meets its out-of-context target (a third above its clock):
   decoder lane 142.8 to 153.1 MHz and bank 122 MHz at 80 MHz, receive units
   110 to 310 MHz, transmit core 102.6 to 104.6 MHz, trace 129 to 142 MHz,
@@ -99,11 +105,11 @@ Met:
 
 Known issues:
 
-1. **Closure holds on two seeds of four.** At commit 06f917b seeds 2 and 3
-   miss `mac_clk` (93.9 and 112.5 MHz against 125) and seed 2 also
-   `tx_sclk` (141.0 MHz against 150) (`runs/pnr-full.md`). Their worst
-   paths have single routes of 3 to 4 ns inside the MAC, so the margin of
-   `mac_clk` depends on the placement, and each earlier commit passed or
+1. **Closure holds on two seeds of four, with little `mac_clk` margin.** At
+   commit 9c8a3f0 seeds 3 and 4 miss `mac_clk` (116.8 and 121.8 MHz against
+   125), and on seed 1 it passes by 0.062 ns (`runs/pnr-full.md`). The
+   worst `mac_clk` paths have single routes of 3 to 4 ns inside the MAC, so
+   the margin depends on the placement, and each earlier commit passed or
    missed `mac_clk` and `tx_sclk` on different seeds.
 2. nextpnr gives global routes no delay and models IOLOGIC with placeholder
    delays. Clock skew, the insertion delay of the core and receive reset
@@ -115,18 +121,14 @@ Known issues:
    clock to output, minimum pip delays, no hold time of the capturing flop).
 4. The design is a little smaller than the plan's estimate now: 48,445 LUT4
    and 1,758 CCU2C with the hierarchy kept (`make unit-stat`, commit
-   39e5e16) and 48,956 LUTs flat (commit 06f917b), against 50,900. Each
+   39e5e16) and 48,996 LUTs flat (commit 9c8a3f0), against 50,900. Each
    decoder lane is 1,671 LUT4 and 25 CCU2C (plan 1,900) and uses 1 EBR, so
    the design uses 103 EBRs (plan 128).
-5. `make icarus` fails: in the four-state run of the top level,
-   `line_tx_data` is unknown for 247 ns after the transmit line leaves
-   reset, because the output word and held bits of `gearbox_128_48` have no
-   reset and nothing loads them until the first FIFO word (so the pins
-   carry power-up or stale data for about 37 `tx_sclk` cycles). The other
-   74 watched signals stay known. The run shortens the power-on and LOS
-   counts and forces the PLL clocks, which the Icarus ECP5 models do not
-   drive. Not yet run: line coverage of the testbench (target 90 %) and the
-   smoke test on the synthesized netlist.
+5. Not yet run: line coverage of the testbench (target 90 %) and the smoke
+   test on the synthesized netlist. The four-state run of the top level
+   (`make icarus`) shortens the power-on and LOS counts and forces the PLL
+   clocks, which the Icarus ECP5 models do not drive, and watches control
+   signals and outputs only, not the data buses.
 6. The top-level testbench builds only the FPGA clock gate cell; the ASIC
    gate model is compared on the transmit core alone.
 7. Tandem-connection BIP-8 monitoring and injection (six levels) and the

@@ -8,8 +8,8 @@ static --router router2` with the committed constraints (no
 `--lpf-allow-unconstrained`), the pre-place floorplan `fpga/floorplan.py`,
 the pre-route script `scripts/pnr_pre_route.py`, the post-route measurements
 of `scripts/pnr_post.py`, the run summary `scripts/pnr_summary.py` and
-`ecppack`. A seed took 442 to 573 s in all, with four side by side. The
-figures below are from commit 06f917b unless a row names another commit.
+`ecppack`. A seed took 430 to 505 s in all, with four side by side. The
+figures below are from commit 9c8a3f0 unless a row names another commit.
 The bitstreams stay in `build/`.
 
 ## What made it route
@@ -23,7 +23,7 @@ in a band over the EBR rows at y = 70 and 82. The placer had filled exactly
 those two rows (104 sites) with the 103 EBRs, while the rows at y = 22 and
 46 stayed empty. The floorplan binds the 48 trace EBRs along the top row and
 spreads the 16 decoder buffers along the second, and every run since has
-routed to zero overuse in 107 to 300 s of routing.
+routed to zero overuse in 107 to 300 s of routing (110 to 142 s at 9c8a3f0).
 
 ## Resources
 
@@ -32,7 +32,7 @@ synthesis that keeps the hierarchy, so its totals are above the flat ones).
 
 | resource | used | available |
 |---|---|---|
-| TRELLIS_COMB (LUT4 and carry halves) | 50,253 | 83,640 (60 %) |
+| TRELLIS_COMB (LUT4 and carry halves) | 50,289 | 83,640 (60 %) |
 | TRELLIS_FF | 39,323 | 83,640 (47 %) |
 | DP16KD bels (42 DP16KD and 61 PDPW16KD) | 103 | 208 |
 | DCCA | 10 | 56 |
@@ -58,47 +58,50 @@ synthesis that keeps the hierarchy, so its totals are above the flat ones).
 
 The unit table comes from `python3 scripts/unit_table.py
 build/units/stat_units.txt ...` after `make unit-stat` at commit 39e5e16.
-Commit 06f917b changed only the FIFO read pointer (two more 10-bit
-registers a FIFO).
+Commits 06f917b and 9c8a3f0 changed only the FIFO read pointer (two more
+10-bit registers a FIFO) and the reset of the transmit gearbox.
 
 ## Clocks
 
 | clock | target MHz | seed 1 | setup slack seed 1 (ns) | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|---|
-| core_clk | 60.00 | 71.63 | 2.705 | 73.27 | 70.96 | 71.50 |
-| gated injector branch | 60.00 | 150.67 | 10.029 | 139.08 | 135.83 | 145.52 |
-| rx_sclk | 150.01 | 164.37 | 0.582 | 180.60 | 177.18 | 163.21 |
-| tx_sclk | 150.01 | 163.72 | 0.558 | **141.04** | 170.01 | 164.80 |
-| mac_clk | 125.00 | 136.69 | 0.684 | **93.95** | **112.49** | 126.81 |
-| rgmii_rxc | 125.00 | 144.49 | 1.079 | 145.16 | 141.64 | 144.24 |
-| osc_clk | 25.00 | 369.41 | 37.293 | 357.14 | 357.14 | 379.08 |
+| core_clk | 60.00 | 70.59 | 2.500 | 78.07 | 74.44 | 67.97 |
+| gated injector branch | 60.00 | 145.73 | 9.804 | 146.28 | 127.15 | 145.77 |
+| rx_sclk | 150.01 | 183.52 | 1.217 | 174.76 | 188.64 | 178.86 |
+| tx_sclk | 150.01 | 180.31 | 1.120 | 178.19 | 175.01 | 160.49 |
+| mac_clk | 125.00 | 125.98 | 0.062 | 132.82 | **116.81** | **121.83** |
+| rgmii_rxc | 125.00 | 143.88 | 1.050 | 126.42 | 139.82 | 139.80 |
+| osc_clk | 25.00 | 348.92 | 37.134 | 357.53 | 348.92 | 358.04 |
 
 From the nextpnr log of seed 1, the committed seed:
 
 ```
-Info:     iter=100 wires=982594 overused=0 overuse=0 archfail=0
-Info: Router2 time 143.78s
-Info: Max frequency for clock                  '$glbnet$tx_sclk': 163.72 MHz (PASS at 150.01 MHz)
-Info: Max frequency for clock                  '$glbnet$rx_sclk': 164.37 MHz (PASS at 150.01 MHz)
-Info: Max frequency for clock                 '$glbnet$core_clk': 71.63 MHz (PASS at 60.00 MHz)
-Info: Max frequency for clock                  '$glbnet$mac_clk': 136.69 MHz (PASS at 125.00 MHz)
+Info:     iter=85 wires=981381 overused=0 overuse=0 archfail=0
+Info: Router2 time 129.89s
+Info: Max frequency for clock                  '$glbnet$tx_sclk': 180.31 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock                  '$glbnet$rx_sclk': 183.52 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock                 '$glbnet$core_clk': 70.59 MHz (PASS at 60.00 MHz)
+Info: Max frequency for clock                  '$glbnet$mac_clk': 125.98 MHz (PASS at 125.00 MHz)
 ```
 
-Misses are in bold. Seeds 1 and 4 meet every clock, and seeds 2 and 3 miss
-`mac_clk` (seed 2 also `tx_sclk`). nextpnr reported no hold violation on
-any seed; it prints hold figures only for a violating path, so there is no
-hold slack to quote.
+Misses are in bold. Seeds 1 and 2 meet every clock, and seeds 3 and 4 miss
+`mac_clk`. On seed 1 `mac_clk` passes by 0.062 ns only. nextpnr reported
+no hold violation on any seed; it prints hold figures only for a violating
+path, so there is no hold slack to quote.
 
 Worst paths of seed 1, from the summary:
 
 | clock | ns | from | to |
 |---|---|---|---|
-| core_clk | 13.96 | decoder lane 15 report | analyzer counter step |
-| tx_sclk | 6.11 | transmit FIFO read enable | gearbox output word |
-| rx_sclk | 6.08 | receive gearbox hold enable | receive gearbox hold register |
-| mac_clk | 7.32 | MAC byte compares | MAC transmit state |
-| rgmii_rxc | 6.92 | receive frame start compare | receive frame start flag |
-| gated branch | 6.64 | injector mask plan | injector sequencer |
+| core_clk | 7.08 (half period) | transmit core word index | the injector gate's falling-edge enable flop |
+| tx_sclk | 5.55 | transmit FIFO read enable | a transmit line flop (name given by yosys) |
+| rx_sclk | 5.45 | lane 6 deskewed data | receive gearbox output word |
+| mac_clk | 7.94 | MAC byte position | a MAC transmit flop behind the byte compares |
+| rgmii_rxc | 6.95 | packet FIFO pointer synchronizer | packet FIFO pointer logic |
+| gated branch | 6.86 | injector mask plan | injector mask plan |
+
+The limiting `core_clk` path of seed 1 is the gate enable, which has half a
+period to reach its falling-edge flop (7.08 ns of 8.33 ns).
 
 ## Runs that led here
 
@@ -110,15 +113,15 @@ Worst paths of seed 1, from the summary:
 | 310adb7 | core and receive resets on global lines | none (mac_clk 120.5 and 121.4 on seeds 1 and 2, tx_sclk 141.6 and 149.4 on seeds 3 and 4) | crossings met |
 | 8cda82f | MAC byte compares against registered limits | none (tx_sclk 128.6 to 138.5 and mac_clk 102.5 to 122.0 on every seed, rx_sclk 147.8 on seed 3) | failed on the reset buffers, taken for gates |
 | 39e5e16 | the reset buffers no longer taken for gates | none (placements and figures identical to 8cda82f) | crossings and gate checks met |
-| 06f917b | FIFO read pointer after the next read kept in registers | 1 and 4, as in the table above | crossings and gate checks met |
+| 06f917b | FIFO read pointer after the next read kept in registers | 1 and 4 (seed 2: mac_clk 93.95, tx_sclk 141.04; seed 3: mac_clk 112.49) | crossings and gate checks met |
+| 9c8a3f0 | transmit gearbox output reset to zero | 1 and 2, as in the table above | crossings and gate checks met |
 
 Each change that the reports asked for (the gate's enable flop beside its
 DCCA, the two large resets on global lines, the MAC compares, the FIFO read
 pointer) fixed the path it aimed at, and each moved the placement, so the
-clocks with the least margin (`mac_clk`, `tx_sclk`) passed or missed from
-one commit to the next. At 06f917b the worst `tx_sclk` path of 39e5e16 (the
-read pointer incrementer in front of the empty compare) is gone, and the
-misses of seeds 2 and 3 are `mac_clk` paths inside the MAC with single
+clock with the least margin passed or missed from one commit to the next.
+Since 06f917b `tx_sclk` passes on every seed (160 to 180 MHz at 9c8a3f0),
+and the remaining misses are `mac_clk` paths inside the MAC with single
 routes of 3 to 4 ns. That is placement quality, so `mac_clk` keeps the
 least margin of any clock and is where closure work goes next.
 
@@ -129,19 +132,20 @@ after routing and is within its bound on all four seeds. Seed 1:
 
 | crossing | worst route ns | with 1.0 ns flop allowance | bound ns |
 |---|---|---|---|
-| injector_gate_enable (enable flop to DCCA CE) | 0.958 | 1.958 | 4.17 |
-| core_reset_global (reset flop to its DCCA) | 0.969 | 1.969 | 8.33 |
-| rx_reset_global | 1.740 | 2.740 | 3.33 |
-| delay_control (DELAYF LOADN and MOVE) | 2.962 | 3.962 | 33.3 |
-| training_enable | 2.100 | 3.100 | 6.67 |
-| rx_lane_delay | 1.413 | 2.413 | 6.67 |
-| clock_presence | 0.822 | 1.822 | 6.67 |
+| injector_gate_enable (enable flop to DCCA CE) | 0.811 | 1.811 | 4.17 |
+| core_reset_global (reset flop to its DCCA) | 1.246 | 2.246 | 8.33 |
+| rx_reset_global | 1.430 | 2.430 | 3.33 |
+| delay_control (DELAYF LOADN and MOVE) | 3.254 | 4.254 | 33.3 |
+| training_enable | 1.815 | 2.815 | 6.67 |
+| rx_lane_delay | 1.213 | 2.213 | 6.67 |
+| clock_presence | 0.724 | 1.724 | 6.67 |
 
-The other 22 are under 2.4 ns with the allowance against bounds of 6.67 ns
-or more, except the edge-clock RST (3.67 ns against 133 ns). nextpnr fed the gate's DCCA from the PLL output after the pre-route
+The other 22 are under 2.6 ns with the allowance against bounds of 6.67 ns
+or more, except the edge-clock RST and STOP (3.04 and 2.90 ns against
+133 ns). nextpnr fed the gate's DCCA from the PLL output after the pre-route
 script moved it, and timed `core_clk` and the gated branch as two unrelated
-clocks, so the summary checks them (seed 1): `core_clk` to the branch 13.27
-ns and back 8.15 ns against 16.17 ns, shortest paths 0.706 ns and 0.804 ns
+clocks, so the summary checks them (seed 1): `core_clk` to the branch 11.81
+ns and back 9.37 ns against 16.17 ns, shortest paths 0.706 ns and 0.951 ns
 against the 0.5 ns skew allowance.
 
 ## Answers for the design review
