@@ -28,9 +28,10 @@ faults. `.ci/run` runs the same stages one by one and ends with
 `N passed, M failed`. It needs Verilator, Yosys, nextpnr-ecp5 with the
 Trellis database, Icarus Verilog, g++ and Python 3, and installs the Debian
 packages of any that are missing. A clean run from a fresh clone, with an
-empty HOME, took 731 s on the development machine at commit 06f917b (13
+empty HOME, took 806 s on the development machine at commit 6add86d (14
 stages: decoder testbench 95 s, clock gate testbench 82 s, top-level
-testbench 123 s, flattened synthesis 186 s, planted faults 182 s).
+testbench 133 s, four-state run 70 s, flattened synthesis 186 s, planted
+faults 181 s).
 
 Other targets, outside CI:
 
