@@ -12,7 +12,10 @@ and the clock gate of the injector with the flow steps that time it. Those
 findings are CR-1 to CR-7. The SM and PM trail trace capture, the one-pass
 lane training with its ``TRAIN_RESULT`` copy and the snapshot position stamp
 (``SNAP_RX_ROWS`` and ``SNAP_TX_ROWS``) were reviewed in the same way once
-they had been added, which gave CR-8 to CR-11.
+they had been added, which gave CR-8 to CR-11. The tandem-connection change
+of release 1.1 was reviewed from the requirements, the plan and these
+documents before its RTL was written, which gave TC-1 and TC-2, and writing
+its specification showed TC-3 and TC-4.
 Every fix is part of the specification, and each row names the test or run
 that covers it.
 
@@ -314,6 +317,62 @@ that covers it.
        copies zeros and that the copy of an earlier read is kept.
      - No test yet.
 
+   * - TC-1
+     - The plan kept eight 48-bit injected-bit counters with snapshot copies
+       in the transmit core, about 650 LUTs against a growth of under a
+       tenth of the injector. Counting bits at the byte's insertion (word 0
+       of rows 1 to 3) also put them into a snapshot whose
+       ``SNAP_TX_ROWS`` excludes their row, so an exact placement in
+       traffic fails.
+     - major
+     - The transmit core keeps no counters. It reports the applied mask of
+       each position with the row that carries it, on ``bip_valid``, which
+       ``SNAP_TX_ROWS`` does not count, and the counters live in the
+       analyzer's counter memory.
+     - ``make unit-stat`` against release 1.0, and tb/top scenario
+       ``tcm_snapshot_rows`` (snapshots in rows 1 to 3 of injected frames,
+       every BIP-8 accounting counter exact at the stamped rows).
+   * - TC-2
+     - Injected BIP-8 bits had no frame-by-frame accounting. Counted
+       injection of 2 frames right after a core reset, a cable pull during
+       10 counted frames, a clear in continuous injection and a weight-17
+       miscorrection each left the transmitted and received counts unequal
+       with no register to say why.
+     - major
+     - An accounting entry per BIP-8 position and frame (MFAS modulo 4).
+       At the report of a frame's last row each position is matched,
+       mismatched or not compared, and overwritten pending entries count
+       as not compared. Injected bits equal the three outcomes plus the
+       pending bits at every snapshot, and a clear restarts the injected
+       count at the pending bits.
+     - tb/top scenarios ``tcm_counted_reset``, ``tcm_cable_pull``,
+       ``tcm_clear`` and ``tcm_miscorrection``, the balance exact at every
+       snapshot.
+   * - TC-3
+     - With the BIP-8 reports of a row on their own strobe, a snapshot
+       boundary could fall between a row's 16 codeword reports and its
+       BIP-8 reports. ``SNAP_TX_ROWS`` would then count the row while its
+       injected BIP-8 bits went to the next snapshot, and an exact compare
+       at the stamped row fails by one row's masks.
+     - major
+     - The ``bip_valid`` clocks follow the row's ``acct_valid`` clocks with
+       no gap, and the boundary waits for a clock with neither, so the
+       reports of one injector row fall on one side of it.
+     - tb/top scenario ``tcm_snapshot_rows``, and every exact compare of
+       the BIP-8 accounting counters.
+   * - TC-4
+     - ``RX_TCM_SELECT`` is sampled on word 0 of frame *k*, but the counts
+       are made at the report of its last row. If the counters used the
+       register there while the accounting used the sampled copy, a select
+       written between the two would count a level's BIP-8 errors while
+       its injected bits went to not compared, or the reverse.
+     - minor
+     - One select, sampled when word 0 of frame *k* leaves the decoder
+       bank, is carried to the report and used by the counters and the
+       accounting alike.
+     - tb/top scenario ``tcm_select_change`` (the select written in every
+       row of a frame, counters and accounting exact).
+
 
 The review found sound the rate arithmetic (1,020 of 1,088 core clocks,
 2,720 line clocks, the 8-to-3 gearbox and the 15 in 16 pacing), the frame,
@@ -329,3 +388,12 @@ output reads and lookups, the hand-over of the three root lists, the cases
 of L = 0, L above 8 and the DR-3 word, reset in mid-codeword, the inverter
 for all 256 inputs, and that every flop of the gated branch changes only
 while the gate enable is 1.
+
+The review of the tandem-connection change found sound the positions of the
+six fields and their BIP-8 bytes in frame words 255 and 510, the BIP-8 area
+and its placement in frame *i* + 2, the reuse of one BIP-8 with no level
+affecting another, the rule of frames *i* to *i* + 2 in frame, BEI values 0
+to 15 and BIAE, the word-0 sampling of the masks and selects, the transmit
+line and core resets, the counter memory that must deepen (24 counters
+against 19 free slots), the counter steps within a row's 255 clocks, the
+address space and the EBR count.

@@ -224,12 +224,23 @@ Port                    Dir   Width Meaning
 ``acct_valid``          out   1     one clock for each codeword reported
 ``acct_index``          out   8     ``{frame mod 4, row, lane}``, 2, 2 and 4 bits
 ``acct_count``          out   8     symbols injected into that codeword, 0 to 255
+``bip_valid``           out   1     one clock for each BIP-8 position reported
+``bip_index``           out   5     ``{frame mod 4, position}``, 2 and 3 bits
+``bip_mask``            out   8     mask applied at that position
 ======================= ===== ===== ==========================================================
 
 The 16 codewords of a row are reported on 16 consecutive clocks, lane 0
 first. Lane 0 is reported in the clock in which the last word of the row is
 on ``tx_data``. ``frame mod 4`` is the transmitted MFAS modulo 4. A symbol
 counts once however many of its bits were inverted.
+
+The BIP-8 positions of a row follow its codeword reports on consecutive
+clocks, ``bip_valid`` rising in the clock after the last ``acct_valid`` of
+the row: position 0 (SM) after row 1, positions 7, 6 and 5 (TCM6 to TCM4)
+after row 2, and positions 1, 4, 3 and 2 (PM, TCM3 to TCM1) after row 3, in
+that order. Row 4 reports none. Position *t* + 1 is TCM\ *t*.
+``bip_valid`` never falls in a clock with ``acct_valid``, and the analyzer
+takes a row's codeword and BIP-8 reports as one group.
 
 Scrambler
 ~~~~~~~~~
@@ -384,7 +395,8 @@ Range               Owner                 Contents
 0x00100 to 0x001FF  shell, trace          trace control
 0x01000 to 0x01FFF  core, receive         aligner, status, overhead and trail trace capture
 0x02000 to 0x0221F  core, analyzer        counters (snapshot)
-0x02400 to 0x02419  core, analyzer        injection accounting, payload and multiframe checks, snapshot position (snapshot)
+0x02400 to 0x0243F  core, analyzer        injection and BIP-8 accounting, payload and multiframe checks, snapshot position (snapshot)
+0x02600 to 0x0265F  core, analyzer        tandem-connection counters (snapshot)
 0x03000 to 0x030FF  core, transmit        frame generator control
 0x04000 to 0x04FFF  core, transmit        overhead template
 0x05000 to 0x050FF  core, injector        injector control
@@ -516,6 +528,11 @@ Address   Name               Access Reset Contents
                                           input, 32 bits, wrapping
 0x01006   ``RX_MFAS``        RO     0     MFAS of the last frame received in frame at
                                           the decoder input
+0x01007   ``RX_TCM_SELECT``  RW     0     bits 5:0, bit *t* - 1 monitors TCM\ *t*
+0x01008   ``TCM_STATUS``     RO     0     bits 5:0 BDI of TCM1 to TCM6, bit *t* - 1
+                                          for TCM\ *t*, and bits
+                                          ``[3t+7 : 3t+5]`` its STAT, of the last
+                                          frame counted
 0x01100+w ``OH_PRE``         RO     0     16 words, the 64 overhead bytes of the last
                                           in-frame frame before decoding, as latched
                                           by the last snapshot
@@ -580,6 +597,37 @@ c   Counter
 15  frames counted (total only)
 === ==========================================================================
 
+Tandem-connection counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counter *q* of TCM\ *t* (*t* = 1 to 6) is read at ``0x02600 + 16(t-1) +
+2q`` (bits 31:0) and the next address (bits 47:32 in bits 15:0), through the
+snapshot copy like the analyzer counters. Addresses with *q* from 4 to 7
+read 0.
+
+=== ==========================================================================
+q   Counter
+=== ==========================================================================
+0   BIP-8 bit errors
+1   errored frames, at least one BIP-8 bit in error
+2   remote BEI, values 1 to 8 added, 0 and 9 to 15 add nothing
+3   BIAE frames, BEI/BIAE = 1011
+=== ==========================================================================
+
+All four count with the report of the last row of frame *k*, and only for
+a level that ``RX_TCM_SELECT`` selected when word 0 of frame *k* left the
+decoder bank. Counters 0 and 1 compare the level's BIP-8 byte of frame *k*
+with the BIP-8 computed over frame *k* - 2 when frames *k* - 2 to *k* were
+all received in frame, as counters 13 and 14 do. Counters 2 and 3 take the
+status byte of frame *k* when frame *k* was received in frame on all its
+rows, which is the condition of counter 15.
+
+A write of ``RX_TCM_SELECT`` whose ``reg_valid`` at the core port falls in
+clock *c* applies to every frame whose word 0 leaves the decoder bank in
+clock *c* + 1 or later. ``TCM_STATUS`` is a live register. It is updated in
+the clock of the report of the last row of every frame that counter 15
+counts, for all six levels, and only a core reset clears it.
+
 Injection accounting
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -589,7 +637,8 @@ Symbol counts are sums of ``acct_count``. Counter 6 is the count of symbols
 in table entries still waiting for their report at the snapshot boundary. It
 is at most 65,280 (256 entries of 255), so its upper word reads 0. The
 snapshot position follows at 0x02418 and 0x02419, and addresses 0x0241A to
-0x0241F read 0.
+0x0241F read 0. The BIP-8 accounting counters follow at ``0x02420 + 2b``
+(see `BIP-8 accounting`_).
 
 === ==========================================================================
 a   Counter
@@ -620,6 +669,33 @@ nothing injected counts as one mismatched codeword. Every entry that the
 injector overwrites while it is still pending counts once in counter 9,
 also when its count is 0.
 
+BIP-8 accounting
+~~~~~~~~~~~~~~~~
+
+The BIP-8 accounting counters are 48 bits, read at ``0x02420 + 2b`` and the
+next address and latched by the same snapshot. Bit counts are numbers of set
+bits of ``bip_mask``. Counter 4 is at most 256 (32 entries of 8 bits), so its
+upper word reads 0. Addresses 0x0242C to 0x0243F read 0.
+
+=== ==========================================================================
+b   Counter
+=== ==========================================================================
+0   injected BIP-8 bits
+1   matched bits
+2   mismatched bits
+3   not-compared bits, overwritten pending entries included
+4   pending bits (written by the transmit core, not yet read or overwritten)
+5   mismatched positions
+=== ==========================================================================
+
+At every snapshot, counter 0 equals the sum of counters 1 to 4, and a clear
+restarts counter 0 at the pending bits. Once the transmitter has sent four
+frames with no mask applied, counter 4 is 0. Every position of a frame read
+in frame is counted in exactly one of matched, mismatched (with counter 5)
+and not compared. A position whose entry is not pending is classified with
+a mask of 0, so it adds no bits, and it adds one mismatched position when
+its received difference is not 0.
+
 Snapshot position
 ~~~~~~~~~~~~~~~~~
 
@@ -648,12 +724,13 @@ those 765 words, because they belong to no codeword, so ``SNAP_RX_ROWS`` is
 the number of ``rep_valid`` clocks of the bank since the core reset. An
 injector row is one group of 16 ``acct_valid`` clocks of ``otn_tx_core``
 (lanes 0 to 15 of one row), so ``SNAP_TX_ROWS`` is the number of
-``acct_valid`` clocks divided by 16.
+``acct_valid`` clocks divided by 16. The ``bip_valid`` clocks that follow a
+group belong to its injector row and are not counted.
 
 The boundary is one ``core_clk`` clock. Reports in the clocks before it are
 included, and a row report in the boundary clock itself belongs to the next
-snapshot, as it does in the counters. No ``acct_valid`` falls in a boundary
-clock, so a group of 16 is never split.
+snapshot, as it does in the counters. No ``acct_valid`` or ``bip_valid``
+falls in a boundary clock, so the group of an injector row is never split.
 
 A testbench counts the ``rep_valid`` clocks of the bank and the
 ``acct_valid`` clocks of the transmit core from the end of the core reset
@@ -664,7 +741,13 @@ row reports up to *n*, and accounting counters 0, 4 and 9 those of the
 injector rows up to *m*, in both cases from the last clear boundary on.
 Counter 0 starts there at the symbols then pending, and counter 6 holds the
 symbols pending at this boundary. Counter 15 and the SM and PM BIP-8
-counters of a frame count with the report of the frame's last row.
+counters of a frame count with the report of the frame's last row. The
+same holds for the BIP-8 accounting: counters 1, 2, 5 and the not-compared
+bits of positions read hold the reports up to *n*, counters 0 and the
+not-compared bits of overwritten entries the injector rows up to *m*,
+counter 0 starts at the bits then pending and counter 4 holds the bits
+pending at the boundary. The tandem-connection counters of a frame count
+with the report of its last row.
 Accounting counters 10 and 11 lag by one
 row: the payload bit errors and the MFAS error of a row are handed to the
 counters with the next row report, so at a boundary after report *n* they
@@ -790,17 +873,46 @@ Address   Name               Access Reset Contents
                                           the PM BIP-8
 0x03002   ``TX_FRAME_COUNT`` RO     0     frames sent since the core reset, 32 bits,
                                           wrapping
+0x03003   ``TX_TCM_SELECT``  RW     0     bits 5:0, bit *t* - 1 generates the BIP-8
+                                          of TCM\ *t*
+0x03004   ``TX_TCM_MASK_LOW``  RW   0     XOR on the BIP-8 of TCM1 (bits 7:0), TCM2
+                                          (15:8), TCM3 (23:16) and TCM4 (31:24)
+0x03005   ``TX_TCM_MASK_HIGH`` RW   0     XOR on the BIP-8 of TCM5 (bits 7:0) and
+                                          TCM6 (15:8)
+0x03006   ``TX_BIP_CTRL``    RW     0     bit 0 counted masks (else continuous)
+0x03007   ``TX_BIP_FRAMES``  RW     0     *N*, 32 bits, a write starts a counted run
+                                          of *N* frames
+0x03008   ``TX_BIP_LEFT``    RO     0     frames of the run not yet started, 32 bits
 0x04000   ``OH_TEMPLATE``    RW     X     frame *m* (MFAS) overhead byte *b* in word
                                           ``0x04000 + 16m + b div 4``
 ========= ================== ====== ===== ==========================================
 
 The generator always overwrites the FAS, MFAS and the SM and PM BIP-8
-positions of the template. ``TX_CTRL`` and ``TX_BIP_MASK`` are sampled on
-word 0 of each frame and apply to the whole frame. A write applies from the
-first frame whose word 0 is on ``tx_data`` 8 or more clocks after its
+positions of the template, and the BIP-8 position of every level that
+``TX_TCM_SELECT`` selects. ``TX_CTRL``, ``TX_BIP_MASK``, ``TX_TCM_SELECT``,
+both ``TX_TCM_MASK`` registers and ``TX_BIP_CTRL`` are sampled on word 0 of
+each frame and apply to the whole frame. A write applies from the first
+frame whose word 0 is on ``tx_data`` 8 or more clocks after its
 ``reg_valid`` at the core port. With ``TX_CTRL`` bit 0 clear the payload is
 zero, but the PRBS-31 sequence keeps running over the payload words, so it
 resumes at the position it would have had.
+
+The eight BIP-8 masks are ``TX_BIP_MASK`` and the two ``TX_TCM_MASK``
+registers. A frame carries them when ``TX_BIP_CTRL`` bit 0 is clear, or when
+it is set and the frame belongs to a counted run. A write of *N* to
+``TX_BIP_FRAMES`` starts a run of the *N* frames from the first frame that
+the rule above gives, and ``TX_BIP_LEFT`` is loaded with *N* in the clock
+after the write. That frame is the first that the generator starts after
+the load, because a write reaches the generator within 2 clocks and the
+generator starts a frame at least 6 clocks before its word 0 is on
+``tx_data``. Every frame that the generator starts takes one frame
+of the run and decrements ``TX_BIP_LEFT`` while it is above 0, in either
+mode, so the mode only decides whether the masks depend on the run. A frame's applied
+mask at a position is the mask byte when the frame carries the masks and
+the position is generated (SM, PM, or a level that ``TX_TCM_SELECT``
+selects), and 0 otherwise. The transmit core reports the applied masks on
+``bip_valid`` and keeps no BIP-8 counters of its own. ``TX_BIP_LEFT`` is 0
+after a core reset, so a counted run never survives one.
 
 Injector registers
 ~~~~~~~~~~~~~~~~~~
@@ -958,6 +1070,38 @@ either outcome is correct and a testbench must accept both.
    * - ``INJ_CTRL`` mode or mask selection changed mid-frame
      - The frame in progress is finished with the previous setting. The new
        one applies from the next frame start.
+   * - A BIP-8 mask, ``TX_TCM_SELECT`` or ``TX_BIP_CTRL`` written mid-frame
+     - The frame in progress keeps the values sampled on its word 0. The
+       new value applies from the first frame whose word 0 is on
+       ``tx_data`` 8 or more clocks after the write's ``reg_valid``.
+   * - ``TX_BIP_FRAMES`` written during a counted run
+     - The frames already started keep their masks. The old run ends and
+       the new one of *N* frames starts at the frame that the write rule
+       gives, so the frames between the write and that frame belong to
+       the old run while it lasts. A write of 0 ends the run there.
+   * - ``RX_TCM_SELECT`` written while a frame is received
+     - Each frame uses the select sampled when its word 0 left the decoder
+       bank, for its BIP-8 compare, its BEI and BIAE counts and its BIP-8
+       accounting, whenever its last row is reported.
+   * - Snapshot or clear and a BIP-8 report
+     - The ``bip_valid`` clocks of a row follow its ``acct_valid`` clocks
+       with no gap, and the boundary waits for a clock with neither, so a
+       row's codeword and BIP-8 reports fall on the same side of it. The
+       BIP-8 balance holds at every snapshot, and a clear restarts the
+       injected BIP-8 bits at the pending bits.
+   * - Core reset during a counted run or with BIP-8 entries pending
+     - The run ends (``TX_BIP_LEFT`` is 0 and the masks apply continuously
+       or not at all, by the reset value of ``TX_BIP_CTRL``), every entry
+       mark is cleared and every counter starts at 0. The transmit and
+       receive halves of the core share one reset, so they are never reset
+       apart.
+   * - Receive or transmit line reset alone (LOS, a cable pull, a
+       host-held line reset) during BIP-8 injection
+     - The core keeps running. Frames received out of frame are not
+       compared, their positions end as not compared when the transmit core
+       overwrites them, and the balance holds at every snapshot. After the
+       receiver is in frame again, a position is compared from the third
+       frame in frame on.
    * - Two writes of ``INJ_CTRL`` before the frame start that takes the first
      - A second write whose ``reg_valid`` is 7 or more clocks before word 0
        of that frame on ``tx_data`` replaces the first, and the frame uses

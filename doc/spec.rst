@@ -92,12 +92,13 @@ SM (TTI, BIP-8, status)     1       8 to 10       15.7.2.1     BIP-8 in column 9
 GCC0                        1       11 to 12      15.7.2.2     template
 OTU reserved                1       13 to 14      15.7.2.3     template
 ODU overhead                2 to 4  1 to 14       15.8.2       template, except the PM BIP-8
-TCM6                        2       5 to 7        15.8.2       template, BIP-8 in column 6
-TCM5                        2       8 to 10       15.8.2       template, BIP-8 in column 9
-TCM4                        2       11 to 13      15.8.2       template, BIP-8 in column 12
-TCM3                        3       1 to 3        15.8.2       template, BIP-8 in column 2
-TCM2                        3       4 to 6        15.8.2       template, BIP-8 in column 5
-TCM1                        3       7 to 9        15.8.2       template, BIP-8 in column 8
+TCM6                        2       5 to 7        15.8.2.2     BIP-8 in column 6 generated and
+                                                               checked when selected
+TCM5                        2       8 to 10       15.8.2.2     BIP-8 in column 9, as TCM6
+TCM4                        2       11 to 13      15.8.2.2     BIP-8 in column 12, as TCM6
+TCM3                        3       1 to 3        15.8.2.2     BIP-8 in column 2, as TCM6
+TCM2                        3       4 to 6        15.8.2.2     BIP-8 in column 5, as TCM6
+TCM1                        3       7 to 9        15.8.2.2     BIP-8 in column 8, as TCM6
 PM (TTI, BIP-8, status)     3       10 to 12      15.8.2.1     BIP-8 in column 11 generated and
                                                                checked
 OPU overhead                1 to 4  15 to 16      \-           template, inside the BIP-8 area
@@ -105,9 +106,10 @@ OPU payload                 1 to 4  17 to 3824    \-           PRBS-31 or zeros
 FEC parity                  1 to 4  3825 to 4080  Annex A      RS(255,239) parity
 =========================== ======= ============= ============ ====================================
 
-The tandem-connection fields are carried through the template and captured
-like every other overhead byte. Their BIP-8 is neither generated nor checked
-in this release.
+The TTI and status bytes of the tandem-connection fields come from the
+template and are captured like every other overhead byte. Their BIP-8 bytes
+are generated and checked level by level, as *Tandem connection monitoring*
+describes.
 
 Scrambling
 ~~~~~~~~~~
@@ -141,6 +143,66 @@ column 9 and row 3 column 11. The transmitter computes them after overhead
 insertion and before encoding. The receiver computes them on the decoded
 frame and compares them with the bytes received in frame *i* + 2. The error
 count of a frame is the number of differing bits, 0 to 8 for each BIP.
+
+Tandem connection monitoring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the six tandem-connection fields of ITU-T G.709, clause 15.8.2.2,
+holds three bytes: a TTI byte, a BIP-8 byte and a status byte whose bits 1
+to 4 carry BEI or BIAE, bit 5 BDI and bits 6 to 8 STAT (bit 1 is the most
+significant). All six fields sit in word 0 of rows 2 and 3, so they arrive
+on frame words 255 and 510.
+
+===== ============ ========================== ========================
+Level Frame word   Bytes of the word          Status byte bits
+===== ============ ========================== ========================
+TCM6  255          4 TTI, 5 BIP-8, 6 status   7:4 BEI/BIAE, 3 BDI,
+                                              2:0 STAT
+TCM5  255          7, 8, 9                    as TCM6
+TCM4  255          10, 11, 12                 as TCM6
+TCM3  510          0, 1, 2                    as TCM6
+TCM2  510          3, 4, 5                    as TCM6
+TCM1  510          6, 7, 8                    as TCM6
+===== ============ ========================== ========================
+
+Byte *b* of a word is bits ``[127-8b : 120-8b]``. The BIP-8 of every level
+covers the same bits as the PM BIP-8, columns 15 to 3824 of frame *i*, and
+is placed in frame *i* + 2. The generator and the analyzer therefore reuse
+the one BIP-8 that they compute for SM and PM. The tandem-connection fields
+lie outside the BIP-8 area, so a level that is generated, masked or
+corrupted never changes the BIP-8 of another level.
+
+The transmitter writes the computed BIP-8 of frame *i* - 2 into every level
+selected by ``TX_TCM_SELECT``, XORed with the level's mask. A level that is
+not selected carries its template byte, or zero with the template off, so a
+fixed or wrong byte can still be sent. The TTI and status bytes always come
+from the template frame selected by MFAS, which lets the host send BEI
+values, BIAE, BDI and STAT patterns over up to 256 frames. A mask applies to
+a generated level only.
+
+The eight BIP masks (SM, PM and TCM1 to TCM6) apply either continuously or
+to exactly *N* frames. With ``TX_BIP_CTRL`` bit 0 clear every frame carries
+the masks, as in release 1.0. With it set, a write of *N* to
+``TX_BIP_FRAMES`` starts a counted run, and only the *N* frames of the run
+carry them. The masks, the level select, the mode and the run are sampled on
+word 0 of each frame and hold for the whole frame. BIP injection is applied
+ahead of the encoders, so the FEC cannot remove it. Masks A and B of the
+injector act after the encoders and can still reach the tandem-connection
+bytes as symbol errors.
+
+The receiver compares, for every level selected by ``RX_TCM_SELECT``, the
+BIP-8 computed over frame *i* with the level's BIP-8 byte of frame *i* + 2,
+under the rule of the PM BIP-8 (frames *i* to *i* + 2 all in frame). The
+select is sampled when word 0 of frame *i* + 2 leaves the decoder bank. A
+level that is not selected counts nothing, because a far end that does not
+generate it would add up to 8 errors a frame. Per level, four 48-bit
+counters take the BIP-8 bit errors, the errored frames (at least one
+differing bit), the remote BEI and the BIAE frames. As ITU-T G.798 reads
+the BEI/BIAE bits, values 1 to 8 add their value to the BEI counter, 0 and
+9 to 15 add nothing, and 1011 counts one BIAE frame. BEI and BIAE are
+counted for every frame received in frame on all its rows, with no
+condition on the frames before it. BDI and STAT of the last such frame are
+status bits per level, kept for every level whether selected or not.
 
 Word format and line striping
 -----------------------------
@@ -449,7 +511,11 @@ bits), which is 2.3 x 10^8 a second, so it wraps after 14 days at the worst.
 The SM and PM BIP-8 are checked as described above. A comparison is made
 for frame *i* + 2 only when frames *i* to *i* + 2 were all received in
 frame. ``FRAME_COUNT`` counts the frames received in frame at the decoder
-input and counter 15 at its output.
+input and counter 15 at its output. The selected tandem-connection levels
+are monitored with the same rule, and their counters are kept in the
+counter memory beside the others. Every counter of a frame, the BIP-8,
+BEI and BIAE counts of every level included, is counted with the report of
+the frame's last row.
 The analyzer also keeps a multiframe counter locked to the received MFAS,
 which selects the frame of the accounting table, and checks the PRBS-31
 payload after correction. Their error counts and the rules by which they
@@ -519,13 +585,22 @@ the template frame selected by MFAS. Otherwise they are zero. The payload
 words carry PRBS-31 (x^31 + x^28 + 1, not inverted, seeded with all ones at
 reset) with ``TX_CTRL`` bit 0 set, 128 bits a word, first bit in bit 127. The
 sequence runs only over payload words, so it is continuous from frame to
-frame. The parity words are zero before encoding. ``TX_CTRL`` and
-``TX_BIP_MASK`` are sampled on word 0 of each frame.
+frame. The parity words are zero before encoding. ``TX_CTRL``, the BIP
+masks, ``TX_TCM_SELECT`` and the counted run are sampled on word 0 of each
+frame.
 
-The SM and PM BIP-8 of frame *i* are computed over its columns 15 to 3824
-after the overhead is inserted, and inserted in frame *i* + 2, each XORed with
-its byte of ``TX_BIP_MASK``. The first two frames after reset carry a BIP-8
-of zero, which no receiver compares because they have no earlier frames.
+The BIP-8 of frame *i* is computed over its columns 15 to 3824 after the
+overhead is inserted, and inserted in frame *i* + 2 as the SM and PM BIP-8
+and the BIP-8 of every selected tandem-connection level, each XORed with
+the mask that the frame applies to it. The first two frames after reset
+carry a BIP-8 of zero (XORed with the mask), which no receiver compares
+because they have no earlier frames.
+
+The generator passes the mask applied at each BIP-8 position to the
+injector with word 0 of the row that carries it, and the injector reports
+it with that row (see *Injection accounting*). A position's applied mask is
+its mask byte when the frame carries the masks and the position is
+generated, and zero otherwise. SM and PM are always generated.
 
 Encoders
 ~~~~~~~~
@@ -625,6 +700,51 @@ through the FIFOs, the gearboxes and the cable is under one frame, so the
 read comes 511 to 1,531 words after the write, while the entry is overwritten
 only 4,080 words after it. The expected miscorrection rate comes from the
 model alone.
+
+BIP-8 accounting
+~~~~~~~~~~~~~~~~
+
+Injected BIP-8 bits are accounted frame by frame, like injected symbols.
+The table holds one more entry per BIP-8 position and frame, 32 in all,
+indexed by the transmitted MFAS modulo 4 and the position (0 SM, 1 PM, and
+*t* + 1 for TCM\ *t*). Every frame writes every position, a mask of zero
+included, so an entry always belongs to the latest frame of its index. The
+transmit core keeps no count of its own. It writes the mask applied at each
+position, on a strobe of its own, directly after the 16 codeword reports of
+the row that carries the position: SM after row 1, TCM6 to TCM4 after row
+2, and PM and TCM3 to TCM1 after row 3.
+
+At the report of the last row of frame *k*, when that row was in frame, the
+analyzer reads the eight entries of the frame given by its multiframe
+counter modulo 4. A position is compared when frames *k* - 2 to *k* were all
+received in frame and the position is SM, PM or a level that
+``RX_TCM_SELECT`` selected for frame *k*. The received difference of a
+position is its BIP-8 byte in frame *k* XOR the BIP-8 computed over frame
+*k* - 2.
+
+============================ ==========================================================
+Outcome                      Condition
+============================ ==========================================================
+matched                      compared, and the received difference equals the mask
+mismatched                   compared, and the received difference differs from the mask
+not compared                 not compared, or overwritten by the transmit core while
+                             still pending
+============================ ==========================================================
+
+Each outcome adds the number of set bits of the mask. A mismatch also counts
+one mismatched position, so a BIP-8 error with no mask set still shows. An
+entry that holds no pending mask is classified with a mask of zero. At every
+snapshot the injected BIP-8 bits equal the matched, mismatched and
+not-compared bits plus the pending bits, and a clear restarts the injected
+count at the pending bits. Uncorrectable or miscorrected codewords in the
+BIP-8 area of frames *k* - 2 to *k*, and line errors on the BIP-8 byte
+itself, show as mismatches.
+
+An entry is written at the end of its row and read with the report of the
+frame's last row. For SM, the earliest, that report comes 1,276 + *T* words
+after the write, with *T* the loop delay of under one frame, so every entry
+is read less than 2,300 words after it is written and is overwritten only
+4,080 words after.
 
 Trace capture
 -------------
