@@ -21,7 +21,7 @@ endif
 FPGA_RTL := $(FPGA_CELLS) $(CORE_RTL) $(SHELL_RTL)
 
 .PHONY: FORCE unit-stat test lint model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb synth pack pins crossings resets faults \
-        icarus icarus-bad netlist netlist-bad model pnr pnr-seeds long coverage release ci-stages clean
+        icarus icarus-bad netlist netlist-bad model pnr pnr-seeds long coverage release ci-stages ci-chains clean
 
 CI_STAGES := lint model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb icarus synth pack pins crossings resets faults
 
@@ -31,6 +31,16 @@ test: $(CI_STAGES)
 # the stage list that .ci/run and the release run take
 ci-stages:
 	@echo $(CI_STAGES)
+
+# the same stages as chains that .ci/run starts side by side, one a line;
+# a chain named after "synth>" starts once the synthesis stage has ended
+ci-chains:
+	@echo "synth"
+	@echo "synth>pack,pins,crossings,resets"
+	@echo "synth>faults"
+	@echo "tb"
+	@echo "lint,model-test,decoder-tb,bridge-tb,trace-tb"
+	@echo "gate-tb,tti-tb,cells-tb,icarus"
 
 # lint
 
