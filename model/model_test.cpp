@@ -1032,6 +1032,482 @@ void test_tti_change_flag(Checker& check, bool bad)
                  "reset clears the copies and flags");
 }
 
+int template_byte(int row, int column) { return (row - 1) * overhead_columns + column - 1; }
+
+void test_tcm_positions(Checker& check, bool bad)
+{
+    // ITU-T G.709 clause 15.8.2.2, the TTI, BIP-8 and status columns of each level
+    struct Field {
+        int level;
+        int row;
+        int first_column;
+        int word;
+        int first_byte;
+    };
+    std::vector<Field> fields = {
+        {1, 3, 7, 510, 6},  {2, 3, 4, 510, 3}, {3, 3, 1, 510, 0},
+        {4, 2, 11, 255, 10}, {5, 2, 8, 255, 7}, {6, 2, 5, 255, 4},
+    };
+
+    // the misreading that numbers the row 3 levels from the left
+    if (bad)
+        std::swap(fields[0].level, fields[2].level);
+
+    for (const Field& field : fields) {
+        int t = field.level;
+        std::string name = "tcm" + std::to_string(t);
+        check.expect(bip_position_row(t + 1) == field.row, name + " row");
+        check.expect(tcm_tti_column(t) == field.first_column, name + " tti column");
+        check.expect(bip_position_column(t + 1) == field.first_column + 1, name + " bip-8 column");
+        check.expect(tcm_status_column(t) == field.first_column + 2, name + " status column");
+        check.expect(byte_index(field.row, field.first_column + 1) == field.word * word_bytes + field.first_byte + 1,
+                     name + " bip-8 byte of frame word " + std::to_string(field.word));
+    }
+    check.expect(bip_position_row(0) == 1 && bip_position_column(0) == 9, "sm bip-8 at row 1 column 9");
+    check.expect(bip_position_row(1) == 3 && bip_position_column(1) == 11, "pm bip-8 at row 3 column 11");
+    check.expect(bip_position_column(bip_positions) == 0 && tcm_status_column(0) == 0, "no position outside 0 to 7");
+
+    // bits 1 to 4 bei/biae, bit 5 bdi, bits 6 to 8 stat, bit 1 the msb
+    check.expect(status_bdi(0x08) == 1 && status_bdi(0xf7) == 0, "bdi is bit 3");
+    check.expect(status_stat(0x05) == 5 && status_stat(0xf8) == 0, "stat is bits 2:0");
+}
+
+void test_bei_biae(Checker& check, bool bad)
+{
+    const std::array<int, 16> bei = {0, 1, 2, 3, 4, 5, 6, 7, 8, 0, 0, 0, 0, 0, 0, 0};
+    std::array<int, 16> reference = bei;
+
+    // a receiver that adds every value
+    if (bad)
+        for (int value = 9; value < 16; ++value)
+            reference[value] = value;
+
+    for (int value = 0; value < 16; ++value)
+        for (int low : {0x0, 0x8, 0x7, 0xf}) {
+            u8 status = static_cast<u8>(value << 4 | low);
+            check.expect(bei_value(status) == reference[value], "bei of " + std::to_string(value));
+            check.expect(biae(status) == (value == 0xb), "biae of " + std::to_string(value));
+        }
+}
+
+struct TcmRun {
+    std::vector<TxFrame> sent;
+    std::vector<BipCheck> checks;
+};
+
+TcmRun run_tcm_frames(TxGenerator& tx, int frames)
+{
+    TcmRun run;
+    BipMonitor monitor;
+    for (int f = 0; f < frames; ++f) {
+        run.sent.push_back(tx.next());
+        run.checks.push_back(monitor.push(rx_decode(run.sent.back().scrambled).corrected));
+    }
+    return run;
+}
+
+std::array<int, bip_positions> received_errors(const BipCheck& bip)
+{
+    std::array<int, bip_positions> errors{};
+    errors[0] = bip.sm_errors;
+    errors[1] = bip.pm_errors;
+    for (int t = 1; t <= tcm_levels; ++t)
+        errors[t + 1] = bip.tcm[t - 1].errors;
+    return errors;
+}
+
+void test_tcm_generation(Checker& check, bool bad)
+{
+    const std::array<u8, bip_positions> masks = {0x7f, 0xff, 0x01, 0x03, 0x07, 0x0f, 0x1f, 0x3f};
+    std::array<u8, bip_positions> expected_masks = masks;
+
+    // the levels taken in the order of the frame bytes
+    if (bad)
+        std::reverse(expected_masks.begin() + 2, expected_masks.end());
+
+    // each position masked alone with every level generated
+    int crossed = 0;
+    for (int position = 0; position < bip_positions; ++position) {
+        TxGenerator tx;
+        tx.config.tcm_select = 0x3f;
+        if (position == 0)
+            tx.config.sm_bip_mask = masks[0];
+        else if (position == 1)
+            tx.config.pm_bip_mask = masks[1];
+        else
+            tx.config.tcm_bip_mask[position - 2] = masks[position];
+        TcmRun run = run_tcm_frames(tx, 4);
+        for (int f = 2; f < 4; ++f) {
+            std::array<int, bip_positions> errors = received_errors(run.checks[f]);
+            for (int p = 0; p < bip_positions; ++p) {
+                int expected = p == position ? popcount(expected_masks[p]) : 0;
+                crossed += errors[p] != expected;
+            }
+            for (const TcmCheck& tcm : run.checks[f].tcm)
+                crossed += !tcm.compared;
+        }
+    }
+    check.expect(crossed == 0, "a mask at one position shows there alone, " + std::to_string(crossed) + " misses");
+
+    // some levels generated, distinct masks, overhead from the template
+    std::mt19937 rng(17);
+    TxGenerator tx;
+    tx.config.use_template = true;
+    for (auto& frame : tx.overhead_template)
+        for (auto& byte : frame)
+            byte = static_cast<u8>(rng());
+    const std::uint8_t select = 0x2d;
+    tx.config.tcm_select = select;
+    tx.config.sm_bip_mask = masks[0];
+    tx.config.pm_bip_mask = masks[1];
+    for (int t = 1; t <= tcm_levels; ++t)
+        tx.config.tcm_bip_mask[t - 1] = masks[t + 1];
+    TcmRun run = run_tcm_frames(tx, 6);
+
+    for (int f = 0; f < 6; ++f) {
+        const TxFrame& sent = run.sent[f];
+        const BipCheck& bip = run.checks[f];
+        const auto& overhead = tx.overhead_template[sent.mfas];
+        std::string frame = " in frame " + std::to_string(f);
+        check.expect(bip.valid == (f >= 2), "compared from frame 2 on" + frame);
+        for (int t = 1; t <= tcm_levels; ++t) {
+            bool selected = (select >> (t - 1)) & 1;
+            int row = bip_position_row(t + 1);
+            int column = bip_position_column(t + 1);
+            const TcmCheck& tcm = bip.tcm[t - 1];
+            std::string level = "tcm" + std::to_string(t) + frame;
+            check.expect(sent.applied_mask[t + 1] == (selected ? masks[t + 1] : 0), level + " applied mask");
+            check.expect(tcm.compared == bip.valid, level + " compared like sm and pm");
+            check.expect(tcm.received == sent.plain[byte_index(row, column)], level + " received byte");
+            check.expect(tcm.status == overhead[template_byte(row, tcm_status_column(t))], level + " status from template");
+            check.expect(sent.plain[byte_index(row, tcm_tti_column(t))] == overhead[template_byte(row, tcm_tti_column(t))],
+                         level + " tti from template");
+            if (!selected)
+                check.expect(tcm.received == overhead[template_byte(row, column)], level + " keeps the template byte");
+            else if (bip.valid)
+                check.expect(tcm.errors == popcount(expected_masks[t + 1]), level + " errors equal the mask bits");
+        }
+        if (bip.valid)
+            check.expect(bip.sm_errors == popcount(expected_masks[0]) && bip.pm_errors == popcount(expected_masks[1]),
+                         "sm and pm errors" + frame);
+    }
+
+    // release 1.0 frames with no level selected and the template off
+    TxGenerator plain;
+    plain.config.tcm_bip_mask = {0xff, 0xff, 0xff, 0xff, 0xff, 0xff};
+    int nonzero = 0;
+    for (int f = 0; f < 3; ++f) {
+        TxFrame sent = plain.next();
+        for (int t = 1; t <= tcm_levels; ++t) {
+            int row = bip_position_row(t + 1);
+            for (int column = tcm_tti_column(t); column <= tcm_status_column(t); ++column)
+                nonzero += sent.plain[byte_index(row, column)] != 0;
+            nonzero += sent.applied_mask[t + 1] != 0;
+        }
+    }
+    check.expect(nonzero == 0, "levels not selected stay zero without the template");
+}
+
+void test_bip_counted_run(Checker& check, bool bad)
+{
+    TxGenerator tx;
+    tx.config.bip_counted = true;
+    tx.config.tcm_select = 0x3f;
+    tx.config.sm_bip_mask = 0x11;
+    tx.config.pm_bip_mask = 0x22;
+    tx.config.tcm_bip_mask = {0x01, 0x02, 0x04, 0x08, 0x10, 0x20};
+    const std::array<u8, bip_positions> masks = {0x11, 0x22, 0x01, 0x02, 0x04, 0x08, 0x10, 0x20};
+
+    std::vector<bool> masked;
+    std::vector<std::uint32_t> left;
+    std::array<u8, 2> history{};
+    int wrong_bytes = 0;
+    auto step = [&](int count) {
+        for (int i = 0; i < count; ++i) {
+            TxFrame sent = tx.next();
+            masked.push_back(sent.bip_masks_on);
+            left.push_back(tx.bip_frames_left());
+            for (int p = 0; p < bip_positions; ++p) {
+                u8 applied = sent.bip_masks_on ? masks[p] : 0;
+                wrong_bytes += sent.applied_mask[p] != applied;
+                wrong_bytes += sent.plain[byte_index(bip_position_row(p), bip_position_column(p))] != (history[0] ^ applied);
+            }
+            history = {history[1], bip8(sent.plain)};
+        }
+    };
+
+    // a run of 3
+    step(2);
+    tx.start_bip_run(3);
+    check.expect(tx.bip_frames_left() == 3, "left loaded with the run");
+    step(5);
+    std::vector<bool> expected = {false, false, true, true, true, false, false};
+    std::vector<std::uint32_t> expected_left = {0, 0, 2, 1, 0, 0, 0};
+
+    // an overlong run from a count that stops one late
+    if (bad) {
+        expected[5] = true;
+        expected_left[4] = 1;
+    }
+    check.expect(masked == expected, "exactly 3 frames of a run of 3 masked");
+    check.expect(left == expected_left, "left counts down by one a frame");
+
+    // a restart mid-run replaces what is left
+    masked.clear();
+    left.clear();
+    tx.start_bip_run(4);
+    step(2);
+    tx.start_bip_run(3);
+    check.expect(tx.bip_frames_left() == 3, "a restart mid-run loads the new count");
+    step(4);
+    check.expect(masked == std::vector<bool>({true, true, true, true, true, false}), "2 frames of the old run and 3 of the new");
+    check.expect(left == std::vector<std::uint32_t>({3, 2, 2, 1, 0, 0}), "left after the restart");
+
+    // a write of 0 ends the run, and reset ends it too
+    masked.clear();
+    tx.start_bip_run(5);
+    step(1);
+    tx.start_bip_run(0);
+    step(2);
+    check.expect(masked == std::vector<bool>({true, false, false}), "a write of 0 ends the run");
+    tx.start_bip_run(7);
+    tx.reset();
+    history = {};
+    check.expect(tx.bip_frames_left() == 0, "reset ends the run");
+
+    // continuous masks while the run still counts down
+    masked.clear();
+    left.clear();
+    tx.config.bip_counted = false;
+    tx.start_bip_run(2);
+    step(3);
+    check.expect(masked == std::vector<bool>({true, true, true}), "continuous mode masks every frame");
+    check.expect(left == std::vector<std::uint32_t>({1, 0, 0}), "a run counts down in continuous mode");
+    tx.config.bip_counted = true;
+    masked.clear();
+    step(1);
+    check.expect(masked == std::vector<bool>({false}), "counted mode after the run masks nothing");
+    check.expect(wrong_bytes == 0, "bip-8 bytes carry the applied masks, " + std::to_string(wrong_bytes) + " wrong");
+}
+
+struct AccountingReference {
+    std::array<std::array<std::pair<u8, bool>, bip_positions>, 4> table{};
+    BipAccountingCounters counters;
+    bool lose_overwrites = false;
+
+    void write(int frame, int position, u8 mask)
+    {
+        auto& entry = table[frame][position];
+        if (entry.second && !lose_overwrites) {
+            counters.not_compared += popcount(entry.first);
+            counters.pending -= popcount(entry.first);
+        }
+        if (entry.second && lose_overwrites)
+            counters.pending -= popcount(entry.first);
+        entry = {mask, true};
+        counters.injected += popcount(mask);
+        counters.pending += popcount(mask);
+    }
+
+    void read(int frame, const std::array<bool, bip_positions>& compared, const std::array<u8, bip_positions>& difference)
+    {
+        for (int p = 0; p < bip_positions; ++p) {
+            auto& entry = table[frame][p];
+            int mask = entry.second ? entry.first : 0;
+            counters.pending -= popcount(mask);
+            entry.second = false;
+            if (!compared[p])
+                counters.not_compared += popcount(mask);
+            else if (difference[p] == mask)
+                counters.matched += popcount(mask);
+            else {
+                counters.mismatched += popcount(mask);
+                ++counters.mismatched_positions;
+            }
+        }
+    }
+};
+
+bool same_counters(const BipAccountingCounters& a, const BipAccountingCounters& b)
+{
+    return a.injected == b.injected && a.matched == b.matched && a.mismatched == b.mismatched &&
+           a.not_compared == b.not_compared && a.mismatched_positions == b.mismatched_positions &&
+           a.pending == b.pending;
+}
+
+void test_bip_accounting(Checker& check, bool bad)
+{
+    // single cases
+    BipAccounting table;
+    std::array<bool, bip_positions> all{};
+    all.fill(true);
+    std::array<bool, bip_positions> skipped{};
+    std::array<u8, bip_positions> none{};
+    table.write(1, 3, 0x0f);
+    table.write(1, 3, 0x03);
+    check.expect(table.counters().not_compared == 4 && table.counters().pending == 2,
+                 "overwrite of a pending entry is not compared");
+    std::array<u8, bip_positions> difference{};
+    difference[3] = 0x03;
+    difference[5] = 0x40;
+    table.read(1, all, difference);
+    check.expect(table.counters().matched == 2 && table.counters().mismatched == 0, "received difference equal to the mask");
+    check.expect(table.counters().mismatched_positions == 1, "error without a mask is one mismatched position");
+    table.read(1, all, difference);
+    check.expect(table.counters().matched == 2 && table.counters().mismatched == 0 &&
+                     table.counters().mismatched_positions == 3,
+                 "an entry read twice counts a mask of 0");
+    table.write(2, 0, 0xff);
+    table.clear();
+    check.expect(table.counters().injected == 8 && table.counters().pending == 8 && table.counters().not_compared == 0,
+                 "clear restarts injected at the pending bits");
+    table.read(2, skipped, none);
+    check.expect(table.counters().not_compared == 8 && table.counters().pending == 0, "not compared bits of a read");
+
+    // random writes, reads, overwrites and clears against a reference
+    std::mt19937 rng(2024);
+    BipAccounting model;
+    AccountingReference reference;
+    reference.lose_overwrites = bad;
+    int unbalanced = 0;
+    int differ = 0;
+    int overwrites = 0;
+    for (int step = 0; step < 20000; ++step) {
+        int action = static_cast<int>(rng() % 16);
+        int frame = static_cast<int>(rng() % 4);
+        if (action < 10) {
+            int position = static_cast<int>(rng() % bip_positions);
+            u8 mask = rng() % 3 ? static_cast<u8>(rng()) : 0;
+            overwrites += reference.table[frame][position].second;
+            model.write(frame, position, mask);
+            reference.write(frame, position, mask);
+        } else if (action < 15) {
+            std::array<bool, bip_positions> compared{};
+            std::array<u8, bip_positions> received{};
+            for (int p = 0; p < bip_positions; ++p) {
+                compared[p] = rng() % 4 != 0;
+                const auto& entry = reference.table[frame][p];
+                received[p] = entry.second ? entry.first : 0;
+                if (rng() % 8 == 0)
+                    received[p] ^= static_cast<u8>(1u << (rng() % 8));
+            }
+            model.read(frame, compared, received);
+            reference.read(frame, compared, received);
+        } else {
+            model.clear();
+            std::uint64_t pending = reference.counters.pending;
+            reference.counters = {};
+            reference.counters.injected = pending;
+            reference.counters.pending = pending;
+        }
+
+        const BipAccountingCounters& c = model.counters();
+        unbalanced += c.injected != c.matched + c.mismatched + c.not_compared + c.pending;
+        const BipAccountingCounters& r = reference.counters;
+        unbalanced += r.injected != r.matched + r.mismatched + r.not_compared + r.pending;
+        differ += !same_counters(c, r);
+    }
+    check.expect(overwrites > 1000, "the sequence overwrites pending entries");
+    check.expect(unbalanced == 0, "injected equals matched, mismatched, not compared and pending, " +
+                                      std::to_string(unbalanced) + " steps off");
+    check.expect(differ == 0, "counters follow the reference, " + std::to_string(differ) + " steps differ");
+    model.reset();
+    check.expect(same_counters(model.counters(), BipAccountingCounters{}), "reset zeroes every counter");
+}
+
+void test_tcm_counters(Checker& check, bool bad)
+{
+    std::mt19937 rng(5);
+    TxGenerator tx;
+    tx.config.use_template = true;
+    for (auto& frame : tx.overhead_template)
+        for (auto& byte : frame)
+            byte = static_cast<u8>(rng());
+    tx.overhead_template[3][template_byte(2, tcm_status_column(5))] = 0xb5;
+    const std::uint8_t select = 0x1a;
+    tx.config.tcm_select = 0x3f;
+    tx.config.bip_counted = true;
+    tx.config.sm_bip_mask = 0x03;
+    tx.config.tcm_bip_mask = {0x01, 0x03, 0x07, 0x0f, 0x1f, 0x3f};
+    tx.start_bip_run(5);
+
+    // a receiver that ignores its select
+    std::uint8_t monitored = bad ? 0x3f : select;
+
+    const int frames = 8;
+    BipMonitor monitor;
+    AnalyzerCounters counters;
+    BipAccounting accounting;
+    std::array<TcmCounters, tcm_levels> expected{};
+    std::uint64_t masked_bits = 0;
+    for (int f = 0; f < frames; ++f) {
+        TxFrame sent = tx.next();
+        for (int p = 0; p < bip_positions; ++p)
+            accounting.write(sent.mfas & 3, p, sent.applied_mask[p]);
+
+        // an error that the decoder leaves in the tcm4 byte
+        RxFrame received = rx_decode(sent.scrambled);
+        u8 line_error = f == 4 ? 0x80 : 0;
+        received.corrected[byte_index(bip_position_row(5), bip_position_column(5))] ^= line_error;
+        BipCheck bip = monitor.push(received.corrected);
+        counters.count(received, bip, monitored);
+
+        std::array<bool, bip_positions> compared{};
+        std::array<u8, bip_positions> difference{};
+        compared[0] = compared[1] = bip.valid;
+        difference[0] = bip.sm_expected ^ bip.sm_received;
+        difference[1] = bip.pm_expected ^ bip.pm_received;
+        for (int t = 1; t <= tcm_levels; ++t) {
+            const TcmCheck& tcm = bip.tcm[t - 1];
+            compared[t + 1] = tcm.compared && ((select >> (t - 1)) & 1);
+            difference[t + 1] = tcm.expected ^ tcm.received;
+        }
+        accounting.read(received.mfas & 3, compared, difference);
+
+        for (int t = 1; t <= tcm_levels; ++t) {
+            if (!((select >> (t - 1)) & 1))
+                continue;
+            u8 difference = sent.applied_mask[t + 1] ^ (t == 4 ? line_error : 0);
+            int errors = f >= 2 ? popcount(difference) : 0;
+            u8 status = tx.overhead_template[sent.mfas][template_byte(bip_position_row(t + 1), tcm_status_column(t))];
+            expected[t - 1].bip_errors += errors;
+            expected[t - 1].errored_frames += errors > 0;
+            expected[t - 1].bei += bei_value(status);
+            expected[t - 1].biae_frames += biae(status);
+            if (f >= 2)
+                masked_bits += popcount(sent.applied_mask[t + 1]);
+        }
+        if (f >= 2)
+            masked_bits += popcount(sent.applied_mask[0]) + popcount(sent.applied_mask[1]);
+
+        std::uint32_t status = 0;
+        for (int t = 1; t <= tcm_levels; ++t) {
+            u8 byte = tx.overhead_template[sent.mfas][template_byte(bip_position_row(t + 1), tcm_status_column(t))];
+            status |= static_cast<std::uint32_t>((byte >> 3) & 1) << (t - 1);
+            status |= static_cast<std::uint32_t>(byte & 7) << (3 * t + 5);
+        }
+        check.expect(tcm_status_word(bip) == status, "tcm status of frame " + std::to_string(f));
+    }
+
+    for (int t = 1; t <= tcm_levels; ++t) {
+        const TcmCounters& got = counters.tcm[t - 1];
+        const TcmCounters& want = expected[t - 1];
+        std::string level = "tcm" + std::to_string(t);
+        check.expect(got.bip_errors == want.bip_errors && got.errored_frames == want.errored_frames,
+                     level + " bip-8 errors " + std::to_string(got.bip_errors) + ", " + std::to_string(want.bip_errors) +
+                         " expected");
+        check.expect(got.bei == want.bei && got.biae_frames == want.biae_frames, level + " bei and biae");
+    }
+    check.expect(expected[4].biae_frames > 0, "a biae frame sent on tcm5");
+
+    // frames 0 and 1 are not compared
+    const BipAccountingCounters& c = accounting.counters();
+    check.expect(c.mismatched_positions == 1 && c.mismatched == 4, "line error on the tcm4 byte mismatches");
+    check.expect(c.matched + c.mismatched == masked_bits, "compared bits are the masked bits of frames 2 to 7");
+    check.expect(c.injected == c.matched + c.mismatched + c.not_compared + c.pending && c.pending == 0,
+                 "accounting balance with nothing pending");
+}
+
 struct Test {
     const char* name;
     std::function<void(Checker&, bool)> run;
@@ -1063,6 +1539,12 @@ int main(int argc, char** argv)
         {"tti_byte_change", test_tti_byte_change},
         {"tti_out_of_frame", test_tti_out_of_frame},
         {"tti_change_flag", test_tti_change_flag},
+        {"tcm_byte_positions", test_tcm_positions},
+        {"tcm_bei_and_biae", test_bei_biae},
+        {"tcm_generate_and_monitor", test_tcm_generation},
+        {"bip_counted_run", test_bip_counted_run},
+        {"bip_accounting_balance", test_bip_accounting},
+        {"tcm_counters_and_accounting", test_tcm_counters},
     };
 
     int passed = 0;

@@ -359,6 +359,53 @@ u8 bip8(const Frame& frame)
     return parity;
 }
 
+int bip_position_row(int position)
+{
+    if (position == 0)
+        return sm_bip_row;
+    if (position == 1)
+        return pm_bip_row;
+    if (position >= 2 && position <= 4)
+        return 3;
+    if (position >= 5 && position < bip_positions)
+        return 2;
+    return 0;
+}
+
+int bip_position_column(int position)
+{
+    int level = position - 1;
+    if (position == 0)
+        return sm_bip_column;
+    if (position == 1)
+        return pm_bip_column;
+    if (level >= 1 && level <= 3)
+        return 3 * (3 - level) + 2;
+    if (level >= 4 && level <= tcm_levels)
+        return 3 * (6 - level) + 6;
+    return 0;
+}
+
+int tcm_tti_column(int level)
+{
+    int column = bip_position_column(level + 1);
+    return level >= 1 && level <= tcm_levels ? column - 1 : 0;
+}
+
+int tcm_status_column(int level)
+{
+    int column = bip_position_column(level + 1);
+    return level >= 1 && level <= tcm_levels ? column + 1 : 0;
+}
+
+int bei_value(u8 status)
+{
+    int value = status >> 4;
+    return value >= 1 && value <= 8 ? value : 0;
+}
+
+bool biae(u8 status) { return status >> 4 == 0xb; }
+
 void SymbolErrorGenerator::load(std::uint32_t seed, std::uint32_t rate_threshold)
 {
     for (int j = 0; j < word_bytes; ++j)
@@ -433,7 +480,10 @@ void TxGenerator::reset()
     frame_number = 0;
     payload = Prbs31{};
     bip_history = {};
+    run_left = 0;
 }
+
+void TxGenerator::start_bip_run(std::uint32_t frames) { run_left = frames; }
 
 TxFrame TxGenerator::next()
 {
@@ -458,10 +508,30 @@ TxFrame TxGenerator::next()
             plain[byte_index(row, column)] = config.prbs_payload ? value : 0;
         }
 
-    out.sm_bip = bip_history[0] ^ config.sm_bip_mask;
-    out.pm_bip = bip_history[0] ^ config.pm_bip_mask;
-    plain[byte_index(sm_bip_row, sm_bip_column)] = out.sm_bip;
-    plain[byte_index(pm_bip_row, pm_bip_column)] = out.pm_bip;
+    // a frame takes one frame of the run in either mode
+    out.bip_masks_on = !config.bip_counted || run_left > 0;
+    if (run_left > 0)
+        --run_left;
+
+    std::array<bool, bip_positions> generated{};
+    std::array<u8, bip_positions> masks{};
+    generated[0] = generated[1] = true;
+    masks[0] = config.sm_bip_mask;
+    masks[1] = config.pm_bip_mask;
+    for (int level = 1; level <= tcm_levels; ++level) {
+        generated[level + 1] = (config.tcm_select >> (level - 1)) & 1;
+        masks[level + 1] = config.tcm_bip_mask[level - 1];
+    }
+
+    for (int position = 0; position < bip_positions; ++position) {
+        if (!generated[position])
+            continue;
+        out.applied_mask[position] = out.bip_masks_on ? masks[position] : 0;
+        plain[byte_index(bip_position_row(position), bip_position_column(position))] =
+            bip_history[0] ^ out.applied_mask[position];
+    }
+    out.sm_bip = bip_history[0] ^ out.applied_mask[0];
+    out.pm_bip = bip_history[0] ^ out.applied_mask[1];
 
     bip_history = {bip_history[1], bip8(plain)};
 
@@ -529,10 +599,33 @@ BipCheck BipMonitor::push(const Frame& corrected)
         check.pm_errors = popcount8(check.pm_expected ^ check.pm_received);
     }
 
+    for (int level = 1; level <= tcm_levels; ++level) {
+        TcmCheck& tcm = check.tcm[level - 1];
+        int row = bip_position_row(level + 1);
+        tcm.received = corrected[byte_index(row, bip_position_column(level + 1))];
+        tcm.status = corrected[byte_index(row, tcm_status_column(level))];
+        if (!check.valid)
+            continue;
+        tcm.compared = true;
+        tcm.expected = bip_history[0];
+        tcm.errors = popcount8(tcm.expected ^ tcm.received);
+    }
+
     bip_history = {bip_history[1], bip8(corrected)};
     if (seen < 2)
         ++seen;
     return check;
+}
+
+std::uint32_t tcm_status_word(const BipCheck& bip)
+{
+    std::uint32_t value = 0;
+    for (int level = 1; level <= tcm_levels; ++level) {
+        u8 status = bip.tcm[level - 1].status;
+        value |= static_cast<std::uint32_t>(status_bdi(status)) << (level - 1);
+        value |= static_cast<std::uint32_t>(status_stat(status)) << (3 * level + 5);
+    }
+    return value;
 }
 
 bool fas_at(const Word& first, const Word& second, int offset)
@@ -679,7 +772,7 @@ Outcome classify(int injected, const CodewordReport& report)
     return Outcome::mismatched;
 }
 
-void AnalyzerCounters::count(const RxFrame& frame, const BipCheck& bip)
+void AnalyzerCounters::count(const RxFrame& frame, const BipCheck& bip, std::uint8_t tcm_select)
 {
     ++frames;
     for (int i = 0; i < frame_codewords; ++i) {
@@ -698,6 +791,19 @@ void AnalyzerCounters::count(const RxFrame& frame, const BipCheck& bip)
     if (bip.valid) {
         sm_bip_errors += bip.sm_errors;
         pm_bip_errors += bip.pm_errors;
+    }
+
+    for (int level = 1; level <= tcm_levels; ++level) {
+        const TcmCheck& check = bip.tcm[level - 1];
+        if (!((tcm_select >> (level - 1)) & 1))
+            continue;
+        TcmCounters& counters = tcm[level - 1];
+        if (check.compared) {
+            counters.bip_errors += check.errors;
+            counters.errored_frames += check.errors > 0;
+        }
+        counters.bei += bei_value(check.status);
+        counters.biae_frames += biae(check.status);
     }
 }
 
@@ -725,6 +831,54 @@ void AnalyzerCounters::account(const RxFrame& frame, const std::array<int, frame
             break;
         }
     }
+}
+
+void BipAccounting::reset()
+{
+    table = {};
+    totals = {};
+}
+
+void BipAccounting::write(int frame_mod4, int position, u8 mask)
+{
+    Entry& entry = table[frame_mod4 & 3][position];
+    if (entry.pending) {
+        totals.not_compared += popcount8(entry.mask);
+        totals.pending -= popcount8(entry.mask);
+    }
+    entry.mask = mask;
+    entry.pending = true;
+    totals.injected += popcount8(mask);
+    totals.pending += popcount8(mask);
+}
+
+void BipAccounting::read(int frame_mod4, const std::array<bool, bip_positions>& compared,
+                         const std::array<u8, bip_positions>& difference)
+{
+    for (int position = 0; position < bip_positions; ++position) {
+        Entry& entry = table[frame_mod4 & 3][position];
+        u8 mask = entry.pending ? entry.mask : 0;
+        std::uint64_t bits = popcount8(mask);
+        totals.pending -= bits;
+        entry.pending = false;
+
+        if (!compared[position]) {
+            totals.not_compared += bits;
+        } else if (difference[position] == mask) {
+            totals.matched += bits;
+        } else {
+            totals.mismatched += bits;
+            ++totals.mismatched_positions;
+        }
+    }
+}
+
+void BipAccounting::clear()
+{
+    std::uint64_t pending = totals.pending;
+    totals = {};
+    totals.injected = pending;
+    totals.pending = pending;
 }
 
 void TrailTraceMonitor::reset()

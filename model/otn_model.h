@@ -111,6 +111,22 @@ struct Prbs31 {
 // bip-8 over columns 15 to 3824 of rows 1 to 4
 u8 bip8(const Frame& frame);
 
+// tandem connection monitoring, ITU-T G.709 clause 15.8.2.2
+constexpr int tcm_levels = 6;
+constexpr int bip_positions = 8;
+
+// bip positions are 0 sm, 1 pm and t + 1 for tcm t
+int bip_position_row(int position);
+int bip_position_column(int position);
+int tcm_tti_column(int level);
+int tcm_status_column(int level);
+
+// status bits 7:4, values 1 to 8 are a bei count and 1011 is biae
+int bei_value(u8 status);
+bool biae(u8 status);
+constexpr int status_bdi(u8 status) { return (status >> 3) & 1; }
+constexpr int status_stat(u8 status) { return status & 7; }
+
 // random symbol errors, one xorshift32 per lane
 constexpr std::uint32_t random_lane_step = 0x9e3779b9;
 constexpr std::uint32_t random_threshold_limit = 1u << 24;
@@ -190,6 +206,9 @@ struct TxConfig {
     bool use_template = false;
     u8 sm_bip_mask = 0;
     u8 pm_bip_mask = 0;
+    std::array<u8, tcm_levels> tcm_bip_mask{};
+    std::uint8_t tcm_select = 0;
+    bool bip_counted = false;
 };
 
 struct TxFrame {
@@ -202,6 +221,8 @@ struct TxFrame {
     u8 sm_bip = 0;
     u8 pm_bip = 0;
     InjectResult injection;
+    bool bip_masks_on = false;
+    std::array<u8, bip_positions> applied_mask{};
 };
 
 class TxGenerator {
@@ -211,13 +232,19 @@ public:
         std::vector<std::array<u8, overhead_bytes>>(256);
     Injector injector;
 
+    // reset() also ends a counted run, and next() samples config at the frame start
     void reset();
     TxFrame next();
+
+    // a write of TX_BIP_FRAMES, the next frame from next() is the first of the run
+    void start_bip_run(std::uint32_t frames);
+    std::uint32_t bip_frames_left() const { return run_left; }
 
 private:
     std::uint64_t frame_number = 0;
     Prbs31 payload;
     std::array<u8, 2> bip_history{};
+    std::uint32_t run_left = 0;
 };
 
 // receive side
@@ -240,6 +267,14 @@ struct RxFrame {
 RxFrame rx_decode(const Frame& scrambled);
 
 // bip of frame i against the bytes of frame i + 2
+struct TcmCheck {
+    bool compared = false;
+    u8 expected = 0;
+    u8 received = 0;
+    int errors = 0;
+    u8 status = 0;
+};
+
 struct BipCheck {
     bool valid = false;
     u8 sm_expected = 0;
@@ -248,8 +283,13 @@ struct BipCheck {
     u8 pm_received = 0;
     int sm_errors = 0;
     int pm_errors = 0;
+    std::array<TcmCheck, tcm_levels> tcm{};
 };
 
+// TCM_STATUS after a counted frame, bdi of tcm t in bit t - 1 and stat in bits 3t + 7 to 3t + 5
+std::uint32_t tcm_status_word(const BipCheck& bip);
+
+// every level is filled, the receive select is applied by the caller
 class BipMonitor {
 public:
     void reset();
@@ -331,6 +371,13 @@ struct LaneCounters {
     std::array<std::uint64_t, rs_t + 1> by_count{};
 };
 
+struct TcmCounters {
+    std::uint64_t bip_errors = 0;
+    std::uint64_t errored_frames = 0;
+    std::uint64_t bei = 0;
+    std::uint64_t biae_frames = 0;
+};
+
 struct AnalyzerCounters {
     std::array<LaneCounters, word_bytes> lane{};
     LaneCounters total;
@@ -350,8 +397,46 @@ struct AnalyzerCounters {
     std::uint64_t mismatched_symbols = 0;
     std::uint64_t not_accounted_symbols = 0;
 
-    void count(const RxFrame& frame, const BipCheck& bip);
+    // only the levels selected by RX_TCM_SELECT count
+    std::array<TcmCounters, tcm_levels> tcm{};
+
+    void count(const RxFrame& frame, const BipCheck& bip, std::uint8_t tcm_select = 0);
     void account(const RxFrame& frame, const std::array<int, frame_codewords>& injected);
+};
+
+// bip-8 accounting, one entry per transmitted mfas mod 4 and bip position
+struct BipAccountingCounters {
+    std::uint64_t injected = 0;
+    std::uint64_t matched = 0;
+    std::uint64_t mismatched = 0;
+    std::uint64_t not_compared = 0;
+    std::uint64_t mismatched_positions = 0;
+    std::uint64_t pending = 0;
+};
+
+class BipAccounting {
+public:
+    void reset();
+
+    // a write over a pending entry counts its old bits as not compared
+    void write(int frame_mod4, int position, u8 mask);
+
+    // the eight entries of frame k at the report of its last row
+    void read(int frame_mod4, const std::array<bool, bip_positions>& compared,
+              const std::array<u8, bip_positions>& difference);
+
+    // injected restarts at the pending bits, whose outcomes come after the clear
+    void clear();
+    const BipAccountingCounters& counters() const { return totals; }
+
+private:
+    struct Entry {
+        u8 mask = 0;
+        bool pending = false;
+    };
+
+    std::array<std::array<Entry, bip_positions>, 4> table{};
+    BipAccountingCounters totals;
 };
 
 // trail trace identifiers, byte k in the frame with mfas mod 64 = k

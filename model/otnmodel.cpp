@@ -16,14 +16,18 @@ const char* usage =
     "usage: otnmodel tx [--frames N] [--words FILE] [--report FILE] [--no-prbs] [--no-parity]\n"
     "                   [--template FILE] [--mask-a FILE] [--mask-b FILE] [--use-mask-b]\n"
     "                   [--mode off|once|every:N|for:M] [--random THRESHOLD] [--seed S]\n"
-    "                   [--sm-mask X] [--pm-mask X]\n"
-    "       otnmodel rx --words FILE [--report FILE] [--oof-threshold N]\n"
+    "                   [--sm-mask X] [--pm-mask X] [--tcm-select X] [--tcm-mask T:X]\n"
+    "                   [--bip-run N]\n"
+    "       otnmodel rx --words FILE [--report FILE] [--oof-threshold N] [--tcm-select X]\n"
     "\n"
     "tx writes scrambled transmit words, one 128-bit word a line in hex, and the\n"
     "expected result of every codeword. rx aligns, descrambles and decodes a word\n"
     "file and prints the codeword results and the analyzer counters.\n"
     "mask lines are \"word byte value\" (word 0-1019, byte 0-15, value in hex),\n"
-    "template lines are \"mfas byte value\" (byte 0-63, value in hex).\n";
+    "template lines are \"mfas byte value\" (byte 0-63, value in hex).\n"
+    "--tcm-select takes the level bits in hex (bit t-1 for TCMt), --tcm-mask the\n"
+    "level 1-6 and its mask in hex, and --bip-run applies the masks to the first\n"
+    "N frames only.\n";
 
 [[noreturn]] void fail(const std::string& message)
 {
@@ -68,6 +72,14 @@ void load_mask(const std::string& path, Frame& mask)
             fail(path + ": mask entry out of range");
         mask[row[0] * word_bytes + row[1]] ^= static_cast<u8>(row[2]);
     }
+}
+
+std::uint8_t parse_select(const std::string& text)
+{
+    unsigned long value = parse_number(text, 16);
+    if (value > 0x3f)
+        fail("tcm select is 6 bits: " + text);
+    return static_cast<std::uint8_t>(value);
 }
 
 std::ofstream open_output(const std::string& path)
@@ -156,7 +168,22 @@ int run_tx(const std::vector<std::string>& args)
             tx.config.sm_bip_mask = static_cast<u8>(parse_number(value(), 16));
         else if (arg == "--pm-mask")
             tx.config.pm_bip_mask = static_cast<u8>(parse_number(value(), 16));
-        else
+        else if (arg == "--tcm-select")
+            tx.config.tcm_select = parse_select(value());
+        else if (arg == "--tcm-mask") {
+            std::string field = value();
+            size_t colon = field.find(':');
+            if (colon == std::string::npos)
+                fail("--tcm-mask needs LEVEL:MASK");
+            unsigned long level = parse_number(field.substr(0, colon), 10);
+            unsigned long mask = parse_number(field.substr(colon + 1), 16);
+            if (level < 1 || level > tcm_levels || mask > 0xff)
+                fail("tcm mask out of range: " + field);
+            tx.config.tcm_bip_mask[level - 1] = static_cast<u8>(mask);
+        } else if (arg == "--bip-run") {
+            tx.config.bip_counted = true;
+            tx.start_bip_run(static_cast<std::uint32_t>(parse_number(value())));
+        } else
             fail("unknown option " + arg + "\n" + usage);
     }
 
@@ -191,7 +218,7 @@ int run_tx(const std::vector<std::string>& args)
     return 0;
 }
 
-void print_counters(const AnalyzerCounters& counters)
+void print_counters(const AnalyzerCounters& counters, std::uint32_t tcm_status)
 {
     const LaneCounters& t = counters.total;
     std::printf("frames %llu\n", static_cast<unsigned long long>(counters.frames));
@@ -203,6 +230,13 @@ void print_counters(const AnalyzerCounters& counters)
         std::printf(" %llu", static_cast<unsigned long long>(value));
     std::printf("\nsm_bip_errors %llu pm_bip_errors %llu\n", static_cast<unsigned long long>(counters.sm_bip_errors),
                 static_cast<unsigned long long>(counters.pm_bip_errors));
+    for (int level = 1; level <= tcm_levels; ++level) {
+        const TcmCounters& tcm = counters.tcm[level - 1];
+        std::printf("tcm%d bip_errors %llu errored_frames %llu bei %llu biae_frames %llu\n", level,
+                    static_cast<unsigned long long>(tcm.bip_errors), static_cast<unsigned long long>(tcm.errored_frames),
+                    static_cast<unsigned long long>(tcm.bei), static_cast<unsigned long long>(tcm.biae_frames));
+    }
+    std::printf("tcm_status %07x\n", tcm_status);
 }
 
 int run_rx(const std::vector<std::string>& args)
@@ -210,6 +244,7 @@ int run_rx(const std::vector<std::string>& args)
     std::string words_path;
     std::string report_path;
     int threshold = 5;
+    std::uint8_t tcm_select = 0;
     for (size_t i = 0; i < args.size(); ++i) {
         if (i + 1 >= args.size())
             fail(args[i] + " needs a value");
@@ -219,6 +254,8 @@ int run_rx(const std::vector<std::string>& args)
             report_path = args[++i];
         else if (args[i] == "--oof-threshold")
             threshold = static_cast<int>(parse_number(args[++i]));
+        else if (args[i] == "--tcm-select")
+            tcm_select = parse_select(args[++i]);
         else
             fail("unknown option " + args[i] + "\n" + usage);
     }
@@ -236,6 +273,7 @@ int run_rx(const std::vector<std::string>& args)
 
     Receiver receiver(threshold);
     AnalyzerCounters counters;
+    std::uint32_t tcm_status = 0;
     std::string line;
     int number = 0;
 
@@ -248,7 +286,8 @@ int run_rx(const std::vector<std::string>& args)
             continue;
 
         const RxFrame& received = receiver.frame;
-        counters.count(received, receiver.bip);
+        counters.count(received, receiver.bip, tcm_select);
+        tcm_status = tcm_status_word(receiver.bip);
         if (report_file.is_open())
             for (int row = 1; row <= frame_rows; ++row)
                 for (int lane = 0; lane < word_bytes; ++lane) {
@@ -260,7 +299,7 @@ int run_rx(const std::vector<std::string>& args)
     }
 
     std::printf("out_of_frame_events %llu\n", static_cast<unsigned long long>(receiver.lost_frames));
-    print_counters(counters);
+    print_counters(counters, tcm_status);
     return 0;
 }
 
