@@ -153,12 +153,17 @@ module otn_core #(
     wire       acct_valid;
     wire [7:0] acct_index;
     wire [7:0] acct_count;
+    wire       bip_valid;
+    wire [4:0] bip_index;
+    wire [7:0] bip_mask;
+    wire [5:0] tcm_select;
+    wire [25:0] tcm_status;
     wire       command_valid;
     wire       command_snapshot;
     wire       command_clear;
     wire       analyzer_busy;
     wire       counter_read;
-    wire [7:0] counter_index;
+    wire [8:0] counter_index;
     wire       counter_high;
     wire       counter_ready;
     wire [31:0] counter_data;
@@ -186,6 +191,11 @@ module otn_core #(
         .acct_valid(acct_valid),
         .acct_index(acct_index),
         .acct_count(acct_count),
+        .bip_valid(bip_valid),
+        .bip_index(bip_index),
+        .bip_mask(bip_mask),
+        .tcm_select(tcm_select),
+        .tcm_status(tcm_status),
         .command_valid(command_valid),
         .command_snapshot(command_snapshot),
         .command_clear(command_clear),
@@ -286,6 +296,8 @@ module otn_core #(
         .prbs_locked(prbs_locked),
         .multiframe_locked(multiframe_locked),
         .oof_threshold(oof_threshold),
+        .tcm_select(tcm_select),
+        .tcm_status(tcm_status),
         .oh_word(oh_word),
         .oh_pre_data(oh_pre_data),
         .oh_post_data(oh_post_data),
@@ -322,7 +334,10 @@ module otn_core #(
         .reg_rdata(tx_reg_rdata),
         .acct_valid(acct_valid),
         .acct_index(acct_index),
-        .acct_count(acct_count)
+        .acct_count(acct_count),
+        .bip_valid(bip_valid),
+        .bip_index(bip_index),
+        .bip_mask(bip_mask)
     );
 
 endmodule

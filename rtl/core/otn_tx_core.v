@@ -15,12 +15,23 @@ module otn_tx_core (
 
     output wire         acct_valid,
     output wire [7:0]   acct_index,
-    output wire [7:0]   acct_count
+    output wire [7:0]   acct_count,
+
+    output wire         bip_valid,
+    output wire [4:0]   bip_index,
+    output wire [7:0]   bip_mask
 );
 
     wire [2:0]  tx_control;
-    wire [15:0] bip_mask;
+    wire [15:0] tx_bip_mask;
     reg  [31:0] frame_count;
+
+    wire [5:0]  tcm_select;
+    wire [47:0] tcm_mask;
+    wire        bip_counted;
+    wire        bip_run_start;
+    wire [31:0] bip_frames_left;
+    wire [63:0] bip_applied;
 
     wire        inject_arm;
     wire [1:0]  inject_mode;
@@ -57,8 +68,13 @@ module otn_tx_core (
         .reg_ready            (reg_ready),
         .reg_rdata            (reg_rdata),
         .tx_control           (tx_control),
-        .bip_mask             (bip_mask),
+        .bip_mask             (tx_bip_mask),
         .frame_count          (frame_count),
+        .tcm_select           (tcm_select),
+        .tcm_mask             (tcm_mask),
+        .bip_counted          (bip_counted),
+        .bip_run_start        (bip_run_start),
+        .bip_frames_left      (bip_frames_left),
         .inject_arm           (inject_arm),
         .inject_mode          (inject_mode),
         .inject_mask_b        (inject_mask_b),
@@ -95,24 +111,31 @@ module otn_tx_core (
     wire         plain_parity_on;
 
     tx_frame_generator generator (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .advance       (tx_ready),
-        .control       (tx_control),
-        .bip_mask      (bip_mask),
-        .host_request  (template_request),
-        .host_write    (host_write),
-        .host_address  (host_address),
-        .host_wdata    (host_wdata),
-        .host_accept   (template_accept),
-        .host_rdata    (template_rdata),
-        .out_valid     (plain_valid),
-        .out_data      (plain_data),
-        .out_row       (plain_row),
-        .out_word      (plain_word),
-        .out_index     (plain_index),
-        .out_frame     (plain_frame),
-        .out_parity_on (plain_parity_on)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .advance         (tx_ready),
+        .control         (tx_control),
+        .bip_mask        (tx_bip_mask),
+        .tcm_select      (tcm_select),
+        .tcm_mask        (tcm_mask),
+        .bip_counted     (bip_counted),
+        .bip_run_start   (bip_run_start),
+        .bip_run_frames  (host_wdata),
+        .bip_frames_left (bip_frames_left),
+        .bip_applied     (bip_applied),
+        .host_request    (template_request),
+        .host_write      (host_write),
+        .host_address    (host_address),
+        .host_wdata      (host_wdata),
+        .host_accept     (template_accept),
+        .host_rdata      (template_rdata),
+        .out_valid       (plain_valid),
+        .out_data        (plain_data),
+        .out_row         (plain_row),
+        .out_word        (plain_word),
+        .out_index       (plain_index),
+        .out_frame       (plain_frame),
+        .out_parity_on   (plain_parity_on)
     );
 
     // rs(255,239) encoders, one per byte lane
@@ -201,7 +224,11 @@ module otn_tx_core (
         .out_frame_end    (injected_frame_end),
         .acct_valid       (acct_valid),
         .acct_index       (acct_index),
-        .acct_count       (acct_count)
+        .acct_count       (acct_count),
+        .bip_applied      (bip_applied),
+        .bip_valid        (bip_valid),
+        .bip_index        (bip_index),
+        .bip_mask         (bip_mask)
     );
 
     // scrambler and frame count

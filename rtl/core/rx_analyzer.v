@@ -27,6 +27,12 @@ module rx_analyzer #(
     input              acct_valid,
     input      [7:0]   acct_index,
     input      [7:0]   acct_count,
+    input              bip_valid,
+    input      [4:0]   bip_index,
+    input      [7:0]   bip_mask,
+
+    input      [5:0]   tcm_select,
+    output reg [25:0]  tcm_status,
 
     input              command_valid,
     input              command_snapshot,
@@ -35,7 +41,7 @@ module rx_analyzer #(
     output             busy,
 
     input              read_valid,
-    input      [7:0]   read_index,
+    input      [8:0]   read_index,
     input              read_high,
     output reg         read_ready,
     output reg [31:0]  read_data
@@ -43,9 +49,14 @@ module rx_analyzer #(
 
     localparam [9:0] PRIME_LAST = DECODER_DELAY - 1;
     localparam [6:0] FOLD_STEP = 7'd80;
-    localparam [6:0] LAST_STEP = 7'd91;
-    localparam [7:0] PENDING_SLOT = {4'd6, 4'd14};
-    localparam [7:0] STAMP_SLOT = {4'd12, 4'd14};
+    localparam [6:0] FOLD_LAST = 7'd103;
+    localparam [6:0] LAST_STEP = 7'd127;
+    localparam [8:0] PENDING_SLOT = {1'b0, 4'd6, 4'd14};
+    localparam [8:0] STAMP_SLOT = {1'b0, 4'd12, 4'd14};
+    localparam [8:0] BIP_PENDING_SLOT = {4'b1000, 5'd4};
+    localparam [8:0] SWEEP_LAST = {4'b1000, 5'd31};
+    localparam [9:0] INIT_LAST = 10'd511;
+    localparam [9:0] ZERO_LAST = 10'd575;
 
     integer i;
 
@@ -105,6 +116,9 @@ module rx_analyzer #(
     reg [7:0] bip_before;
     reg [7:0] sm_received;
     reg [7:0] pm_received;
+    reg [47:0] tcm_received;
+    reg [47:0] tcm_status_received;
+    reg [5:0] frame_tcm_select;
     reg [7:0] word_parity;
 
     wire       opu_valid = dec_valid && primed;
@@ -127,6 +141,9 @@ module rx_analyzer #(
             bip_before <= 8'd0;
             sm_received <= 8'd0;
             pm_received <= 8'd0;
+            tcm_received <= 48'd0;
+            tcm_status_received <= 48'd0;
+            frame_tcm_select <= 6'd0;
         end else if (opu_valid) begin
             dec_word <= opu_index + 8'd1;
             dec_frame_row <= opu_row;
@@ -135,10 +152,18 @@ module rx_analyzer #(
                 bip_last <= bip;
                 bip <= overhead_parity;
                 sm_received <= dec_data[63:56];
+                frame_tcm_select <= tcm_select;
             end else if (dec_row_start) begin
                 bip <= bip ^ overhead_parity;
-                if (opu_row == 2'd2)
+                if (opu_row == 2'd1) begin
+                    tcm_received[47:24] <= {dec_data[87:80], dec_data[63:56], dec_data[39:32]};
+                    tcm_status_received[47:24] <= {dec_data[79:72], dec_data[55:48], dec_data[31:24]};
+                end
+                if (opu_row == 2'd2) begin
                     pm_received <= dec_data[47:40];
+                    tcm_received[23:0] <= {dec_data[119:112], dec_data[95:88], dec_data[71:64]};
+                    tcm_status_received[23:0] <= {dec_data[111:104], dec_data[87:80], dec_data[63:56]};
+                end
             end else if (opu_index <= 8'd238)
                 bip <= bip ^ word_parity;
         end
@@ -211,17 +236,19 @@ module rx_analyzer #(
 
     // counter engine state
     reg         initializing;
-    reg [8:0]   init_index;
+    reg         zeroing;
+    reg [9:0]   init_index;
     reg         active;
     reg         base_zero;
     reg         pending_snapshot;
     reg         pending_clear;
     reg         sweeping;
-    reg [7:0]   sweep_index;
+    reg [8:0]   sweep_index;
     reg         sweep_add;
     reg         sweep_keep;
 
     reg         running;
+    reg         folding;
     reg [6:0]   step;
     reg [15:0]  prbs_row;
     reg [15:0]  prbs_ready;
@@ -237,6 +264,7 @@ module rx_analyzer #(
     reg         held_bip;
     reg [3:0]   held_sm;
     reg [3:0]   held_pm;
+    reg [5:0]   held_tcm_select;
 
     reg [7:0]   sum_errors;
     reg [10:0]  sum_ones;
@@ -247,29 +275,31 @@ module rx_analyzer #(
     reg         issue_valid;
     reg         issue_sweep;
     reg         issue_bank;
-    reg [7:0]   issue_index;
+    reg [8:0]   issue_index;
     reg [16:0]  issue_amount;
     reg         sum_valid;
     reg         sum_sweep;
     reg         sum_bank;
-    reg [7:0]   sum_index;
+    reg [8:0]   sum_index;
     reg [16:0]  sum_amount;
     reg [47:0]  sum_delta;
     reg [47:0]  sum_snap;
 
     reg         delta_we;
-    reg [8:0]   delta_waddr;
+    reg [9:0]   delta_waddr;
     reg [47:0]  delta_wdata;
     reg         snap_we;
-    reg [7:0]   snap_waddr;
+    reg [8:0]   snap_waddr;
     reg [47:0]  snap_wdata;
 
     reg         read_pending;
-    reg [7:0]   read_address;
+    reg [8:0]   read_address;
     reg         read_upper;
     reg         read_issued;
     reg         read_copy;
+    reg         read_bip_copy;
     reg         read_stamp;
+    reg [8:0]   bip_pending_copy;
 
     wire [47:0] delta_rdata;
     wire [47:0] snap_rdata;
@@ -278,6 +308,8 @@ module rx_analyzer #(
     wire [15:0]  accounting_pending;
     wire         accounting_due;
     wire         accounting_quiet;
+    wire [79:0]  bip_amounts;
+    wire [8:0]   bip_pending;
 
     // sequencer step to counter and amount
     wire [3:0]  lane = step[5:2];
@@ -289,35 +321,52 @@ module rx_analyzer #(
     wire        lane_in_range = lane_errors <= 4'd8;
     wire [3:0]  total = step[3:0];
     wire [3:0]  bin = total - 4'd4;
-    wire        take_valid = running && step[6] && step[4];
+    wire        take_valid = running && step[6:4] == 3'b101;
+    wire        bip_take_valid = running && step[6:3] == 4'b1100;
 
-    reg  [7:0]  step_index;
+    // bip-8 bytes by position, 0 sm, 1 pm, t + 1 for tcm t
+    // The tandem-connection steps read them and the bip-8 of frame k - 2
+    // directly, because both change only with the next frame start, more
+    // than 255 clocks after the last-row report that starts the steps.
+    wire [63:0] position_received = {tcm_received, pm_received, sm_received};
+    wire [63:0] position_status = {tcm_status_received, 16'd0};
+    wire [7:0]  position_selected = {held_tcm_select, 2'b00};
+    wire [2:0]  position = step[4:2];
+    wire [7:0]  level_difference = position_received[8*position +: 8] ^ bip_before;
+    wire [3:0]  level_remote = position_status[8*position+4 +: 4];
+    wire        level_compared = held_bip && position_selected[position];
+    wire        level_counted = held_frame && position_selected[position];
+    wire [3:0]  level_bei = level_remote >= 4'd1 && level_remote <= 4'd8 ? level_remote : 4'd0;
+
+    reg  [8:0]  step_index;
     reg  [16:0] step_amount;
 
     // the total of counter c sits in lane slot 13 of lane c, which no lane
-    // uses, and accounting counter a in slot 14 of lane a
+    // uses, and accounting counter a in slot 14 of lane a. the second page
+    // holds bip-8 accounting counter b in slot b and counter q of tcm t in
+    // slot {t + 1, q}.
     always @* begin
         if (!step[6]) begin
             case (step[1:0])
                 2'd0: begin
-                    step_index = {lane, 4'd0};
+                    step_index = {1'b0, lane, 4'd0};
                     step_amount = lane_corrected ? {13'd0, lane_errors} : 17'd0;
                 end
                 2'd1: begin
-                    step_index = {lane, 4'd1};
+                    step_index = {1'b0, lane, 4'd1};
                     step_amount = lane_corrected ? {10'd0, lane_ones} : 17'd0;
                 end
                 2'd2: begin
-                    step_index = {lane, 4'd2};
+                    step_index = {1'b0, lane, 4'd2};
                     step_amount = lane_corrected ? {10'd0, lane_zeros} : 17'd0;
                 end
                 default: begin
-                    step_index = {lane, lane_failed ? 4'd3 : 4'd4 + lane_errors};
+                    step_index = {1'b0, lane, lane_failed ? 4'd3 : 4'd4 + lane_errors};
                     step_amount = {16'd0, held_counted && (lane_failed || lane_in_range)};
                 end
             endcase
-        end else if (!step[4]) begin
-            step_index = {total, 4'd13};
+        end else if (step[5:4] == 2'b00) begin
+            step_index = {1'b0, total, 4'd13};
             case (total)
                 4'd0:  step_amount = {9'd0, sum_errors};
                 4'd1:  step_amount = {6'd0, sum_ones};
@@ -328,8 +377,8 @@ module rx_analyzer #(
                 4'd15: step_amount = {16'd0, held_frame};
                 default: step_amount = {12'd0, histogram[5*bin +: 5]};
             endcase
-        end else begin
-            step_index = {total, 4'd14};
+        end else if (step[5:4] == 2'b01) begin
+            step_index = {1'b0, total, 4'd14};
             case (total)
                 4'd10:   step_amount = {1'b0, prbs_ready};
                 4'd11:   step_amount = {15'd0, mfas_ready};
@@ -337,16 +386,28 @@ module rx_analyzer #(
                          step_amount = 17'd0;
                 default: step_amount = accounting_amounts[17*total +: 17];
             endcase
+        end else begin
+            step_index = {4'b1000, step[4:0]};
+            if (step[4:3] == 2'b00)
+                step_amount = {7'd0, bip_amounts[10*step[2:0] +: 10]};
+            else
+                case (step[1:0])
+                    2'd0:    step_amount = level_compared ? {13'd0, popcount8(level_difference)} : 17'd0;
+                    2'd1:    step_amount = {16'd0, level_compared && level_difference != 8'd0};
+                    2'd2:    step_amount = level_counted ? {13'd0, level_bei} : 17'd0;
+                    default: step_amount = {16'd0, level_counted && level_remote == 4'hb};
+                endcase
         end
     end
 
     // report latch and sequencer
     wire row_update = rep_seen && !initializing;
-    wire fold_start = accounting_due && !running && !row_update && !initializing;
+    wire fold_start = accounting_due && !running && !row_update && !initializing && !zeroing;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             running <= 1'b0;
+            folding <= 1'b0;
             step <= 7'd0;
             held_errors <= 64'd0;
             held_ones <= 112'd0;
@@ -357,6 +418,7 @@ module rx_analyzer #(
             held_bip <= 1'b0;
             held_sm <= 4'd0;
             held_pm <= 4'd0;
+            held_tcm_select <= 6'd0;
             sum_errors <= 8'd0;
             sum_ones <= 11'd0;
             sum_zeros <= 11'd0;
@@ -364,6 +426,7 @@ module rx_analyzer #(
             histogram <= 45'd0;
         end else if (row_update) begin
             running <= 1'b1;
+            folding <= 1'b0;
             step <= 7'd0;
             held_errors <= rep_errors;
             held_ones <= rep_ones;
@@ -374,6 +437,7 @@ module rx_analyzer #(
             held_bip <= frame_end && frame_clean_now && clean_last && clean_before;
             held_sm <= popcount8(sm_difference);
             held_pm <= popcount8(pm_difference);
+            held_tcm_select <= frame_tcm_select;
             sum_errors <= 8'd0;
             sum_ones <= 11'd0;
             sum_zeros <= 11'd0;
@@ -381,10 +445,11 @@ module rx_analyzer #(
             histogram <= 45'd0;
         end else if (fold_start) begin
             running <= 1'b1;
+            folding <= 1'b1;
             step <= FOLD_STEP;
         end else if (running) begin
             step <= step + 7'd1;
-            if (step == LAST_STEP)
+            if (step == LAST_STEP || (folding && step == FOLD_LAST))
                 running <= 1'b0;
             if (!step[6] && step[1:0] == 2'd3 && held_counted) begin
                 if (lane_failed)
@@ -398,6 +463,23 @@ module rx_analyzer #(
                 end
             end
         end
+
+    // bdi and stat of every level, from the last frame counted
+    reg [25:0] tcm_status_next;
+
+    always @* begin
+        tcm_status_next = 26'd0;
+        for (i = 0; i < 6; i = i + 1) begin
+            tcm_status_next[i] = tcm_status_received[8*i+3];
+            tcm_status_next[8+3*i +: 3] = tcm_status_received[8*i +: 3];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            tcm_status <= 26'd0;
+        else if (row_update && frame_end && frame_clean_now)
+            tcm_status <= tcm_status_next;
 
     // payload and multiframe errors move to the sequencer at each report
     wire take_prbs = take_valid && total == 4'd10;
@@ -432,7 +514,7 @@ module rx_analyzer #(
     // banks between two rows and then folds the idle bank into the snapshot
     // copy, zeroing it, in the clocks the sequencer leaves free.
     wire pipe_empty = !issue_valid && !sum_valid && !delta_we;
-    wire swap = (pending_snapshot || pending_clear) && !initializing && !sweeping
+    wire swap = (pending_snapshot || pending_clear) && !initializing && !zeroing && !sweeping
              && !running && pipe_empty && accounting_quiet;
     wire read_go = read_pending && !initializing
                 && !(snap_we && snap_waddr == read_address);
@@ -444,22 +526,30 @@ module rx_analyzer #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             initializing <= 1'b1;
-            init_index <= 9'd0;
+            zeroing <= 1'b0;
+            init_index <= 10'd0;
             active <= 1'b0;
             base_zero <= 1'b0;
             pending_snapshot <= 1'b0;
             pending_clear <= 1'b0;
             sweeping <= 1'b0;
-            sweep_index <= 8'd0;
+            sweep_index <= 9'd0;
             sweep_add <= 1'b0;
             sweep_keep <= 1'b0;
             snapshot_taken <= 1'b0;
             pending_copy <= 16'd0;
+            bip_pending_copy <= 9'd0;
         end else begin
-            if (initializing) begin
-                init_index <= init_index + 9'd1;
-                if (init_index == 9'd511)
+            // the second page of the delta banks is zeroed after the
+            // snapshot copy, before any report can reach the sequencer
+            if (initializing || zeroing) begin
+                init_index <= init_index + 10'd1;
+                if (init_index == INIT_LAST) begin
                     initializing <= 1'b0;
+                    zeroing <= 1'b1;
+                end
+                if (init_index == ZERO_LAST)
+                    zeroing <= 1'b0;
             end
 
             pending_snapshot <= (pending_snapshot && !swap) || (command_valid && command_snapshot);
@@ -468,15 +558,16 @@ module rx_analyzer #(
 
             if (swap) begin
                 pending_copy <= pending_snapshot ? accounting_pending : 16'd0;
+                bip_pending_copy <= pending_snapshot ? bip_pending : 9'd0;
                 active <= !active;
                 base_zero <= pending_clear;
                 sweeping <= 1'b1;
-                sweep_index <= 8'd0;
+                sweep_index <= 9'd0;
                 sweep_add <= pending_snapshot;
                 sweep_keep <= pending_snapshot && !base_zero;
             end else if (sweep_go) begin
-                sweep_index <= sweep_index + 8'd1;
-                if (sweep_index == 8'd255)
+                sweep_index <= sweep_index + 9'd1;
+                if (sweep_index == SWEEP_LAST)
                     sweeping <= 1'b0;
             end
         end
@@ -512,20 +603,20 @@ module rx_analyzer #(
             issue_valid <= 1'b0;
             issue_sweep <= 1'b0;
             issue_bank <= 1'b0;
-            issue_index <= 8'd0;
+            issue_index <= 9'd0;
             issue_amount <= 17'd0;
             sum_valid <= 1'b0;
             sum_sweep <= 1'b0;
             sum_bank <= 1'b0;
-            sum_index <= 8'd0;
+            sum_index <= 9'd0;
             sum_amount <= 17'd0;
             sum_delta <= 48'd0;
             sum_snap <= 48'd0;
             delta_we <= 1'b0;
-            delta_waddr <= 9'd0;
+            delta_waddr <= 10'd0;
             delta_wdata <= 48'd0;
             snap_we <= 1'b0;
-            snap_waddr <= 8'd0;
+            snap_waddr <= 9'd0;
             snap_wdata <= 48'd0;
         end else begin
             issue_valid <= running || sweep_go;
@@ -542,12 +633,13 @@ module rx_analyzer #(
             sum_delta <= delta_rdata;
             sum_snap <= snap_rdata;
 
-            if (initializing) begin
+            if (initializing || zeroing) begin
                 delta_we <= 1'b1;
-                delta_waddr <= init_index;
+                delta_waddr <= initializing ? {init_index[8], 1'b0, init_index[7:0]}
+                                            : {init_index[5], 4'b1000, init_index[4:0]};
                 delta_wdata <= 48'd0;
-                snap_we <= 1'b1;
-                snap_waddr <= init_index[7:0];
+                snap_we <= initializing;
+                snap_waddr <= init_index[8:0];
                 snap_wdata <= 48'd0;
             end else begin
                 delta_we <= sum_valid;
@@ -560,28 +652,40 @@ module rx_analyzer #(
         end
 
     // injection accounting
+    wire [7:0] position_compared = {held_tcm_select, 2'b11} & {8{held_bip}};
+
     rx_accounting accounting (
         .clk(clk),
         .rst_n(rst_n),
         .acct_valid(acct_valid),
         .acct_index(acct_index),
         .acct_count(acct_count),
+        .bip_valid(bip_valid),
+        .bip_index(bip_index),
+        .bip_mask(bip_mask),
         .row_start(row_update && row_ok),
         .row_number(rep_row_now),
         .row_frame(frame_mfas[1:0]),
         .row_errors(held_errors),
         .row_uncorrectable(held_uncorrectable),
+        .row_compared(position_compared),
+        .row_received(position_received),
+        .row_computed(bip_before),
         .clear(swap && pending_clear),
         .take_valid(take_valid),
         .take_index(total),
         .amounts(accounting_amounts),
         .pending(accounting_pending),
+        .bip_take_valid(bip_take_valid),
+        .bip_take_index(step[2:0]),
+        .bip_amounts(bip_amounts),
+        .bip_pending(bip_pending),
         .due(accounting_due),
         .quiet(accounting_quiet)
     );
 
     cell_sram_2p #(
-        .DEPTH(512),
+        .DEPTH(1024),
         .WIDTH(48)
     ) delta_ram (
         .wr_clk(clk),
@@ -595,7 +699,7 @@ module rx_analyzer #(
     );
 
     cell_sram_2p #(
-        .DEPTH(256),
+        .DEPTH(512),
         .WIDTH(48)
     ) snap_ram (
         .wr_clk(clk),
@@ -612,10 +716,11 @@ module rx_analyzer #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             read_pending <= 1'b0;
-            read_address <= 8'd0;
+            read_address <= 9'd0;
             read_upper <= 1'b0;
             read_issued <= 1'b0;
             read_copy <= 1'b0;
+            read_bip_copy <= 1'b0;
             read_stamp <= 1'b0;
             read_ready <= 1'b0;
             read_data <= 32'd0;
@@ -629,10 +734,13 @@ module rx_analyzer #(
 
             read_issued <= read_go;
             read_copy <= read_address == PENDING_SLOT;
+            read_bip_copy <= read_address == BIP_PENDING_SLOT;
             read_stamp <= read_address == STAMP_SLOT;
             read_ready <= read_issued || (read_pending && initializing);
             if (read_issued && read_copy)
                 read_data <= read_upper ? 32'd0 : {16'd0, pending_copy};
+            else if (read_issued && read_bip_copy)
+                read_data <= read_upper ? 32'd0 : {23'd0, bip_pending_copy};
             else if (read_issued && read_stamp)
                 read_data <= read_upper ? stamp_tx_rows : stamp_rx_rows;
             else if (read_issued)

@@ -23,6 +23,8 @@ module rx_registers (
     input             prbs_locked,
     input             multiframe_locked,
     output reg [3:0]  oof_threshold,
+    output reg [5:0]  tcm_select,
+    input      [25:0] tcm_status,
 
     output     [3:0]  oh_word,
     input      [31:0] oh_pre_data,
@@ -41,7 +43,7 @@ module rx_registers (
     output            command_clear,
     input             analyzer_busy,
     output            counter_read,
-    output     [7:0]  counter_index,
+    output     [8:0]  counter_index,
     output            counter_high,
     input             counter_ready,
     input      [31:0] counter_data
@@ -54,6 +56,8 @@ module rx_registers (
     localparam [17:0] OOF_COUNT     = 18'h01004;
     localparam [17:0] FRAME_COUNT   = 18'h01005;
     localparam [17:0] RX_MFAS       = 18'h01006;
+    localparam [17:0] RX_TCM_SELECT = 18'h01007;
+    localparam [17:0] TCM_STATUS    = 18'h01008;
     localparam [17:0] TTI_STATUS    = 18'h01220;
     localparam [17:0] TTI_CHANGE    = 18'h01221;
 
@@ -68,16 +72,22 @@ module rx_registers (
     wire       counter_hit = reg_addr[17:10] == 8'h08
                           && (counter_lane == 5'd16 || (!counter_lane[4] && counter_number <= 4'd12));
     wire       accounting_hit = reg_addr[17:5] == 13'h0120 && counter_number <= 4'd12;
+    wire       bip_accounting_hit = reg_addr[17:5] == 13'h0121 && counter_number <= 4'd5;
+    wire [2:0] tcm_level = reg_addr[6:4];
+    wire       tcm_hit = reg_addr[17:7] == 11'h04c && tcm_level <= 3'd5 && !reg_addr[3];
 
     assign tx_reg_valid = reg_valid && tx_hit;
     assign oh_word = reg_addr[3:0];
     assign tti_read = reg_valid && !reg_write && tti_hit;
     assign tti_word = reg_addr[4:0];
 
-    // totals live in lane slot 13 of the counter memory, accounting in slot 14
-    assign counter_read = reg_valid && !reg_write && (counter_hit || accounting_hit);
-    assign counter_index = accounting_hit ? {counter_number, 4'd14}
-                         : counter_lane[4] ? {counter_number, 4'd13} : {counter_lane[3:0], counter_number};
+    // totals live in lane slot 13 of the counter memory, accounting in slot 14,
+    // and the second page holds bip-8 accounting in slot b and tcm t in {t + 1, q}
+    assign counter_read = reg_valid && !reg_write && (counter_hit || accounting_hit || bip_accounting_hit || tcm_hit);
+    assign counter_index = tcm_hit ? {4'b1000, tcm_level + 3'd2, reg_addr[2:1]}
+                         : bip_accounting_hit ? {4'b1000, 1'b0, counter_number}
+                         : accounting_hit ? {1'b0, counter_number, 4'd14}
+                         : counter_lane[4] ? {1'b0, counter_number, 4'd13} : {1'b0, counter_lane[3:0], counter_number};
     assign counter_high = reg_addr[0];
 
     wire host_write = reg_valid && reg_write;
@@ -103,6 +113,7 @@ module rx_registers (
             frame_count <= 32'd0;
             lof_last <= 1'b0;
             oof_threshold <= 4'd5;
+            tcm_select <= 6'd0;
         end else begin
             lof_last <= lof;
             if (host_write && reg_addr == ALARM_LATCH)
@@ -115,6 +126,8 @@ module rx_registers (
                 frame_count <= frame_count + 32'd1;
             if (host_write && reg_addr == OOF_THRESHOLD && reg_wdata[3:0] != 4'd0)
                 oof_threshold <= reg_wdata[3:0];
+            if (host_write && reg_addr == RX_TCM_SELECT)
+                tcm_select <= reg_wdata[5:0];
         end
 
     reg [31:0] local_data;
@@ -134,6 +147,8 @@ module rx_registers (
                 OOF_COUNT:     local_data = oof_count;
                 FRAME_COUNT:   local_data = frame_count;
                 RX_MFAS:       local_data = {24'd0, rx_mfas};
+                RX_TCM_SELECT: local_data = {26'd0, tcm_select};
+                TCM_STATUS:    local_data = {6'd0, tcm_status};
                 TTI_STATUS:    local_data = tti_status;
                 TTI_CHANGE:    local_data = {30'd0, tti_changed};
                 default:       local_data = 32'd0;

@@ -4,6 +4,13 @@ module tx_frame_generator (
     input  wire         advance,
     input  wire [2:0]   control,
     input  wire [15:0]  bip_mask,
+    input  wire [5:0]   tcm_select,
+    input  wire [47:0]  tcm_mask,
+    input  wire         bip_counted,
+    input  wire         bip_run_start,
+    input  wire [31:0]  bip_run_frames,
+    output reg  [31:0]  bip_frames_left,
+    output reg  [63:0]  bip_applied,
 
     input  wire         host_request,
     input  wire         host_write,
@@ -39,21 +46,29 @@ module tx_frame_generator (
 
     // controls are sampled once a frame, on its first word
     reg  [2:0]  frame_control;
-    reg  [15:0] frame_bip_mask;
+    reg  [5:0]  frame_tcm_select;
     wire [2:0]  control_now = frame_begin ? control : frame_control;
+
+    // applied masks by bip-8 position: 0 sm, 1 pm, t + 1 for tcm t
+    wire        masks_on = !bip_counted || bip_frames_left != 32'd0;
+    wire [63:0] generated = {{8{tcm_select[5]}}, {8{tcm_select[4]}}, {8{tcm_select[3]}},
+                             {8{tcm_select[2]}}, {8{tcm_select[1]}}, {8{tcm_select[0]}}, 16'hffff};
+    wire [63:0] masks_now = masks_on ? {tcm_mask, bip_mask} & generated : 64'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            row            <= 2'd0;
-            word           <= 8'd0;
-            index          <= 10'd0;
-            mfas           <= 8'd0;
-            frame_control  <= 3'd0;
-            frame_bip_mask <= 16'd0;
+            row              <= 2'd0;
+            word             <= 8'd0;
+            index            <= 10'd0;
+            mfas             <= 8'd0;
+            frame_control    <= 3'd0;
+            frame_tcm_select <= 6'd0;
+            bip_applied      <= 64'd0;
         end else if (advance) begin
             if (frame_begin) begin
-                frame_control  <= control;
-                frame_bip_mask <= bip_mask;
+                frame_control    <= control;
+                frame_tcm_select <= tcm_select;
+                bip_applied      <= masks_now;
             end
             word  <= row_end ? 8'd0 : word + 8'd1;
             index <= frame_end ? 10'd0 : index + 10'd1;
@@ -63,6 +78,15 @@ module tx_frame_generator (
                 mfas <= mfas + 8'd1;
         end
     end
+
+    // counted bip-8 run, a write in the clock of a frame start leaves that frame to the old run
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            bip_frames_left <= 32'd0;
+        else if (bip_run_start)
+            bip_frames_left <= bip_run_frames;
+        else if (advance && frame_begin && bip_frames_left != 32'd0)
+            bip_frames_left <= bip_frames_left - 32'd1;
 
     // prbs-31 payload, bit i of the window as a mask over the state, bit 158 oldest
 
@@ -209,10 +233,25 @@ module tx_frame_generator (
             if (gen_row == 2'd0) begin
                 merged[127:80]  = FAS;
                 merged[79:72]   = gen_mfas;
-                merged[63:56]   = bip_next ^ frame_bip_mask[7:0];
+                merged[63:56]   = bip_next ^ bip_applied[7:0];
             end
-            if (gen_row == 2'd2)
-                merged[47:40] = bip_insert ^ frame_bip_mask[15:8];
+            if (gen_row == 2'd1) begin
+                if (frame_tcm_select[5])
+                    merged[87:80] = bip_insert ^ bip_applied[63:56];
+                if (frame_tcm_select[4])
+                    merged[63:56] = bip_insert ^ bip_applied[55:48];
+                if (frame_tcm_select[3])
+                    merged[39:32] = bip_insert ^ bip_applied[47:40];
+            end
+            if (gen_row == 2'd2) begin
+                merged[47:40] = bip_insert ^ bip_applied[15:8];
+                if (frame_tcm_select[2])
+                    merged[119:112] = bip_insert ^ bip_applied[39:32];
+                if (frame_tcm_select[1])
+                    merged[95:88] = bip_insert ^ bip_applied[31:24];
+                if (frame_tcm_select[0])
+                    merged[71:64] = bip_insert ^ bip_applied[23:16];
+            end
         end
     end
 

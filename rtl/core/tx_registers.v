@@ -13,6 +13,12 @@ module tx_registers (
     output reg  [15:0] bip_mask,
     input  wire [31:0] frame_count,
 
+    output reg  [5:0]  tcm_select,
+    output reg  [47:0] tcm_mask,
+    output reg         bip_counted,
+    output wire        bip_run_start,
+    input  wire [31:0] bip_frames_left,
+
     output reg         inject_arm,
     output reg  [1:0]  inject_mode,
     output reg         inject_mask_b,
@@ -48,6 +54,7 @@ module tx_registers (
     reg        write;
     reg [17:0] address;
     reg [31:0] wdata;
+    reg [31:0] bip_run_frames;
 
     // decode of the held request
 
@@ -65,6 +72,9 @@ module tx_registers (
 
     wire accepted = template_hit ? template_accept : mask_accept;
 
+    // the run length goes to the generator in the clock of the write, with host_wdata
+    assign bip_run_start = state == DECODE && write && address == 18'h03007;
+
     reg [31:0] register_value;
 
     always @* begin
@@ -72,6 +82,12 @@ module tx_registers (
             18'h03000: register_value = {29'd0, tx_control};
             18'h03001: register_value = {16'd0, bip_mask};
             18'h03002: register_value = frame_count;
+            18'h03003: register_value = {26'd0, tcm_select};
+            18'h03004: register_value = tcm_mask[31:0];
+            18'h03005: register_value = {16'd0, tcm_mask[47:32]};
+            18'h03006: register_value = {31'd0, bip_counted};
+            18'h03007: register_value = bip_run_frames;
+            18'h03008: register_value = bip_frames_left;
             18'h05000: register_value = {23'd0, inject_random, 3'd0, inject_mask_b, 2'd0, inject_mode};
             18'h05001: register_value = inject_period;
             18'h05002: register_value = inject_frames;
@@ -94,6 +110,10 @@ module tx_registers (
             reg_rdata        <= 32'd0;
             tx_control       <= 3'b011;
             bip_mask         <= 16'd0;
+            tcm_select       <= 6'd0;
+            tcm_mask         <= 48'd0;
+            bip_counted      <= 1'b0;
+            bip_run_frames   <= 32'd0;
             inject_arm       <= 1'b0;
             inject_mode      <= 2'd0;
             inject_mask_b    <= 1'b0;
@@ -123,6 +143,11 @@ module tx_registers (
                             case (address)
                                 18'h03000: tx_control <= wdata[2:0];
                                 18'h03001: bip_mask <= wdata[15:0];
+                                18'h03003: tcm_select <= wdata[5:0];
+                                18'h03004: tcm_mask[31:0] <= wdata;
+                                18'h03005: tcm_mask[47:32] <= wdata[15:0];
+                                18'h03006: bip_counted <= wdata[0];
+                                18'h03007: bip_run_frames <= wdata;
                                 18'h05000: begin
                                     inject_mode   <= wdata[1:0];
                                     inject_mask_b <= wdata[4];
