@@ -420,6 +420,9 @@ Address Name              Access Reset      Contents
                                             left reset
 0x012   ``LOS_COUNT``     RO     0          LOS declarations, 16 bits, saturating,
                                             cleared only by the shell reset
+0x013   ``RX_OVERFLOW``   RO     0          receive FIFO overflow events, 16 bits,
+                                            saturating, cleared only by the shell
+                                            reset
 0x020+l ``RX_LANE_DELAY`` RW     0          lane *l* (0 to 11): bits 2:0 UI delay,
                                             bits 14:8 DELAYF tap
 0x030+l ``TRAIN_RESULT``  RO     0          lane *l*: PRBS-7 check and lag, see
@@ -443,6 +446,16 @@ first send the response to the write that requested it.
 and 3 read 1 until each line has come up, about 40 clocks for the transmit
 line and about 119 us after the far-end clock starts for the receive line,
 and bit 0 is set 2 us after the reset if no far-end clock runs.
+
+The receive FIFO overflows only when the far end runs faster than the core
+can read (specification, "Far end beyond the margin"). Every word dropped by
+a full FIFO raises an overflow indication in ``rx_sclk``, which stays up
+until 8 ``rx_sclk`` cycles pass without a drop. Each rise of the indication
+sets ``LINE_STATUS`` bit 4 and adds one to ``RX_OVERFLOW``, so drops closer
+together than 8 cycles count as one event and the count never exceeds the
+words dropped. Bit 4 stays set until the next receive line reset (LOS or
+``LINE_CTRL`` bit 0), while the count is kept, so a host that has seen bit 4
+set learns of a later overflow from the count.
 
 Training results
 ~~~~~~~~~~~~~~~~

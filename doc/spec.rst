@@ -50,8 +50,12 @@ offset changes only when the receive line restarts.
 
 The receive side accepts a word on any clock and never stalls. It therefore
 keeps up with any far end whose word rate stays below the 60 MHz core clock,
-which is 6.7 % above the nominal 56.25 MHz. The drift of a few hundred ppm
-that the testbench applies uses less than a hundredth of this margin.
+which is 6.7 % above the nominal 56.25 MHz. Two free-running oscillators of
+100 ppm each are 200 ppm apart at most, which uses 0.3 % of this margin. A
+slow far end has no such limit, because every receive unit is driven by
+``valid``, down to an ``rx_sclk`` of 7.5 MHz, below which the clock-loss
+monitor does not release the line. A far end beyond the fast margin
+overflows the receive FIFO (see *Far end beyond the margin*).
 
 The transmit side is paced by the transmit FIFO. ``tx_sclk`` and
 ``core_clk`` come from the same PLL (VCO 600 MHz), so the gearbox drains
@@ -213,7 +217,44 @@ The 48-to-128 gearbox turns 8 line words into 3 core words. The receive FIFO
 (512 words of 128 bits in 4 EBRs) carries them into ``core_clk``. The core
 takes a word on every clock on which the FIFO offers one, so the FIFO holds
 only the words in its pointer synchronizers, a few at most, and its depth is
-set by the EBR and not by the traffic.
+set by the EBR and not by the traffic. This holds at any far-end rate inside
+the margin.
+
+Far end beyond the margin
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A far end more than 6.67 % fast delivers more words than the core can take,
+and the FIFO fills at the difference. At 8 % fast the line delivers 60.75 M
+words/s, so the FIFO is full 0.68 ms after the overload starts. A full FIFO
+drops every word that arrives while it is full. The full flag is derived
+from the read pointer as the write side last saw it, so a drop never
+overwrites an unread word. Every word that reaches the core is therefore a
+line word in line order, never a stale or repeated one, and each dropped
+word leaves a gap of one word.
+
+The gap moves the FAS off the position that the aligner expects. The aligner
+counts a miss in every following frame and goes out of frame after
+``OOF_THRESHOLD`` frames. At 8 % fast every frame loses about 14 words, so
+the aligner never finds two FAS exactly 1,020 words apart while the overload
+lasts. A far end less than 6.76 % fast loses fewer than one word a frame,
+and the aligner can then come back in frame between gaps, until the next gap
+costs another ``OOF_THRESHOLD`` frames. The rows that are decoded in frame
+before the loss contain the gaps and are counted as the decoders find them,
+mostly as uncorrectable codewords.
+
+The host is told of every gap. A dropped word raises an overflow indication
+that stays up until 8 ``rx_sclk`` cycles pass with no drop. Its rise sets
+``LINE_STATUS`` bit 4 until the next receive line reset and adds one to the
+``RX_OVERFLOW`` count, which only the shell reset clears.
+
+When the far end is back inside the margin no further word is dropped and
+nothing is reset. The last gap leaves the FIFO at most 8.5 us later, and the
+aligner takes the next FAS as its candidate and is in frame at the one after
+it. The counters keep counting, and LOS is not declared, because the
+far-end clock never stopped. The FIFO drains at the difference between 60 M
+words/s and the far end's word rate. At 6.5 % fast that is 0.09 words a
+microsecond, so the FIFO stays nearly full, and the receive latency about
+8.5 us longer, for about 5.4 ms. At the nominal rate it drains in 0.14 ms.
 
 Clock-loss monitor
 ~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,8 @@ module line_rx (
     output             rx_valid,
     output     [127:0] rx_data,
     output reg [251:0] train_result,
-    output             overflow
+    output reg         overflow,
+    output             overflow_event
 );
 
     // lane delays, taken only while the line is in reset
@@ -110,11 +111,23 @@ module line_rx (
         .out_data(word)
     );
 
+    // A dropped word holds the overflow indication for 8 rx_sclk cycles, so
+    // that core_clk samples it at least twice at any far-end rate up to 50 %
+    // fast. Drops closer together than that make a single event.
+    reg [2:0] overflow_hold;
+
     always @(posedge rx_sclk or negedge rx_rst_n)
-        if (!rx_rst_n)
+        if (!rx_rst_n) begin
             overflow_line <= 1'b0;
-        else if (word_valid && write_ready && write_full)
+            overflow_hold <= 3'd0;
+        end else if (word_valid && write_ready && write_full) begin
             overflow_line <= 1'b1;
+            overflow_hold <= 3'd7;
+        end else if (overflow_hold != 3'd0) begin
+            overflow_hold <= overflow_hold - 1'b1;
+        end else begin
+            overflow_line <= 1'b0;
+        end
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(
@@ -138,12 +151,28 @@ module line_rx (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // overflow seen since the line left reset, and one pulse an event
+    wire overflow_core;
+    reg  overflow_previous;
+
     sync_bit overflow_sync (
         .clk(core_clk),
         .rst_n(core_rst_n),
         .d(overflow_line),
-        .q(overflow)
+        .q(overflow_core)
     );
+
+    always @(posedge core_clk or negedge core_rst_n)
+        if (!core_rst_n) begin
+            overflow <= 1'b0;
+            overflow_previous <= 1'b0;
+        end else begin
+            overflow_previous <= overflow_core;
+            if (overflow_core)
+                overflow <= 1'b1;
+        end
+
+    assign overflow_event = overflow_core && !overflow_previous;
 
     // training results by toggle handshake, snapshot held between toggles
     reg          request;

@@ -213,6 +213,7 @@ module otn_fpga_top #(
     wire         bridge_reset;
     wire [5:0]   line_status;
     wire [15:0]  los_count;
+    wire         rx_overflow_event;
     wire [251:0] train_result;
 
     wire         bridge_valid;
@@ -254,6 +255,7 @@ module otn_fpga_top #(
         .bridge_reset(bridge_reset),
         .line_status(line_status),
         .los_count(los_count),
+        .overflow_event(rx_overflow_event),
         .train_result(train_result)
     );
 
@@ -463,7 +465,8 @@ module otn_fpga_top #(
         .rx_valid(rx_valid),
         .rx_data(rx_data),
         .train_result(train_result),
-        .overflow(rx_overflow)
+        .overflow(rx_overflow),
+        .overflow_event(rx_overflow_event)
     );
 
     // transmit line control

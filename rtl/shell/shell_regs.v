@@ -19,6 +19,7 @@ module shell_regs #(
 
     input      [5:0]  line_status,
     input      [15:0] los_count,
+    input             overflow_event,
     input      [251:0] train_result
 );
 
@@ -96,6 +97,15 @@ module shell_regs #(
                     lane_tap[7*l +: 7] <= wdata[14:8];
                 end
         end
+
+    // receive FIFO overflow events, kept through line resets
+    reg [15:0] overflow_count;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            overflow_count <= 16'd0;
+        else if (overflow_event && overflow_count != 16'hffff)
+            overflow_count <= overflow_count + 1'b1;
 
     // training results
     // A read of lane 0 copies all twelve lanes, and every lane is read from
@@ -190,6 +200,7 @@ module shell_regs #(
                     12'h010: rdata <= {28'd0, line_ctrl};
                     12'h011: rdata <= {26'd0, line_status};
                     12'h012: rdata <= {16'd0, los_count};
+                    12'h013: rdata <= {16'd0, overflow_count};
                     12'h02?:
                         if (lane < 4'd12)
                             rdata <= {17'd0, lane_tap[7*lane +: 7], 5'd0, lane_ui[3*lane +: 3]};

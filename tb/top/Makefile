@@ -34,8 +34,9 @@ CI_SCENARIOS := dr5_rx_line_reset dr5_tx_line_reset first_clock_access core_rese
 ETHERNET_SCENARIOS := ethernet_registers bridge_reset clean_loop drift_stalls codeword_errors dr3_syndrome \
     dr1_cable_pull dr4_drain lane_training host_reset_los injection_accounting oof_threshold \
     bip_mask overhead_template burst_accounting register_map shell_core_reset_host reset_button \
-    rgmii_rx_reset mac_clock_reset mdio_registers tti_capture clear_in_injection
-LONG_SCENARIOS := soak lof_alarm rates
+    rgmii_rx_reset mac_clock_reset mdio_registers tti_capture clear_in_injection \
+    offset_200ppm offset_fast_limit offset_beyond_margin
+LONG_SCENARIOS := soak lof_alarm rates offset_200ppm_long
 
 .PHONY: test fpga training long bad build clean
 
@@ -61,7 +62,7 @@ training: $(TOP_SIM) $(ETHERNET_SIM)
 bad: build
 	$(PYTHON) run_tests.py --top $(TOP_SIM) --tx $(TX_SIM) --ecp5 $(ECP5_SIM) --expect-fail \
 	    --bad-expectation clean_loop training_one_pass \
-	    --ethernet $(ETHERNET_SIM) --on-ethernet clear_in_injection
+	    --ethernet $(ETHERNET_SIM) --on-ethernet clear_in_injection --on-ethernet offset_beyond_margin
 
 build: $(TOP_SIM) $(ETHERNET_SIM) $(TX_SIM) $(ECP5_SIM)
 

@@ -266,6 +266,7 @@ void Harness::before_core_edge()
         rates.tx_sclk_cycles = top->probe_tx_sclk_cycles;
         rates.rx_gearbox_words = top->probe_rx_gearbox_words;
         rates.tx_gearbox_words = top->probe_tx_gearbox_words;
+        rates.rx_dropped_words = top->probe_rx_dropped_words;
         on_core_clock(sample, rates);
     }
 

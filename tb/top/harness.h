@@ -132,8 +132,10 @@ private:
 };
 
 // far end and line
-// far UI k starts at origin + UI (k - E(k)) with a bounded excursion E, so the
-// average rate is the transmit rate and the elastic buffer cannot run away.
+// far UI k starts at origin + UI (P(k) - E(k)) with a bounded excursion E.
+// P(k) is k without an offset, so the average rate is the transmit rate. An
+// offset makes P piecewise linear, and the far end then drains or fills the
+// lead that its latency gives it.
 struct LaneSkew {
     int whole = 0;
     double fraction = 0.0;
@@ -164,6 +166,12 @@ public:
     bool running() const { return active; }
     std::uint64_t produced_count() const { return produced; }
 
+    // the far-end oscillator's steady offset against nominal, from the next UI on
+    void set_offset(double ppm);
+    double offset_ppm() const { return offset; }
+    // serial bit at the start of the UI sent last
+    std::uint64_t sending_serial() const;
+
     Time next_edge() const { return active ? edge_time : INT64_MAX; }
     void edge(bool& clock, std::uint16_t& data);
 
@@ -184,6 +192,7 @@ public:
 private:
     double excursion(std::uint64_t k) const;
     double wander_excursion(std::uint64_t k) const;
+    double nominal_position(std::uint64_t k) const;
     Time ui_start(std::uint64_t k) const;
     std::uint16_t symbol(std::uint64_t index);
 
@@ -203,6 +212,11 @@ private:
     std::uint64_t stall_at = 0;
     double stall_size = 0.0;
     double stall_rate = 0.0;
+
+    double offset = 0.0;
+    double ui_ratio = 1.0;
+    std::uint64_t segment_index = 0;
+    double segment_position = 0.0;
 
     std::map<std::uint64_t, bool> flip_list;
     std::unordered_map<std::uint64_t, std::uint16_t> flip_by_ui;
@@ -252,6 +266,7 @@ struct RateSample {
     std::uint32_t tx_sclk_cycles = 0;
     std::uint32_t rx_gearbox_words = 0;
     std::uint32_t tx_gearbox_words = 0;
+    std::uint32_t rx_dropped_words = 0;
 };
 
 // model counts after a row report, accounting counters 1 to 3, 5, 7 and 8
@@ -325,6 +340,11 @@ public:
     std::uint64_t last_tag_index() const { return tag_word; }
     bool bad_expectation = false;
 
+    // a word that the receive FIFO dropped, by the serial bit that starts it;
+    // the expected frames are then taken from the stream as the core received it
+    void word_dropped(std::uint64_t serial);
+    std::uint64_t dropped_words() const { return dropped.size(); }
+
 private:
     struct ReportRow {
         std::array<std::uint8_t, 16> errors{};
@@ -346,6 +366,8 @@ private:
         std::uint64_t frames = 0;
         std::uint64_t sm_bip = 0;
         std::uint64_t pm_bip = 0;
+        int lanes_done = 0;
+        int passes = 1;
     };
 
     // the 16 accounting reports of one injector row
@@ -368,6 +390,8 @@ private:
     };
 
     const Expected& expected(std::uint64_t serial, int row);
+    bool received_bit(std::uint64_t serial, int& bit) const;
+    std::uint64_t received_serial(std::uint64_t line_serial) const;
     void tap_word(const CoreSample& sample, Time now);
     void row_end(Time now);
     void frame_end(Time now);
@@ -377,7 +401,7 @@ private:
     RowRead* read_for(std::uint64_t number);
     void resolve_row();
     void settle();
-    void apply_read(const RowRead& read);
+    void apply_read(RowRead& read, int lanes);
     void apply_write(const RowWrite& write);
 
     Log& log;
@@ -386,6 +410,8 @@ private:
 
     std::map<std::uint64_t, Expected> cache;
     std::deque<ReportRow> reports;
+    std::vector<std::uint64_t> dropped;
+    std::vector<std::uint64_t> dropped_received;
 
     bool tap_in_frame = false;
     bool have_frame = false;

@@ -1,5 +1,6 @@
 #include "harness.h"
 
+#include <algorithm>
 #include <cmath>
 
 namespace tb {
@@ -24,7 +25,10 @@ void FarEnd::push_symbol(std::uint16_t symbol)
         buffer_first = produced;
     buffer.push_back(symbol);
     ++produced;
-    while (buffer.size() > 10 * 10880) {
+
+    // ten frames behind the far end, its lead included
+    std::size_t keep = 10 * 10880 + static_cast<std::size_t>(latency + std::max(0, fill_max));
+    while (buffer.size() > keep) {
         buffer.pop_front();
         ++buffer_first;
     }
@@ -37,9 +41,33 @@ void FarEnd::start(Time now, double phase, int extra_latency)
     far_index = 0;
     base = static_cast<std::int64_t>(produced) - latency - extra_latency;
     stall_size = 0.0;
+    segment_index = 0;
+    segment_position = 0.0;
     clock_level = false;
     last_edge = 0;
-    edge_time = ui_start(0) + static_cast<Time>(unit_interval_fs / 2);
+    edge_time = ui_start(0) + static_cast<Time>(unit_interval_fs * ui_ratio / 2);
+}
+
+void FarEnd::set_offset(double ppm)
+{
+    segment_position = nominal_position(far_index);
+    segment_index = far_index;
+    offset = ppm;
+    ui_ratio = 1.0 / (1.0 + ppm * 1e-6);
+    if (active)
+        edge_time = ui_start(far_index) + static_cast<Time>(unit_interval_fs * ui_ratio / 2);
+}
+
+std::uint64_t FarEnd::sending_serial() const
+{
+    std::int64_t ui = static_cast<std::int64_t>(far_index) + base;
+    return ui > 0 ? static_cast<std::uint64_t>(ui) * lanes : 0;
+}
+
+// start of far UI k in nominal UI from the origin, without wander or stalls
+double FarEnd::nominal_position(std::uint64_t k) const
+{
+    return segment_position + (static_cast<double>(k) - static_cast<double>(segment_index)) * ui_ratio;
 }
 
 void FarEnd::stop()
@@ -77,7 +105,7 @@ double FarEnd::excursion(std::uint64_t k) const
 
 Time FarEnd::ui_start(std::uint64_t k) const
 {
-    return origin + static_cast<Time>(unit_interval_fs * (static_cast<double>(k) - excursion(k)));
+    return origin + static_cast<Time>(unit_interval_fs * (nominal_position(k) - excursion(k)));
 }
 
 int FarEnd::ui_delay(int lane) const
@@ -85,10 +113,11 @@ int FarEnd::ui_delay(int lane) const
     return skew[lane].whole - static_cast<int>(std::floor(sample_position(lane)));
 }
 
-// sampling instant against the lane's own UI k, in UI
+// sampling instant against the lane's own UI k, in UI; the tap is a fixed
+// time, so it spans more of a shorter far UI
 double FarEnd::sample_position(int lane) const
 {
-    return 0.5 - skew[lane].fraction - tap[lane] * tap_fs / unit_interval_fs;
+    return 0.5 - skew[lane].fraction - tap[lane] * tap_fs / (unit_interval_fs * ui_ratio);
 }
 
 std::uint16_t FarEnd::symbol(std::uint64_t index)
@@ -138,12 +167,14 @@ void FarEnd::edge(bool& clock, std::uint16_t& data)
     clock_level = !clock_level;
     clock = clock_level;
 
-    // elastic buffer fill, from the newest UI a lane needs
+    // elastic buffer fill, from the newest UI a lane needs. An offset moves
+    // the fill by the UI that the far end has gained or lost on nominal.
     std::int64_t newest = static_cast<std::int64_t>(k) + base + 1;
     int fill = static_cast<int>(static_cast<std::int64_t>(produced) - newest);
     fill_min = std::min(fill_min, fill);
     fill_max = std::max(fill_max, fill);
-    if (fill < 1 || fill > latency + 64)
+    double gained = nominal_position(k) - static_cast<double>(k);
+    if (fill < 1 || fill - gained > latency + 64)
         log.error("far-end buffer fill %d is out of bounds", fill);
 
     // data seen by each IDDRX2F at this edge
@@ -178,7 +209,7 @@ void FarEnd::edge(bool& clock, std::uint16_t& data)
     last_edge = now;
 
     ++far_index;
-    edge_time = ui_start(far_index) + static_cast<Time>(unit_interval_fs / 2);
+    edge_time = ui_start(far_index) + static_cast<Time>(unit_interval_fs * ui_ratio / 2);
 }
 
 }

@@ -60,7 +60,7 @@ const RxCheck::Expected& RxCheck::expected(std::uint64_t serial, int row)
         unsigned value = 0;
         for (int b = 0; b < 8; ++b) {
             int bit;
-            if (!line.sent_bit(row_serial + i * 8 + b, bit)) {
+            if (!received_bit(row_serial + i * 8 + b, bit)) {
                 entry.available = false;
                 return entry;
             }
@@ -87,6 +87,30 @@ const RxCheck::Expected& RxCheck::expected(std::uint64_t serial, int row)
                           decoded.uncorrectable ? otn::get_codeword(received, row + 1, lane) : decoded.word);
     }
     return entry;
+}
+
+void RxCheck::word_dropped(std::uint64_t serial)
+{
+    if (!dropped.empty() && serial < dropped.back() + 128)
+        log.error("dropped word at serial bit %llu found after one at %llu", static_cast<unsigned long long>(serial),
+                  static_cast<unsigned long long>(dropped.back()));
+    dropped_received.push_back(serial - 128 * dropped.size());
+    dropped.push_back(serial);
+}
+
+// serial positions of the received stream, which lacks the dropped words
+bool RxCheck::received_bit(std::uint64_t serial, int& bit) const
+{
+    auto after = std::upper_bound(dropped_received.begin(), dropped_received.end(), serial);
+    return line.sent_bit(serial + 128 * static_cast<std::uint64_t>(after - dropped_received.begin()), bit);
+}
+
+std::uint64_t RxCheck::received_serial(std::uint64_t line_serial) const
+{
+    if (dropped.empty() || line_serial < 128)
+        return line_serial;
+    auto after = std::upper_bound(dropped.begin(), dropped.end(), line_serial - 128);
+    return line_serial - 128 * static_cast<std::uint64_t>(after - dropped.begin());
 }
 
 void RxCheck::sample(const CoreSample& sample, Time now)
@@ -232,9 +256,20 @@ void RxCheck::settle()
         bool have_read = !reads.empty();
         bool have_write = !writes.empty();
         if (have_read && (!have_write || reads.front().clock < writes.front().clock)) {
-            if (!reads.front().resolved)
+            RowRead& read = reads.front();
+            if (!read.resolved)
                 break;
-            apply_read(reads.front());
+
+            // The analyzer takes one entry a clock from the clock after the
+            // report and waits while an injector row is written, so a row
+            // written within those clocks falls between two lanes.
+            if (read.counted && have_write && writes.front().clock <= read.clock + 16) {
+                apply_read(read, static_cast<int>(writes.front().clock - read.clock - 1));
+                apply_write(writes.front());
+                writes.pop_front();
+                continue;
+            }
+            apply_read(read, 16);
             reads.pop_front();
         } else if (have_write) {
             apply_write(writes.front());
@@ -247,15 +282,15 @@ void RxCheck::settle()
         verify_injector_rows(false);
 }
 
-void RxCheck::apply_read(const RowRead& read)
+// the table entries of lanes up to the given one, then the row's totals once every lane is in
+void RxCheck::apply_read(RowRead& read, int lanes)
 {
-    ++reads_applied;
-    if (read.number != reads_applied)
-        log.error("row report %llu applied as report %llu", static_cast<unsigned long long>(read.number),
-                  static_cast<unsigned long long>(reads_applied));
-    int passes = read.counted && bad_expectation && ++counted_reads == 10 ? 2 : 1;
-    for (int pass = 0; pass < passes && read.counted; ++pass)
-        for (int lane = 0; lane < otn::word_bytes; ++lane) {
+    if (read.lanes_done == 0)
+        read.passes = read.counted && bad_expectation && ++counted_reads == 10 ? 2 : 1;
+    int first = read.lanes_done;
+    read.lanes_done = std::max(read.lanes_done, lanes);
+    for (int pass = 0; pass < read.passes && read.counted; ++pass)
+        for (int lane = first; lane < read.lanes_done; ++lane) {
             const otn::CodewordReport& want = read.report[lane];
             for (otn::LaneCounters* counters : {&totals.lane[lane], &totals.lane[16]}) {
                 if (want.uncorrectable) {
@@ -287,6 +322,13 @@ void RxCheck::apply_read(const RowRead& read)
                 break;
             }
         }
+    if (read.lanes_done < otn::word_bytes)
+        return;
+
+    ++reads_applied;
+    if (read.number != reads_applied)
+        log.error("row report %llu applied as report %llu", static_cast<unsigned long long>(read.number),
+                  static_cast<unsigned long long>(reads_applied));
     totals.frames += read.frames;
     totals.sm_bip += read.sm_bip;
     totals.pm_bip += read.pm_bip;
@@ -468,7 +510,7 @@ void RxCheck::tap_word(const CoreSample& sample, Time now)
                 for (std::uint64_t candidate = first; candidate < first + 600 && !found; ++candidate)
                     if ((candidate & 0xff) == static_cast<std::uint64_t>(mfas) && tx.sent(candidate)) {
                         frame_number = candidate;
-                        frame_serial = tx.sent(candidate)->serial_start;
+                        frame_serial = received_serial(tx.sent(candidate)->serial_start);
                         found = true;
                     }
             } else {
@@ -479,7 +521,7 @@ void RxCheck::tap_word(const CoreSample& sample, Time now)
                     std::uint64_t candidate = newest - back;
                     if ((candidate & 0xff) == static_cast<std::uint64_t>(mfas) && tx.sent(candidate)) {
                         frame_number = candidate;
-                        frame_serial = tx.sent(candidate)->serial_start;
+                        frame_serial = received_serial(tx.sent(candidate)->serial_start);
                         found = true;
                     }
                 }

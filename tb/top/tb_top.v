@@ -63,6 +63,7 @@ module tb_top (
     output [31:0]  probe_tx_sclk_cycles,
     output [31:0]  probe_rx_gearbox_words,
     output [31:0]  probe_tx_gearbox_words,
+    output [31:0]  probe_rx_dropped_words,
 
     output         tap_valid,
     output [127:0] tap_data,
@@ -161,6 +162,7 @@ module tb_top (
     assign probe_tx_sclk_cycles = 32'd0;
     assign probe_rx_gearbox_words = 32'd0;
     assign probe_tx_gearbox_words = 32'd0;
+    assign probe_rx_dropped_words = 32'd0;
     assign acct_valid = 1'b0;
     assign acct_index = 8'd0;
     assign acct_count = 8'd0;
@@ -237,11 +239,14 @@ module tb_top (
     reg [31:0] tx_sclk_cycles = 32'd0;
     reg [31:0] rx_gearbox_words = 32'd0;
     reg [31:0] tx_gearbox_words = 32'd0;
+    reg [31:0] rx_dropped_words = 32'd0;
 
     always @(posedge `TB_FPGA.rx_sclk) begin
         rx_sclk_cycles <= rx_sclk_cycles + 32'd1;
         if (`TB_FPGA.receive.word_valid)
             rx_gearbox_words <= rx_gearbox_words + 32'd1;
+        if (`TB_FPGA.receive.word_valid && `TB_FPGA.receive.write_ready && `TB_FPGA.receive.write_full)
+            rx_dropped_words <= rx_dropped_words + 32'd1;
     end
 
     always @(posedge `TB_FPGA.tx_sclk) begin
@@ -259,6 +264,7 @@ module tb_top (
     assign probe_tx_sclk_cycles    = tx_sclk_cycles;
     assign probe_rx_gearbox_words  = rx_gearbox_words;
     assign probe_tx_gearbox_words  = tx_gearbox_words;
+    assign probe_rx_dropped_words  = rx_dropped_words;
 
     // decoder bank reports
     assign rep_valid         = `TB_CORE.decoder.rep_valid;
