@@ -580,6 +580,9 @@ c   Counter
 15  frames counted (total only)
 === ==========================================================================
 
+Counters 13 to 15 exist for the total only. Their six words in each of
+lanes 0 to 15 are unmapped, so they read 0 and are answered in 1 clock.
+
 Injection accounting
 ~~~~~~~~~~~~~~~~~~~~
 

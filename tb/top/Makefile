@@ -30,11 +30,13 @@ ECP5_SIM := $(BUILD)/ecp5/ecp5_check_sim
 # registers through RGMII frames, and at the router port where an access must
 # fall on a given core clock
 CI_SCENARIOS := dr5_rx_line_reset dr5_tx_line_reset first_clock_access core_reset \
-    shell_core_reset reset_button_router phy_reset_length tti_change_clear training_one_pass
+    shell_core_reset reset_button_router phy_reset_length tti_change_clear training_one_pass \
+    tti_read_placement lane_total_addresses
 ETHERNET_SCENARIOS := ethernet_registers bridge_reset clean_loop drift_stalls codeword_errors dr3_syndrome \
     dr1_cable_pull dr4_drain lane_training host_reset_los injection_accounting oof_threshold \
     bip_mask overhead_template burst_accounting register_map shell_core_reset_host reset_button \
-    rgmii_rx_reset mac_clock_reset mdio_registers tti_capture clear_in_injection
+    rgmii_rx_reset mac_clock_reset mdio_registers tti_capture clear_in_injection \
+    payload_errors mfas_errors tti_bad_mfas
 LONG_SCENARIOS := soak lof_alarm rates
 
 .PHONY: test fpga training long bad build clean
@@ -57,11 +59,25 @@ long: build
 training: $(TOP_SIM) $(ETHERNET_SIM)
 	$(PYTHON) run_tests.py --top $(TOP_SIM) training_one_pass --ethernet $(ETHERNET_SIM) --on-ethernet lane_training
 
-# every check must fail on a wrong expectation
+# every check must fail on a wrong expectation, and each of these alone, named
+# in TB_WRONG_CHECK, as build, scenario and check
+WRONG_CHECKS := ethernet,payload_errors,payload bit errors;ethernet,mfas_errors,MFAS sequence errors;\
+    ethernet,clean_loop,lane totals;top,lane_total_addresses,lane total addresses;\
+    ethernet,payload_errors,payload plan;ethernet,mfas_errors,MFAS plan;ethernet,mfas_errors,lock bits;\
+    top,tti_read_placement,read in the first acceptance clock;\
+    top,tti_read_placement,read in the clock before the SM acceptance;\
+    top,tti_read_placement,read in the PM acceptance clock;top,tti_read_placement,acceptances 64 apart
+
 bad: build
 	$(PYTHON) run_tests.py --top $(TOP_SIM) --tx $(TX_SIM) --ecp5 $(ECP5_SIM) --expect-fail \
 	    --bad-expectation clean_loop training_one_pass \
 	    --ethernet $(ETHERNET_SIM) --on-ethernet clear_in_injection
+	@status=0; checks="$(WRONG_CHECKS)"; IFS=';'; for entry in $$checks; do \
+	    IFS=, read -r build scenario check <<< "$$entry"; \
+	    TB_WRONG_CHECK="$$check" $(PYTHON) run_tests.py --top $(BUILD)/$${build// /}/tb_top_sim --expect-fail \
+	        --bad-expectation $$scenario > $(BUILD)/wrong_check.txt || status=1; \
+	    echo "$$check: $$(tail -n 1 $(BUILD)/wrong_check.txt)"; \
+	done; exit $$status
 
 build: $(TOP_SIM) $(ETHERNET_SIM) $(TX_SIM) $(ECP5_SIM)
 

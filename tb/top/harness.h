@@ -254,14 +254,14 @@ struct RateSample {
     std::uint32_t tx_gearbox_words = 0;
 };
 
-// model counts after a row report, accounting counters 1 to 3, 5, 7 and 8
-// included, since the core reset
+// model counts after a row report, accounting counters 1 to 3, 5, 7, 8, 10
+// and 11 included, since the core reset
 struct CounterSet {
     std::array<otn::LaneCounters, 17> lane{};
     std::uint64_t sm_bip = 0;
     std::uint64_t pm_bip = 0;
     std::uint64_t frames = 0;
-    std::array<std::uint64_t, 10> accounting{};
+    std::array<std::uint64_t, 12> accounting{};
 };
 
 // model counts after an injector row, since the core reset
@@ -325,6 +325,13 @@ public:
     std::uint64_t last_tag_index() const { return tag_word; }
     bool bad_expectation = false;
 
+    // with bad_expectation, every check or only the one named in TB_WRONG_CHECK
+    bool wrong(const char* check) const;
+
+    // the payload checker and the multiframe counter as the model runs them
+    bool payload_locked() const { return prbs_locked; }
+    bool multiframe_in_lock() const { return multiframe_locked; }
+
 private:
     struct ReportRow {
         std::array<std::uint8_t, 16> errors{};
@@ -346,6 +353,8 @@ private:
         std::uint64_t frames = 0;
         std::uint64_t sm_bip = 0;
         std::uint64_t pm_bip = 0;
+        std::uint64_t payload_errors = 0;
+        std::uint64_t mfas_errors = 0;
     };
 
     // the 16 accounting reports of one injector row
@@ -374,6 +383,7 @@ private:
     void aligner_word(const CoreSample& sample, Time now);
     void accounting_word(const CoreSample& sample);
     void multiframe_word(int received, bool in_frame);
+    void payload_word(const otn::Word& word, bool in_frame);
     RowRead* read_for(std::uint64_t number);
     void resolve_row();
     void settle();
@@ -453,6 +463,13 @@ private:
     bool multiframe_locked = false;
     bool multiframe_follows = false;
     int multiframe_wrong = 0;
+    bool prbs_locked = false;
+    std::uint32_t prbs_history = 0;
+    std::uint32_t prbs_sequence = 0;
+    int prbs_bad_run = 0;
+    std::uint64_t row_payload_errors = 0;
+    std::uint64_t row_mfas_errors = 0;
+    std::string wrong_check;
     std::uint64_t reads_applied = 0;
     std::uint64_t writes_applied = 0;
     std::deque<CounterSet> rx_history;

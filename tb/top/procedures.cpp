@@ -76,7 +76,7 @@ Counters48 expected_counters(const ClearBase& base, const CounterSet& rx, const 
     for (int lane = 0; lane <= 16; ++lane)
         for (int c = 0; c < 16; ++c)
             want.lane[lane][c] = model_counter(rx, lane, c) - model_counter(base.rx, lane, c);
-    for (int a : {1, 2, 3, 5, 7, 8})
+    for (int a : {1, 2, 3, 5, 7, 8, 10, 11})
         want.accounting[a] = rx.accounting[a] - base.rx.accounting[a];
     want.accounting[0] = base.pending + tx.injected - base.tx.injected;
     want.accounting[4] = tx.lost_symbols - base.tx.lost_symbols;
@@ -85,14 +85,14 @@ Counters48 expected_counters(const ClearBase& base, const CounterSet& rx, const 
     return want;
 }
 
-// every lane's codeword counters, the BIP-8 and frame totals, and accounting
-// counters 0 to 9; payload and MFAS errors have no model
+// every counter of every lane and the totals, whose lane addresses of
+// counters 13 to 15 read 0, and every accounting counter
 int compare_counters(const Counters48& read, const Counters48& want, bool all_lanes, std::vector<std::string>* lines)
 {
     int differ = 0;
     char text[200];
     for (int lane = all_lanes ? 0 : 16; lane <= 16; ++lane)
-        for (int c = 0; c < (lane == 16 ? 16 : 13); ++c)
+        for (int c = 0; c < 16; ++c)
             if (read.lane[lane][c] != want.lane[lane][c]) {
                 ++differ;
                 if (lines) {
@@ -103,7 +103,7 @@ int compare_counters(const Counters48& read, const Counters48& want, bool all_la
                     lines->push_back(text);
                 }
             }
-    for (int a = 0; a < 10; ++a)
+    for (int a = 0; a < 12; ++a)
         if (read.accounting[a] != want.accounting[a]) {
             ++differ;
             if (lines) {
@@ -284,8 +284,10 @@ bool Harness::check_counters_exact(const Counters48& values, const char* when, b
     int errors = log.errors();
     StreamPosition at{unwrap(values.rx_rows, request_low.rx_rows), unwrap(values.tx_rows, request_low.tx_rows)};
     last_position = at;
-    log.note("%s: snapshot at row report %llu and injector row %llu", when,
-             static_cast<unsigned long long>(at.rx_rows), static_cast<unsigned long long>(at.tx_rows));
+    log.note("%s: snapshot at row report %llu and injector row %llu, %llu payload bit errors, %llu MFAS errors", when,
+             static_cast<unsigned long long>(at.rx_rows), static_cast<unsigned long long>(at.tx_rows),
+             static_cast<unsigned long long>(values.accounting[10]),
+             static_cast<unsigned long long>(values.accounting[11]));
 
     // the boundary follows the request and comes before the end of the command
     if (at.rx_rows > request_high.rx_rows || at.tx_rows > request_high.tx_rows) {
@@ -333,6 +335,8 @@ bool Harness::check_counters_exact(const Counters48& values, const char* when, b
     }
 
     Counters48 want = expected_counters(clear_base, *rx_model, *tx_model);
+    if (all_lanes && rx.wrong("lane totals"))
+        want.lane[5][14] = 1;
     std::vector<std::string> lines;
     int differ = compare_counters(values, want, all_lanes, &lines);
     for (size_t i = 0; i < lines.size() && i < 8; ++i)

@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 
 namespace tb {
 
@@ -35,6 +36,13 @@ RxCheck::RxCheck(Log& log, const TxCheck& tx, const FarEnd& line) : log(log), tx
 {
     rx_history.emplace_back();
     tx_history.emplace_back();
+    const char* name = std::getenv("TB_WRONG_CHECK");
+    wrong_check = name ? name : "";
+}
+
+bool RxCheck::wrong(const char* check) const
+{
+    return bad_expectation && (wrong_check.empty() || wrong_check == check);
 }
 
 // a frame is the line stream from where the receiver found its FAS, so a
@@ -253,7 +261,7 @@ void RxCheck::apply_read(const RowRead& read)
     if (read.number != reads_applied)
         log.error("row report %llu applied as report %llu", static_cast<unsigned long long>(read.number),
                   static_cast<unsigned long long>(reads_applied));
-    int passes = read.counted && bad_expectation && ++counted_reads == 10 ? 2 : 1;
+    int passes = read.counted && wrong("codeword counters") && ++counted_reads == 10 ? 2 : 1;
     for (int pass = 0; pass < passes && read.counted; ++pass)
         for (int lane = 0; lane < otn::word_bytes; ++lane) {
             const otn::CodewordReport& want = read.report[lane];
@@ -290,6 +298,16 @@ void RxCheck::apply_read(const RowRead& read)
     totals.frames += read.frames;
     totals.sm_bip += read.sm_bip;
     totals.pm_bip += read.pm_bip;
+
+    // payload and MFAS errors count with every report, in frame or not
+    totals.accounting[10] += read.payload_errors;
+    totals.accounting[11] += read.mfas_errors;
+    if (read.number == 10) {
+        if (wrong("payload bit errors"))
+            ++totals.accounting[10];
+        if (wrong("MFAS sequence errors"))
+            ++totals.accounting[11];
+    }
 
     rx_history.push_back(totals);
     while (rx_history.size() > history_rows) {
@@ -433,7 +451,8 @@ void RxCheck::tap_word(const CoreSample& sample, Time now)
     }
     tap_in_frame = in_frame;
 
-    // report of the row that starts here
+    // report of the row that starts here, which also carries the payload and
+    // MFAS errors of the row before
     if (row_start) {
         resolve_row();
         row_report_valid = !reports.empty();
@@ -441,9 +460,16 @@ void RxCheck::tap_word(const CoreSample& sample, Time now)
             row_report_values = reports.front();
             row_report = row_report_values.number;
             reports.pop_front();
+            RowRead* read = read_for(row_report);
+            if (read) {
+                read->payload_errors = row_payload_errors;
+                read->mfas_errors = row_mfas_errors;
+            }
         } else if (row_counter > 8) {
             log.error("no decoder report for a row at the tap");
         }
+        row_payload_errors = 0;
+        row_mfas_errors = 0;
         row_open = true;
         row_in_frame = in_frame;
         row_start_in_frame = in_frame;
@@ -495,6 +521,9 @@ void RxCheck::tap_word(const CoreSample& sample, Time now)
         multiframe_word(sample.tap_data[6], in_frame);
     }
 
+    if (words_since_row >= 1 && words_since_row <= otn::row_words - 1 - otn::rs_parity)
+        payload_word(sample.tap_data, in_frame);
+
     if (!row_in_frame && row_start && row_uncorrectable_flag)
         log.error("tap_uncorrectable on a row that is not in frame");
 
@@ -531,7 +560,8 @@ void RxCheck::tap_word(const CoreSample& sample, Time now)
 }
 
 // the analyzer's multiframe counter, whose value modulo 4 selects the
-// accounting table frame that the rows of this frame read
+// accounting table frame that the rows of this frame read, with its MFAS
+// sequence errors
 void RxCheck::multiframe_word(int received, bool in_frame)
 {
     if (!in_frame) {
@@ -546,15 +576,49 @@ void RxCheck::multiframe_word(int received, bool in_frame)
             multiframe_wrong = 0;
             multiframe_value = expected_value;
         } else if (multiframe_locked && multiframe_wrong == 0) {
+            ++row_mfas_errors;
             multiframe_wrong = 1;
             multiframe_value = expected_value;
         } else {
+            ++row_mfas_errors;
             multiframe_locked = false;
             multiframe_wrong = 0;
             multiframe_value = received;
         }
     }
     multiframe_follows = in_frame;
+}
+
+// The PRBS-31 checker on a payload word of the decoded stream. Every payload
+// word out of frame leaves it out of lock, so it never locks on one.
+void RxCheck::payload_word(const otn::Word& word, bool in_frame)
+{
+    otn::Prbs31 next;
+    if (!in_frame) {
+        prbs_locked = false;
+    } else if (prbs_locked) {
+        next.state = prbs_sequence;
+        int differ = 0;
+        for (int j = 0; j < otn::word_bytes; ++j)
+            differ += popcount(static_cast<unsigned>(word[j] ^ next.next_byte()));
+        prbs_sequence = next.state;
+        row_payload_errors += static_cast<std::uint64_t>(differ);
+        prbs_bad_run = differ ? prbs_bad_run + 1 : 0;
+        if (prbs_bad_run == 16)
+            prbs_locked = false;
+    } else if (prbs_history != 0) {
+        next.state = prbs_history;
+        bool match = true;
+        for (int j = 0; j < otn::word_bytes; ++j)
+            match = match && word[j] == next.next_byte();
+        if (match) {
+            prbs_locked = true;
+            prbs_sequence = next.state;
+            prbs_bad_run = 0;
+        }
+    }
+    prbs_history = (static_cast<std::uint32_t>(word[12]) << 24 | static_cast<std::uint32_t>(word[13]) << 16 |
+                    static_cast<std::uint32_t>(word[14]) << 8 | word[15]) & 0x7fffffffu;
 }
 
 void RxCheck::row_end(Time)
@@ -581,7 +645,7 @@ void RxCheck::row_end(Time)
     for (int position = 0; position < otn::row_words; ++position) {
         int word = row * otn::row_words + position;
         otn::Word want = otn::frame_word(reference.frame.corrected, word);
-        if (bad_expectation && checked_words == 100)
+        if (checked_words == 100 && wrong("tap words"))
             want[15] ^= 1;
         otn::Word received = otn::frame_word(reference.frame.received, word);
         std::uint16_t changed = 0;
@@ -697,6 +761,12 @@ void RxCheck::core_reset()
     multiframe_locked = false;
     multiframe_follows = false;
     multiframe_wrong = 0;
+    prbs_locked = false;
+    prbs_history = 0;
+    prbs_sequence = 0;
+    prbs_bad_run = 0;
+    row_payload_errors = 0;
+    row_mfas_errors = 0;
     reads_applied = 0;
     writes_applied = 0;
     rx_history.assign(1, CounterSet());

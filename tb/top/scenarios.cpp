@@ -897,8 +897,8 @@ int main(int argc, char** argv)
     auto started = std::chrono::steady_clock::now();
     Harness::command_line(argc, argv);
     Harness harness(options.seed);
-    harness.tx.bad_expectation = options.bad_expectation;
     harness.rx.bad_expectation = options.bad_expectation;
+    harness.tx.bad_expectation = harness.rx.wrong("transmit words");
     chosen->run(harness, options);
     harness.summary();
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();

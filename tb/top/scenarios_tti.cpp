@@ -129,6 +129,8 @@ public:
 
     Harness& h;
     otn::TrailTraceMonitor monitor;
+    // off where the monitor's rules are not those under test, so that polls are only recorded
+    bool model_views = true;
     std::vector<Period> periods;
     std::vector<Poll> polls;
     int inexact_polls = 0;
@@ -273,6 +275,10 @@ void Follower::poll(const char* when)
         return;
     }
     std::copy(words.begin(), words.end(), result.value.begin());
+    if (!model_views) {
+        polls.push_back(result);
+        return;
+    }
 
     std::vector<Image> candidates;
     for (auto it = images.rbegin(); it != images.rend(); ++it) {
@@ -740,27 +746,51 @@ void capture(Harness& h, const Options& options)
     h.check_counters_quiet("at the end", true);
 }
 
-// a clear placed on the core port by the router build, which passes a request on one clock after it takes it
-void place_clear(Harness& h, Follower& f, std::uint64_t period, int ahead, std::uint32_t bits, const char* what)
+// a request placed on the core port by the router build, which passes a request on one clock after it takes it
+std::uint32_t place_request(Harness& h, Follower& f, std::uint64_t period, int ahead, bool write,
+                            std::uint32_t address, std::uint32_t data, const char* what)
 {
     if (!f.lag() || f.wrong("lag"))
-        h.log.error("%s: tap_valid follows rx_valid at no fixed lag, so the clear cannot be placed", what);
-    h.router.when([&f, period, ahead] { return f.ended() == period && f.clocks_to(last_word) == ahead + 1; }, true,
-                  tti_change_address, bits);
-    h.router.write(tti_change_address, bits);
+        h.log.error("%s: tap_valid follows rx_valid at no fixed lag, so the request cannot be placed", what);
+    h.router.when([&f, period, ahead] { return f.ended() == period && f.clocks_to(last_word) == ahead + 1; }, write,
+                  address, data);
+    std::uint32_t result = 0;
+    if (write)
+        h.router.write(address, data);
+    else
+        result = h.router.read(address);
     std::uint64_t at_core = h.issue_clock + 1;
     h.run_for(fs_per_us);
     if (f.ended() <= period) {
         h.log.error("%s: frame period %llu has not ended", what, static_cast<unsigned long long>(period));
-        return;
+        return result;
     }
     long long offset = static_cast<long long>(f.periods[period].last_clock) - static_cast<long long>(at_core);
     h.log.note("%s: reg_valid at the core %lld clocks before the last word of the multiframe, lag %d clocks", what,
                offset, f.lag());
     int intended = f.wrong("placement") ? ahead + 1 : ahead;
     if (offset != intended)
-        h.log.error("%s: the clear reached the core %lld clocks before the last word, %d intended", what, offset,
+        h.log.error("%s: the request reached the core %lld clocks before the last word, %d intended", what, offset,
                     intended);
+    return result;
+}
+
+void place_clear(Harness& h, Follower& f, std::uint64_t period, int ahead, std::uint32_t bits, const char* what)
+{
+    place_request(h, f, period, ahead, true, tti_change_address, bits, what);
+}
+
+// a TTI word read with its reg_valid `ahead` clocks before the last word of the accepting multiframe
+void check_read(Harness& h, Follower& f, std::uint64_t period, int ahead, int trace, int w, std::uint32_t want,
+                const char* what)
+{
+    std::uint32_t value = place_request(h, f, period, ahead, false,
+                                        otn::tti_base_address + static_cast<std::uint32_t>(16 * trace + w), 0, what);
+    if (f.wrong(what))
+        want ^= 1;
+    if (value != want)
+        h.log.error("%s: %s word %d reads %08x with reg_valid %d clocks before the last word of the multiframe, "
+                    "%08x expected", what, trace_names[trace], w, value, ahead, want);
 }
 
 void change_clear(Harness& h, const Options& options)
@@ -821,7 +851,248 @@ void change_clear(Harness& h, const Options& options)
     h.check_counters_quiet("at the end", true);
 }
 
+// host reads of an accepted TTI word against the clock that replaces the copy, at the first acceptance, at an SM
+// change and at a PM change one multiframe later
+void read_placement(Harness& h, const Options& options)
+{
+    if (!h.router_build()) {
+        h.log.error("tti_read_placement needs the build with TB_ROUTER_PORT");
+        return;
+    }
+    Follower f(h, options.bad_expectation);
+    const Tti sm = sm_first();
+    const Tti pm = pm_first();
+    const Tti zero{};
+    Template overhead = make_template(sm, pm);
+    start_with_template(h, overhead);
+
+    // in the acceptance clock the new copy, while the old one still reads 0
+    std::uint64_t accepted = documented_acceptance(h, f, 0, "first acceptance");
+    if (accepted == ~0ull)
+        return;
+    f.follow_to(accepted, "first acceptance");
+    check_read(h, f, accepted, 0, 0, 1, tti_word(sm, 1), "read in the first acceptance clock");
+    f.poll("after the read in the first acceptance clock");
+    f.follow(1, "after the first acceptance");
+    check_unbroken(h, f, 0, accepted, sm, pm, "first acceptance");
+    check_acceptance(h, f, "first acceptance", accepted, 0, zero, sm, true);
+    check_acceptance(h, f, "first acceptance", accepted, 1, zero, pm, true);
+    f.clear(0x3);
+
+    // the PM bytes change one multiframe after the SM bytes, so the two acceptances fall 64 periods apart
+    Tti sm_new = sm;
+    sm_new[1] = 'Q';
+    sm_new[30] = '3';
+    Tti pm_new = pm;
+    pm_new[25] = 'Y';
+    pm_new[47] ^= 0x33;
+    f.follow_until([&f] { return f.next_position() >= 2 && f.next_position() <= 8; }, 70, "SM change");
+    std::uint64_t sm_from = f.ended();
+    change_bytes(h, overhead, sm_new, pm);
+    f.follow_until([&h, &f, sm_from] {
+        return !h.tx.change_pending() && f.ended() >= sm_from + 64 && f.next_position() >= 50 &&
+               f.next_position() <= 56;
+    }, 140, "PM change");
+    std::uint64_t pm_from = f.ended();
+    change_bytes(h, overhead, sm_new, pm_new);
+    std::uint64_t sm_first_new = first_new(h, f, sm_from, 0, sm_new);
+    std::uint64_t pm_first_new = first_new(h, f, pm_from, 1, pm_new);
+    if (sm_first_new == ~0ull || pm_first_new == ~0ull)
+        return;
+    std::uint64_t sm_accepted = sm_first_new + 3 * otn::tti_bytes - 1;
+    std::uint64_t pm_accepted = pm_first_new + 3 * otn::tti_bytes - 1;
+    if (pm_accepted != sm_accepted + otn::tti_bytes + (f.wrong("acceptances 64 apart") ? 1 : 0))
+        h.log.error("PM change: acceptance documented at the end of period %llu, the SM one at %llu, 64 apart planned",
+                    static_cast<unsigned long long>(pm_accepted), static_cast<unsigned long long>(sm_accepted));
+
+    // in the clock before the acceptance the old copy, in the acceptance clock the new one
+    f.follow_to(sm_accepted, "SM change");
+    check_read(h, f, sm_accepted, 1, 0, 0, tti_word(sm, 0), "read in the clock before the SM acceptance");
+    f.poll("after the read before the SM acceptance");
+    f.follow_to(pm_accepted, "PM change");
+    check_read(h, f, pm_accepted, 0, 1, 6, tti_word(pm_new, 6), "read in the PM acceptance clock");
+    f.poll("after the read in the PM acceptance clock");
+    f.follow(2, "after the PM acceptance");
+    check_change(h, f, sm_from, 0, sm, sm_new, true);
+    check_change(h, f, pm_from, 1, pm, pm_new, true);
+    h.log.note("%zu polls, %d overlapped a frame period end", f.polls.size(), f.inexact_polls);
+    h.check_counters_quiet("at the end", true);
+}
+
+constexpr otn::u8 mfas_error = 0x35;
+
+// the frame period whose decoded MFAS is the one expected after period k - 1 with the mask's error
+bool wrong_position(const Follower& f, std::uint64_t k)
+{
+    return k > 0 && k < f.ended() && f.periods[k].counted && f.periods[k - 1].counted &&
+           f.periods[k].position == (((f.periods[k - 1].position + 1) & 63) ^ (mfas_error & 63));
+}
+
+// mask B on the MFAS byte and 8 payload symbols of its codeword (row 0, lane 6), beyond correction, for `frames`
+// frames from the middle of a multiframe; gives the first period with a wrong MFAS at the tap
+std::uint64_t wrong_mfas(Harness& h, Follower& f, std::uint32_t frames, const char* what)
+{
+    otn::Frame mask{};
+    mask[6] = mfas_error;
+    for (int w = 1; w <= 8; ++w)
+        mask[w * otn::word_bytes + 6] = 0x5a;
+    h.registers().write_burst(0x11000, mask_words(mask));
+    h.registers().write(inj_frames_address, frames);
+    f.follow_until([&f] { return f.next_position() >= 16 && f.next_position() <= 24; }, 70, what);
+    std::uint64_t from = f.ended();
+    otn::InjectConfig config;
+    config.mode = otn::InjectMode::for_m;
+    config.use_mask_b = true;
+    config.frames = frames;
+    h.write_tx(inj_ctrl_address, 0x13, what, [config, mask](otn::TxGenerator& g) {
+        g.injector.mask_b = mask;
+        g.injector.arm(config);
+    });
+    auto first = [&f, from]() -> std::uint64_t {
+        for (std::uint64_t k = from; k < f.ended(); ++k)
+            if (wrong_position(f, k))
+                return k;
+        return ~0ull;
+    };
+    f.follow_until([&first] { return first() != ~0ull; }, 8, what);
+    std::uint64_t found = first();
+    if (found != ~0ull)
+        h.log.note("%s: the first wrong MFAS ends frame period %llu, position %d decoded as %d", what,
+                   static_cast<unsigned long long>(found), (f.periods[found - 1].position + 1) & 63,
+                   f.periods[found].position);
+    return found;
+}
+
+// the exact polls (no period end during the read) after n periods, for n in [first, last]
+template <typename Check>
+void each_poll(const Follower& f, std::uint64_t first, std::uint64_t last, Check check)
+{
+    for (const Poll& p : f.polls)
+        if (p.before == p.after && p.before >= first && p.before <= last)
+            check(p);
+}
+
+// Wrong MFAS bytes in an accepted TTI's multiframes. A TTI byte takes its position from the analyzer's multiframe
+// counter, which replaces one wrong MFAS by the expected value, so that frame continues the multiframe. A second
+// wrong MFAS in a row unlocks the counter, which takes the received value, so that frame is counted at another
+// position and breaks the multiframe.
+void bad_mfas(Harness& h, const Options& options)
+{
+    Follower f(h, options.bad_expectation);
+    f.model_views = false;
+    const Tti sm = sm_first();
+    const Tti pm = pm_first();
+    const Tti zero{};
+    Template overhead = make_template(sm, pm);
+    start_with_template(h, overhead);
+    std::uint64_t accepted = documented_acceptance(h, f, 0, "first acceptance");
+    if (accepted == ~0ull)
+        return;
+    f.follow_to(accepted + 2, "first acceptance");
+    check_unbroken(h, f, 0, accepted, sm, pm, "first acceptance");
+    check_acceptance(h, f, "first acceptance", accepted, 0, zero, sm, true);
+    check_acceptance(h, f, "first acceptance", accepted, 1, zero, pm, true);
+    h.registers().write(tti_change_address, 0x3);
+    std::uint64_t cleared = f.ended() + 1;
+
+    auto kept = [&h, &f, &sm, &pm](const Poll& p, const char* what, int& reported) {
+        bool copies = holds(p.value, 0, sm) && holds(p.value, 1, pm);
+        bool wrong = f.wrong(what);
+        if ((!copies || p.value[change_word] != 0 || (p.value[status_word] & 0xc) != 0xc || wrong) && ++reported <= 3)
+            h.log.error("%s: after frame period %llu TTI_STATUS %08x, TTI_CHANGE %08x, copies %s", what,
+                        static_cast<unsigned long long>(p.before), p.value[status_word], p.value[change_word],
+                        copies ? "kept" : "changed");
+    };
+
+    // one wrong MFAS: taken at its expected position, so every view stays stable with count 3 and in sequence
+    std::uint64_t single = wrong_mfas(h, f, 1, "one wrong MFAS");
+    if (single == ~0ull)
+        return;
+    int single_position = (f.periods[single - 1].position + 1) & 63;
+    std::uint64_t next_end = single + static_cast<std::uint64_t>(63 - single_position) + otn::tti_bytes;
+    f.follow_to(next_end + 2, "one wrong MFAS");
+    int after_single = (single_position + (f.wrong("positions after one wrong MFAS") ? 2 : 1)) & 63;
+    if (f.periods[single + 1].position != after_single || !f.unbroken(single + 1, next_end))
+        h.log.error("one wrong MFAS: the frames after it did not follow at positions %d on", after_single);
+    int reported = 0;
+    int kept_reported = 0;
+    bool status_wrong = f.wrong("one wrong MFAS");
+    each_poll(f, cleared, next_end + 1, [&](const Poll& p) {
+        int last = p.before - 1 == single ? single_position : f.periods[static_cast<size_t>(p.before - 1)].position;
+        std::uint32_t want = 0x1ff | static_cast<std::uint32_t>((last + 1) & 63) << 16;
+        if (status_wrong)
+            want ^= 1;
+        status_wrong = false;
+        if (p.value[status_word] != want && ++reported <= 3)
+            h.log.error("one wrong MFAS: TTI_STATUS %08x after frame period %llu, %08x expected", p.value[status_word],
+                        static_cast<unsigned long long>(p.before), want);
+        kept(p, "one wrong MFAS kept", kept_reported);
+    });
+
+    // with the stable bit lost, the next case waits for the TTI to be accepted again
+    f.follow_until([&f] { return (f.polls.back().value[status_word] & 0x3) == 0x3; }, 4 * otn::tti_bytes,
+                   "stable again");
+
+    // two in a row: the second one breaks the multiframe, and the TTI is accepted again at the end of the third
+    // complete multiframe, the first starting at the next frame at position 0
+    std::uint64_t first = wrong_mfas(h, f, 2, "two wrong MFAS");
+    if (first == ~0ull)
+        return;
+    int first_position = (f.periods[first - 1].position + 1) & 63;
+    int second_position = (first_position + 1) & 63;
+    int taken = second_position ^ (mfas_error & 63);
+    f.follow_to(first + 3, "two wrong MFAS");
+    int third = (second_position + (f.wrong("positions of two wrong MFAS") ? 2 : 1)) & 63;
+    if (f.periods[first + 1].position != taken || f.periods[first + 2].position != third)
+        h.log.error("two wrong MFAS: positions %d, %d and %d decoded, %d, %d and %d expected",
+                    f.periods[first].position, f.periods[first + 1].position, f.periods[first + 2].position,
+                    first_position ^ (mfas_error & 63), taken, third);
+    f.follow_until([&f, first] {
+        for (std::uint64_t k = first + 2; k < f.ended(); ++k)
+            if (f.periods[k].counted && f.periods[k].position == 0)
+                return true;
+        return false;
+    }, 70, "two wrong MFAS");
+    std::uint64_t restart = f.first_counted(first + 2);
+    while (restart < f.ended() && f.periods[restart].position != 0)
+        ++restart;
+    if (restart >= f.ended())
+        return;
+    std::uint64_t again = restart + 3 * otn::tti_bytes - 1;
+    f.follow_to(again + 2, "two wrong MFAS");
+
+    reported = 0;
+    kept_reported = 0;
+    bool break_wrong = f.wrong("break at the second wrong MFAS");
+    each_poll(f, first + 1, again, [&](const Poll& p) {
+        std::uint32_t status = p.value[status_word];
+        if (p.before == first + 1) {
+            std::uint32_t want = 0x1ff | static_cast<std::uint32_t>(second_position) << 16;
+            if (status != want && ++reported <= 3)
+                h.log.error("two wrong MFAS: TTI_STATUS %08x after the first of them, %08x expected", status, want);
+        } else if (p.before == first + 2) {
+            std::uint32_t want = taken == 0 ? 0x10c | 1u << 16 : 0xc;
+            if (break_wrong)
+                want ^= 1;
+            if (status != want && ++reported <= 3)
+                h.log.error("two wrong MFAS: TTI_STATUS %08x after the second of them, %08x expected", status, want);
+        } else if ((status & 0x3) != 0 && ++reported <= 3) {
+            h.log.error("two wrong MFAS: TTI_STATUS %08x after frame period %llu, stable before the acceptance at "
+                        "the end of period %llu", status, static_cast<unsigned long long>(p.before),
+                        static_cast<unsigned long long>(again));
+        }
+        kept(p, "two wrong MFAS kept", kept_reported);
+    });
+    check_unbroken(h, f, restart, again, sm, pm, "two wrong MFAS");
+    check_acceptance(h, f, "two wrong MFAS", again, 0, sm, sm, false);
+    check_acceptance(h, f, "two wrong MFAS", again, 1, pm, pm, false);
+    h.log.note("%zu polls, %d overlapped a frame period end", f.polls.size(), f.inexact_polls);
+    h.check_counters_quiet("at the end", true);
+}
+
 ScenarioRegistration capture_registration("tti_capture", capture);
 ScenarioRegistration change_clear_registration("tti_change_clear", change_clear);
+ScenarioRegistration read_placement_registration("tti_read_placement", read_placement);
+ScenarioRegistration bad_mfas_registration("tti_bad_mfas", bad_mfas);
 
 }
