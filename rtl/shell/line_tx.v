@@ -27,14 +27,29 @@ module line_tx #(
             tx_ready <= write_ready && write_level < MARK;
 
     // fifo read side, one word ahead of the gearbox
+    // The read is decided a clock ahead in read_slot (no read in flight, and
+    // the gearbox's word free or taken), so the read enable of the pointers
+    // and EBRs is one LUT behind flops.
     wire         read;
+    wire         read_ready;
     wire         read_valid;
     wire [127:0] read_data;
     wire         read_empty;
-    reg          word_valid;
-    wire         word_take;
+    reg          read_slot;
+    wire         slot_free_next;
 
-    assign read = !read_empty && !read_valid && (!word_valid || word_take);
+    // the testbench counts the gearbox's words here
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         word_take;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign read = read_slot && !read_empty;
+
+    always @(posedge tx_sclk or negedge tx_rst_n)
+        if (!tx_rst_n)
+            read_slot <= 1'b1;
+        else
+            read_slot <= !(read && read_ready) && slot_free_next;
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(
@@ -54,19 +69,10 @@ module line_tx #(
         .rd_en(read),
         .rd_valid(read_valid),
         .rd_data(read_data),
-        .rd_ready(),
+        .rd_ready(read_ready),
         .rd_empty(read_empty)
     );
     /* verilator lint_on PINCONNECTEMPTY */
-
-    // the registered read data arrives with word_valid and holds after it
-    always @(posedge tx_sclk or negedge tx_rst_n)
-        if (!tx_rst_n)
-            word_valid <= 1'b0;
-        else if (read_valid)
-            word_valid <= 1'b1;
-        else if (word_take)
-            word_valid <= 1'b0;
 
     wire [47:0] line_word;
     wire        underflow_line;
@@ -74,9 +80,10 @@ module line_tx #(
     gearbox_128_48 gearbox (
         .clk(tx_sclk),
         .rst_n(tx_rst_n),
-        .word_valid(word_valid),
+        .word_arrives(read_valid),
         .word(read_data),
         .word_take(word_take),
+        .slot_free_next(slot_free_next),
         .out_data(line_word),
         .underflow(underflow_line)
     );

@@ -13,7 +13,19 @@ rtl=(rtl/cells/fpga/ebr_dp16kd.v rtl/cells/fpga/ebr_pdpw16kd.v rtl/cells/fpga/ce
     rtl/shell/sync_bit.v rtl/shell/async_fifo.v rtl/shell/line_rx_lane.v rtl/shell/gearbox_48_128.v
     rtl/shell/gearbox_128_48.v rtl/shell/line_rx.v rtl/shell/line_tx.v fpga/ooc/shell/line_fabric.v)
 
-TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "read_verilog ${rtl[*]}; synth_ecp5 -nowidelut -top $top; stat -width; write_json $out/$top.json"
+# ABC9's default script ends in &mfs, which aborts on this unit ('Lit >= 0')
+# when it turns a LUT beside a carry cell into a buffer of a flop output, so
+# the mapping runs that script without &mfs and the rest of synth_ecp5 as usual.
+abc9_script="+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v"
+TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "read_verilog ${rtl[*]}
+    synth_ecp5 -nowidelut -top $top -run :map_luts
+    check -latchonly -assert
+    techmap -map +/lattice/latches_map.v
+    abc9 -W 300 -maxlut 4 -script $abc9_script
+    clean
+    synth_ecp5 -nowidelut -top $top -run map_cells:
+    stat -width
+    write_json $out/$top.json"
 
 # an ABC crash leaves a netlist behind, so it is caught here
 if grep -q "ABC: execution of command .* failed" "$out/yosys.log"; then

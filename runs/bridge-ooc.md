@@ -147,3 +147,44 @@ which the pipeline model covers as a later arrival. That change was not
 made. `BRIDGE_FRAMES` is incremented in the respond state even when a core
 side reset drops the response in that clock, as before this work. Only seeds
 1 to 3 were run.
+
+## After the MAC rewrite for closure
+
+The MAC rewrite of `runs/mac-closure.md` (commit 232e058) cut the MAC's
+deepest paths in the flat netlist from 11 to 7 LUT levels, and commit
+11f7c8f divided MDC by 52. The unit was run again with the unchanged
+`tb/bridge/ooc.sh 1 2 3` at commit 2daeb74 (nextpnr-ecp5 0.11.1, 32 to 41 s
+a seed):
+
+| Seed | `mac_clk` (MHz) | `rgmii_rxc` (MHz) | `core_clk` (MHz) | `mac_clk` before the rewrite |
+|---|---|---|---|---|
+| 1 | 175.3 | 183.7 | 207.6 | 184.8 |
+| 2 | 181.2 | 202.4 | 210.5 | 179.7 |
+| 3 | 175.1 | 191.0 | 232.5 | 188.8 |
+
+Every clock meets 167 MHz on every seed, `mac_clk` by 0.28 to 0.47 ns. The
+unit now takes 2,070 LUT4 (carry cells included), 1,646 flops and 2 EBRs
+(1,954 and 1,580 before), still within the plan's 2,500 LUTs and 4 EBRs.
+The flops and LUTs that the rewrite added (the registered decodes and
+`space_needed`) shorten paths in the full design, where the MAC is held in
+its region beside bank 1, but alone the unit lost 10 to 14 MHz on seeds 1
+and 3. The worst `mac_clk` paths are all in the transmitter, 5.5 to 5.7 ns:
+
+| Seed | worst `mac_clk` path | ns |
+|---|---|---|
+| 1 | a `mac_tx` state flop through five LUTs into the read address of the response cache EBR | 5.70 |
+| 2 | a `mac_tx` state flop through six LUTs back into `mac_tx` | 5.52 |
+| 3 | the `data_length` carry chain and `padded_length` of `mac_tx` into the FCS byte | 5.71 |
+
+```
+Info:    routing  1.28  3.96 Net transmit.fcs_byte_..._Z (67,60) -> (62,48)
+Info:    routing  0.66  5.53 Net cache_read_address[4] (62,47) -> (62,46)
+Info:                          Sink response_data.g_row[0].g_column[0].g_pdpw.tile.ebr.ADB9
+Info: 1.47 ns logic, 4.23 ns routing
+```
+
+`tb/bridge/ooc_summary.py` was seen to fail on a folder without a report
+and on a copy of the seed 1 report with `mac_clk` set to 160 MHz
+(`mac_clk: 160.0 MHz, FAILS 167 MHz`, exit code 1). As before, the RGMII
+pins, their IOLOGIC and MDIO are not in this run. The paths between them
+and the fabric are covered by the RGMII budget and the full runs.

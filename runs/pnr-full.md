@@ -223,3 +223,96 @@ crossings was found and within its bound, and the gate checks passed
 batch were overwritten by the next one before they were read for hold and
 crossings. The release run repeats
 the last batch from a fresh clone (`runs/release-1.0.md`).
+
+## Transmit gearbox selects decoded a clock ahead
+
+At commit 2daeb74 (the netlist of release 1.0) seeds 1 and 3 left 0.292
+and 0.194 ns on `tx_sclk`. Both batches below are `make pnr-seeds` in the
+same build folder, the first at 2daeb74 and the second with the change of
+this section applied to it. The first gave the figures of the release run
+digit for digit.
+
+The flattened netlist hides the registers, so the worst paths were read
+back through the `src` attribute of each cell in the synthesized JSON. On
+every seed the `tx_sclk` path started at the phase counter of
+`gearbox_128_48` and ended at a data input of its output word or held word.
+It went through the phase decode and then one route to the multiplexer of
+the 160 data flops, 2.65 to 3.80 ns although it spans two to five tiles,
+followed by three more LUTs. The FIFO read is not on it, although yosys
+named the cells after the read enable. Seed 3:
+
+```
+Info:   clk-to-q  0.40  0.40 Source transmit.fifo.g_registered.g_tile[0].tile.rd_en_LUT4_Z_D_LUT4_Z_B_LUT4_C_Z_TRELLIS_FF_DI.Q
+Info:    routing  3.80  5.05 Net transmit.gearbox.advance_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_A_B_LUT4_A_Z_LUT4_D_Z_LUT4_Z_10_D_LUT4_Z_B[1] (120,69) -> (121,72)
+Info:      setup  0.00  6.47 Source transmit.train_sync.meta_TRELLIS_FF_DI_Q_LUT4_C_Z_LUT4_Z_42_B_TRELLIS_FF_Q.DI
+Info: 1.12 ns logic, 5.36 ns routing
+```
+
+The source of that path is a bit of the phase counter (its clock enable is
+`transmit.gearbox.advance`, its `src` lines 23 to 33 of the gearbox) and
+the sink a flop of the output word (lines 36 to 59).
+
+The gearbox now keeps its phase one-hot. Every select of the output
+multiplexer is a flop loaded a clock ahead: the phase bit for the terms from
+the held word, and the phase bit gated with the word valid (`load`) for the
+terms from the FIFO word. Each output bit is then an AND-OR of at most eight
+terms behind its select flops. The word valid moved into the gearbox, and
+`advance` is the flop `running`. The FIFO read was also decided a clock
+ahead. `read_slot` holds "no read in flight, and the word free or taken",
+so the read enable of the pointers and EBRs is one LUT behind flops. No
+action moved by a clock. A miter of the old and new read control and
+gearbox, with the FIFO's empty, ready and data as free inputs, was proved
+equal at every output (read enable, read valid, word take, line word,
+underflow) by `sat -tempinduct` in yosys, with reset asserted in the first
+clock and free after it. The induction needs the relation between the two
+states (one-hot phase against binary, the flag flops against their decodes)
+in the property, and it closes at length 1. A planted fault (the phase 5
+word select taken from phase 4, or `read_slot` without its read-in-flight
+term) gave a counterexample from reset. The miter was not committed.
+With the change, `make lint` is clean, `make -C tb/top fpga` passed 34 of
+34 and `make -C tb/top asic` 26 of 26 (both loop the transmit line into the
+receive line and reset the transmit line in mid-traffic), `make icarus` saw no
+unknown value on its 75 signals, and `make pins`, `make pack`, `make
+crossings` and `make resets` passed on the new netlist. The netlist of the
+committed files differs from the one placed below only in source line
+attributes.
+
+| clock (MHz, slack ns) | target | 2daeb74 seed 1 / 2 / 3 / 4 | with the change seed 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| `core_clk` | 60 | 70.42 / 70.49 / 72.11 / 70.58 | 72.88 / 73.05 / 66.62 / 69.22 |
+| `mac_clk` | 125 | 135.74 / 135.30 (0.609) / 129.10 (0.254) / 134.03 (0.539) | 138.43 (0.776) / 147.73 / 144.32 (1.071) / 134.95 |
+| `rgmii_rxc` | 125 | 161.42 / 167.70 / 148.70 / 153.16 | 170.24 / 154.58 / 165.67 / 168.83 |
+| `rx_sclk` | 150 | 175.62 / 190.19 / 170.82 / 176.34 | 192.79 / 184.30 / 184.64 / 158.78 (0.368) |
+| `tx_sclk` | 150 | 156.89 (0.292) / 167.98 / 154.51 (0.194) / 175.93 | 183.82 / 183.42 (1.214) / 210.17 / 223.41 |
+| gated injector branch | 60 | 156.47 / 148.83 / 140.47 / 150.53 | 148.90 / 135.81 / 140.85 / 146.86 |
+
+Slack is given in parentheses for the tightest clock of each seed and for
+any other clock under 0.3 ns. Every clock now keeps at least 0.3 ns on
+every seed. `tx_sclk` keeps 1.214 to 2.190 ns. Its worst path is now a
+select flop, one route of 2.07 to 3.46 ns to the multiplexer and two or
+three LUTs (4.48 to 5.45 ns). On seed 1 it ends instead at a clock enable
+of the gearbox's data flops, behind two LUTs. nextpnr reported no hold
+violation, every crossing was found and within its bound, and the gate
+checks passed on all four seeds of the new batch. `ecppack` wrote every
+bitstream. The flat synthesis has 49,470 LUTs and 39,976 flops (49,547 and
+39,966 before).
+
+Seed 4 now leaves 0.368 ns on `rx_sclk`, although no receive logic
+changed. The path is of the kind that remains on the transmit side, a
+select flop of the receive gearbox (already one-hot and decoded a clock
+ahead) with one long route to its held word:
+
+```
+Info:   clk-to-q  0.40  0.40 Source receive.gearbox.step_TRELLIS_FF_Q.Q
+Info:    routing  4.97  5.37 Net receive.gearbox.step[4] (40,74) -> (32,73)
+Info:      setup  0.00  6.30 Source receive.gearbox.held_TRELLIS_FF_Q_45.DI
+Info: 0.75 ns logic, 5.54 ns routing
+```
+
+In the batch at 2daeb74, nextpnr on seed 4 stopped with exit code 1 and no
+message while the post-route script wrote the gate paths (`gate_paths.csv`
+was left empty). Its timing report was complete, so the table takes that
+seed from the log. The same netlist and seed, run again alone with
+`scripts/run_pnr.sh 4`, gave the same figures, exit code 0 and a summary
+that passed. The cause of the first stop is not known, and it was not seen
+again.

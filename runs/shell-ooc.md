@@ -200,3 +200,78 @@ and `rgmii_rxc` had no load there, so their constraints were not exercised.
 No routed delay of any crossing was extracted. The bounds are listed in the
 clock and reset plan and need the crossing script. The I/O logic timing is
 nextpnr's placeholder and the line link budget is a calculation.
+
+## The ABC abort, and the line fabric after the transmit gearbox change
+
+`fpga/ooc/shell/run.sh` now maps the line fabric with ABC9's default
+script without its last step, `&mfs`, and runs the rest of `synth_ecp5
+-nowidelut` as before (`-run :map_luts`, then `abc9 -W 300 -maxlut 4
+-script` with the shortened script, then `-run map_cells:`). Yosys 0.69
+has no `-noabc9` option. Its `synth_ecp5` always maps through ABC9.
+
+Each half of the line fabric, its FIFO and a few variants were
+synthesized alone with the stock `synth_ecp5 -nowidelut` at commit
+2daeb74 to find where the abort comes from:
+
+| netlist | ABC9 `&mfs` |
+|---|---|
+| `line_tx` alone | maps |
+| `async_fifo` alone (either output register setting, read enable from a port or tied to 1) | maps |
+| `line_rx` alone | aborts |
+| `line_rx` with `async_fifo.v` of 025ec58 (before 06f917b) | maps |
+| `line_rx` with the training result capture tied to zero | maps |
+| `line_rx`, Gray code of the next read pointer computed from its binary register | aborts |
+| `line_rx`, empty compare on the selected pointer | aborts |
+| `line_rx`, `synth_ecp5 -dff` | aborts |
+| `line_rx`, `synth_ecp5 -noccu2` | maps |
+| `line_rx`, default script without `&mfs` | maps |
+
+The abort needs carry cells, and no single construct of the RTL causes it.
+It matches a known fault of `&mfs` in ABC, which is described in the
+upstream change "&mfs: Don't take black-box-driven internal nodes for CI
+buffers". In that fault, a 4-input LUT that has among its inputs the
+output of a carry cell fed by a flop is reduced by `&mfs` to a buffer of the
+flop's output, and the reinsertion of the mapping reads literal -1. Whether
+such a LUT forms depends on the whole mapping. Commit 06f917b added flop-fed
+carry chains (the next read pointer plus one) to the receive FIFO, and
+removing unrelated logic also makes the abort go away. The ABC inside the
+installed yosys still aborts. `-noccu2` avoids the abort as well, but it
+maps every carry chain into LUTs, so it was not used.
+
+Leaving out `&mfs` changes little on this design. `line_tx` of 2daeb74
+alone gives 545 LUT4, 17 CCU2C and 361 flops with the stock `synth_ecp5`,
+with the split flow and the full default script, and with the split flow
+without `&mfs`. The grep for an ABC failure in `run.sh` stays, and it failed the
+old script (`FAIL: ABC failed during synthesis`). Note that the full design
+is still mapped with `&mfs` by `fpga/synth.tcl`, where ABC does not abort,
+so the line fabric is mapped slightly differently here than in the full
+runs.
+
+Results of `fpga/ooc/shell/run.sh 1 2 3`, before and after the transmit
+gearbox change of the full place-and-route record (`runs/pnr-full.md`,
+"Transmit gearbox selects decoded a clock ahead"). The "before" run used
+the RTL of commit 2daeb74 with the new script:
+
+| seed | `rx_sclk` before / after | `tx_sclk` before / after | `core_clk` before / after |
+|---|---|---|---|
+| 1 | 218.4 / 226.7 | 225.6 / 275.3 | 230.3 / 226.1 |
+| 2 | 229.2 / 226.1 | 234.3 / 278.8 | 230.1 / 247.9 |
+| 3 | 224.6 / 218.2 | 230.0 / 272.1 | 238.0 / 227.2 |
+
+Every clock meets 200 MHz on every seed. The fabric takes 2,838 LUT4
+(`TRELLIS_COMB`), 2,039 flops and 8 EBRs after the change, against 2,909
+LUT4 and 2,029 flops before. The worst `tx_sclk` path now starts at the EBR
+output register of the transmit FIFO (0.72 ns clock to output) and goes
+through the output multiplexer of the gearbox (3.6 ns in all). The worst
+`core_clk` path is the level of the transmit FIFO (`wr_level`, a 10-bit
+subtract) into the `tx_ready` compare. The worst `rx_sclk` paths are the
+per-lane error count and lock, as before.
+
+`fpga/ooc/shell/summary.py` was seen to fail on a folder without a report
+(`FAIL: no nextpnr report in ...`) and on a copy of the seed 3 report with
+the `tx_sclk` figure set to 190 MHz (`tx_sclk 190.0 MHz below target`,
+`FAIL: a clock is below 200 MHz`), both with exit code 1.
+
+Not covered: the I/O logic, as in every run of this record, and
+`shell_regs`. The older `rx_sclk` figures above, made with the FIFO of
+025ec58, are superseded by this table.
