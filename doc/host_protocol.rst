@@ -95,7 +95,7 @@ Frame                                               Dropped by
 ``RX_ER`` asserted, or no SFD after the preamble    MAC
 frame check sequence wrong                          MAC
 shorter than 64 or longer than 1,518 bytes          MAC
-receive FIFO full                                   MAC
+too long for the free space of the receive FIFO     MAC
 destination other than the bridge address
 (broadcast and multicast included)                  parser
 EtherType other than 0x88B5 (VLAN tags included)    parser
@@ -106,6 +106,16 @@ frame too short for the header and its write data   parser
 =================================================== =========
 
 Bytes after the write data are padding and are ignored.
+
+A frame of *n* bytes, counted from the destination address to the frame
+check sequence, takes *n* + 2 bytes of the 2,048-byte receive FIFO with its
+length. It is kept when *n* + 2 is at most the free space, which is 2,048
+bytes less those of the frames written and not yet released. The parser
+releases a frame when it has answered or dropped it, so the frame being
+served still counts. A frame that does not fit is dropped whole, and the
+next frame is judged on the free space alone. Drops by the MAC are not
+counted. Space that the parser releases while a frame arrives counts only
+for the later bytes of that frame, from a few clocks after the release.
 
 Host rules
 ~~~~~~~~~~

@@ -702,9 +702,12 @@ The trail trace capture takes the decoded stream at the decoder bank output,
 from the same word on as the trace tap. A frame period there ends with word
 254 of row 3, in frame or not, fill words included. A frame is counted when
 ``in_frame`` was asserted on all of its 1,020 words. Its SM byte is byte 7 of
-frame word 0, its PM byte is byte 9 of frame word 510, and its position is
-its MFAS (byte 6 of frame word 0) modulo 64, all as decoded, so the bytes of
-an uncorrectable codeword are taken as they were received. TTI byte *b* (0
+frame word 0 and its PM byte is byte 9 of frame word 510, both as decoded,
+so the bytes of an uncorrectable codeword are taken as they were received.
+Its position is the value of the multiframe counter (see "Payload and
+multiframe checks") modulo 64, which the counter takes from the frame's
+decoded MFAS (byte 6 of frame word 0) in the clock after that word and holds
+until the next frame start. TTI byte *b* (0
 to 63) is read in word ``b div 4`` of ``TTI_SM`` or ``TTI_PM`` at bits
 ``[31-8(b mod 4) : 24-8(b mod 4)]``, as in ``OH_PRE``.
 
@@ -719,6 +722,27 @@ at position 0. A frame that starts or continues a multiframe is taken.
 21:16 then give the position that the next frame must have (0 after
 position 63). Both read 0 after a break that does not start the next
 multiframe.
+
+The counter makes the position follow its lock rules:
+
+========================================= ===================================================
+Frame                                     Position
+========================================= ===================================================
+MFAS as expected, counter locked          received MFAS
+first wrong MFAS, counter locked          expected MFAS, so the multiframe goes on
+second wrong MFAS in a row                received MFAS, and the counter unlocks
+counter unlocked (first frame in frame    received MFAS
+after a frame start out of frame, or
+after a second wrong MFAS)
+========================================= ===================================================
+
+A single corrupted MFAS byte therefore neither breaks the multiframe nor
+clears a stable bit. At a restart of the far-end MFAS, the bytes of the first
+frame of the new sequence are taken at the expected position, and the second
+frame breaks the multiframe unless its MFAS modulo 64 happens to follow. A
+restart in the frame at position 63 thus completes the multiframe with the
+byte of another position, which sets the count to 1 unless it equals the
+candidate byte.
 
 Each trace has a count of 0 to 3 (``TTI_STATUS`` bits 5:4 for SM, 7:6 for
 PM) and a candidate, which is the 64 bytes of the last complete multiframe.

@@ -473,11 +473,13 @@ operator specific) carried one byte a frame, the SM byte in row 1 column 8
 and the PM byte in row 3 column 10, and byte *k* travels in the frames whose
 MFAS modulo 64 is *k*. The bytes are taken from the decoded stream at the
 decoder bank output, and only from frames that were in frame on every word.
-The position of a byte is the MFAS byte of its own decoded frame rather than
-the multiframe counter, so that a frame whose MFAS modulo 64 does not follow
-the one before ends the multiframe instead of having its byte placed where
-the counter has guessed. A jump of the MFAS by a multiple of 64 keeps the
-positions and does not end it.
+The position of a byte is the analyzer's multiframe counter modulo 64. In
+lock the counter replaces a single wrong MFAS by the expected value, so one
+corrupted MFAS byte neither moves a byte nor ends the multiframe. While the
+counter is unlocked it follows the received MFAS. A restart of the far-end
+MFAS therefore has the bytes of its first frame placed at the expected
+position, and the multiframe ends at the second frame. A jump of the MFAS by
+a multiple of 64 keeps the positions and does not end it.
 
 A TTI is accepted when three consecutive complete multiframes have carried
 the same 64 bytes. The accepted TTI is replaced only at the end of a

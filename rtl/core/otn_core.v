@@ -150,6 +150,7 @@ module otn_core #(
     wire       rep_counted;
     wire       prbs_locked;
     wire       multiframe_locked;
+    wire [7:0] multiframe_mfas;
     wire       acct_valid;
     wire [7:0] acct_index;
     wire [7:0] acct_count;
@@ -183,6 +184,7 @@ module otn_core #(
         .rep_counted(rep_counted),
         .prbs_locked(prbs_locked),
         .multiframe_locked(multiframe_locked),
+        .multiframe_mfas(multiframe_mfas),
         .acct_valid(acct_valid),
         .acct_index(acct_index),
         .acct_count(acct_count),
@@ -234,6 +236,7 @@ module otn_core #(
         .in_row_start(decoded_side[0]),
         .in_frame_start(decoded_side[1]),
         .in_in_frame(decoded_side[2]),
+        .frame_mfas(multiframe_mfas),
         .host_read(tti_read),
         .host_word(tti_word),
         .host_ready(tti_ready),

@@ -23,6 +23,7 @@ module rx_analyzer #(
     output             rep_counted,
     output             prbs_locked,
     output             multiframe_locked,
+    output     [7:0]   multiframe_mfas,
 
     input              acct_valid,
     input      [7:0]   acct_index,
@@ -197,6 +198,8 @@ module rx_analyzer #(
         .locked(multiframe_locked),
         .sequence_error(mfas_error)
     );
+
+    assign multiframe_mfas = frame_mfas;
 
     rx_prbs_check payload_check (
         .clk(clk),

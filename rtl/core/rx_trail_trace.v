@@ -9,6 +9,7 @@ module rx_trail_trace #(
     input              in_row_start,
     input              in_frame_start,
     input              in_in_frame,
+    input      [7:0]   frame_mfas,
 
     input              host_read,
     input      [4:0]   host_word,
@@ -42,29 +43,27 @@ module rx_trail_trace #(
             clean <= clean_now;
         end
 
-    // mfas and tti bytes of the frame
-    reg [7:0] frame_mfas;
+    // tti bytes of the frame
     reg [7:0] sm_byte;
     reg [7:0] pm_byte;
 
-    wire unused_data = ^{in_data[127:80], in_data[63:56], in_data[47:0], frame_mfas[7:6]};
+    wire unused_data = ^{in_data[127:72], in_data[63:56], in_data[47:0], frame_mfas[7:6]};
     wire pm_taken = in_valid && in_row_start && word_row == 2'd2;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            frame_mfas <= 8'd0;
             sm_byte <= 8'd0;
             pm_byte <= 8'd0;
         end else begin
-            if (in_valid && in_frame_start) begin
-                frame_mfas <= in_data[79:72];
+            if (in_valid && in_frame_start)
                 sm_byte <= in_data[71:64];
-            end
             if (pm_taken)
                 pm_byte <= in_data[55:48];
         end
 
-    // multiframe sequence, byte k in the frame with mfas mod 64 = k
+    // multiframe sequence, byte k in the frame whose multiframe count mod 64
+    // is k. frame_mfas is the analyzer's counter, which takes a frame's mfas
+    // in the clock after its word 0 and holds it to the next frame start.
     reg       in_sequence;
     reg [5:0] position;
 

@@ -83,8 +83,8 @@ module mac_rx (
     reg  [11:0] frame_start;
     reg  [10:0] frame_bytes;
 
-    // frame_bytes + 4, counted in its own register so that the room compare
-    // has no adder in front of it
+    // frame_bytes + 4 in a frame and 3 in its preamble, counted in its own
+    // register so that the room compare has no adder in front of it
     reg  [11:0] space_needed;
     reg  [31:0] crc;
     reg         frame_bad;
@@ -133,10 +133,13 @@ module mac_rx (
             ram_write <= 1'b0;
 
             case (write_state)
+                // the room of the first byte is compared in the SFD clock, so its
+                // need is set here and not left over from the frame before
                 W_IDLE:
                     if (rise[4]) begin
                         write_state <= W_PREAMBLE;
                         late_pairing <= 1'b0;
+                        space_needed <= 12'd3;
                     end
 
                 W_PREAMBLE:

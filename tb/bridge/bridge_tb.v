@@ -85,6 +85,17 @@ module bridge_tb;
         .reg_rdata(reg_rdata)
     );
 
+    // a handshake that never completes ends the run as a failure, at about
+    // six times the length of a good run
+    initial begin
+        repeat (5000)
+            #1000000;
+        failed = failed + 1;
+        $display("FAIL %0t ns: run still going after 5 ms", $time / 1000);
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
     // checks
     task check;
         input       condition;

@@ -34,7 +34,7 @@ CI_SCENARIOS := dr5_rx_line_reset dr5_tx_line_reset first_clock_access core_rese
 ETHERNET_SCENARIOS := ethernet_registers bridge_reset clean_loop drift_stalls codeword_errors dr3_syndrome \
     dr1_cable_pull dr4_drain lane_training host_reset_los injection_accounting oof_threshold \
     bip_mask overhead_template burst_accounting register_map shell_core_reset_host reset_button \
-    rgmii_rx_reset mac_clock_reset mdio_registers tti_capture clear_in_injection
+    rgmii_rx_reset mac_clock_reset mdio_registers tti_capture clear_in_injection bridge_replay bridge_fifo_full
 LONG_SCENARIOS := soak lof_alarm rates
 
 .PHONY: test fpga training long bad build clean

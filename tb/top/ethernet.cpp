@@ -1,5 +1,6 @@
 #include "harness.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace tb {
@@ -155,6 +156,39 @@ void EthernetPort::sample(bool rising, std::uint8_t txd, bool tx_ctl)
     }
     frame.resize(frame.size() - 4);
     responses.push_back(std::move(frame));
+}
+
+std::vector<std::uint8_t> EthernetPort::request_frame(std::uint8_t opcode, std::uint16_t number, std::uint32_t address,
+                                                     int count, const std::vector<std::uint32_t>& data,
+                                                     size_t length) const
+{
+    std::vector<std::uint8_t> frame;
+    put(frame, bridge_mac, 6);
+    put(frame, host_mac, 6);
+    put(frame, 0x88b5, 2);
+    put(frame, opcode, 1);
+    put(frame, 0, 1);
+    put(frame, number, 2);
+    put(frame, 0, 2);
+    put(frame, static_cast<std::uint64_t>(count), 2);
+    put(frame, address, 4);
+    for (std::uint32_t word : data)
+        put(frame, word, 4);
+    while (frame.size() + 4 < std::max<size_t>(length, 64))
+        frame.push_back(0);
+    std::uint32_t fcs = crc32(frame, frame.size());
+    for (int i = 0; i < 4; ++i)
+        frame.push_back(static_cast<std::uint8_t>(fcs >> (8 * i)));
+    return frame;
+}
+
+bool EthernetPort::take_response(std::vector<std::uint8_t>& frame)
+{
+    if (responses.empty())
+        return false;
+    frame = std::move(responses.front());
+    responses.pop_front();
+    return true;
 }
 
 void EthernetPort::resend_last()

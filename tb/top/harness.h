@@ -575,6 +575,18 @@ public:
     // request bytes wait on the host side until this holds at an RXC rising edge
     std::function<bool()> hold_until;
 
+    // requests that a scenario builds and sends itself, outside the host
+    // rules: a request padded to length bytes with the frame check sequence,
+    // sent at once behind any frames still queued, and its responses taken
+    // in order of arrival
+    std::vector<std::uint8_t> request_frame(std::uint8_t opcode, std::uint16_t number, std::uint32_t address,
+                                            int count, const std::vector<std::uint32_t>& data,
+                                            size_t length = 64) const;
+    void send_frame(const std::vector<std::uint8_t>& frame) { send(frame); }
+    bool take_response(std::vector<std::uint8_t>& frame);
+    std::uint16_t next_sequence() { return ++sequence; }
+    std::uint16_t session_tag() const { return tag; }
+
 private:
     bool exchange(std::uint8_t opcode, std::uint32_t address, int count, const std::vector<std::uint32_t>& out,
                   std::vector<std::uint32_t>& in);

@@ -13,7 +13,7 @@ MODEL := $(ROOT)/model
 VERILATOR_FLAGS := --cc --exe --build -j 2 --top-module tti_top -Wno-fatal -Wno-DECLFILENAME \
     --x-assign unique --x-initial unique -O2 -CFLAGS "-std=c++17 -O2 -I$(MODEL)" $(EXTRA_FLAGS)
 SOURCES := $(abspath tti_tb.cpp) $(MODEL)/otn_model.cpp
-DEPENDS := tti_top.v tti_tb.cpp $(TTI_RTL) $(REGISTERS_RTL) $(MODEL)/otn_model.cpp $(MODEL)/otn_model.h
+DEPENDS := tti_top.v tti_tb.cpp multiframe_counter.h $(TTI_RTL) $(REGISTERS_RTL) $(MODEL)/otn_model.cpp $(MODEL)/otn_model.h
 
 .PHONY: test test-bad build clean
 
@@ -37,7 +37,7 @@ $(BUILD)/fpga/Vtti_top: $(DEPENDS) $(wildcard $(FPGA_CELLS)/*.v $(ECP5_MODELS)/*
 	    || { tail -30 $(BUILD)/fpga.build.txt; exit 1; }
 
 # the whole core on a looped model stream, with the asic cells
-$(BUILD)/core/Votn_core: core_tb.cpp $(CORE_RTL) $(ASIC_CELLS)/cell_sram_2p.v $(ASIC_CELLS)/cell_sram_dp.v \
+$(BUILD)/core/Votn_core: core_tb.cpp multiframe_counter.h $(CORE_RTL) $(ASIC_CELLS)/cell_sram_2p.v $(ASIC_CELLS)/cell_sram_dp.v \
         $(MODEL)/otn_model.cpp $(MODEL)/otn_model.h
 	@mkdir -p $(BUILD)
 	verilator $(CORE_FLAGS) -Mdir $(BUILD)/core $(CORE_RTL) $(wildcard $(ASIC_CELLS)/*.v) \

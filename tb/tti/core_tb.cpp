@@ -2,6 +2,7 @@
 #include "verilated.h"
 
 #include "otn_model.h"
+#include "multiframe_counter.h"
 
 #include <cstdint>
 #include <cstdio>
@@ -37,6 +38,7 @@ struct Bench {
     std::unique_ptr<Votn_core> core;
     std::mt19937 rng;
     TrailTraceMonitor model;
+    MultiframeCounter counter;
     std::uint64_t clock = 0;
     int errors = 0;
     std::uint64_t checks = 0;
@@ -58,6 +60,7 @@ struct Bench {
     int accepted_with_change = 0;
     int accepted_same = 0;
     int stable_lost = 0;
+    int mfas_replaced = 0;
 
     explicit Bench(int seed) : context(new VerilatedContext), rng(static_cast<unsigned>(seed))
     {
@@ -114,10 +117,14 @@ struct Bench {
         for (int j = 0; j < word_bytes; ++j)
             word[j] = static_cast<u8>(core->tap_data[(15 - j) / 4] >> (8 * ((15 - j) % 4)));
         set_frame_word(tap_frame, tap_word, word);
+        if (frame_start) {
+            counter.frame_start(word[mfas_column - 1], in_frame);
+            mfas_replaced += counter.value != word[mfas_column - 1];
+        }
         tap_in_frame = tap_in_frame && in_frame;
         if (++tap_word == frame_words) {
             std::array<TrailTrace, 2> before = model.trace;
-            model.push(tap_frame, tap_in_frame, tap_frame[byte_index(1, mfas_column)]);
+            model.push(tap_frame, tap_in_frame, counter.value);
             ++frame_ends;
             end_seen = true;
             for (int t = 0; t < 2; ++t) {
@@ -222,15 +229,26 @@ int main(int argc, char** argv)
     };
     load(sm, pm);
 
+    // a wrong mfas sent with valid parity in each period of stable traces
     const int lost_at = 280;
     const int replaced_at = 540;
     const int frames = 800;
+    const int wrong_mfas_at[] = {270, 525, 790};
     for (int f = 0; f < frames; ++f) {
         if (f == replaced_at)
             load(replaced, pm);
         TxFrame sent = tx.next();
         if (f >= lost_at && f < lost_at + fas_errors)
             sent.scrambled[2] ^= 0x81;
+        for (int wrong : wrong_mfas_at)
+            if (f == wrong) {
+                Frame frame = sent.injected;
+                int lane = (mfas_column - 1) % word_bytes;
+                frame[byte_index(1, mfas_column)] ^= 0x25;
+                put_codeword(frame, 1, lane, rs_encode(get_codeword(frame, 1, lane).data()));
+                scramble_frame(frame);
+                sent.scrambled = frame;
+            }
         for (int w = 0; w < frame_words;) {
             bool valid = bench.clock % 16 != 15;
             bench.step(valid, valid ? frame_word(sent.scrambled, w) : Word{});
@@ -265,6 +283,7 @@ int main(int argc, char** argv)
         {"acceptances with a change", bench.accepted_with_change},
         {"acceptances of the same trace", bench.accepted_same},
         {"stable bits lost", bench.stable_lost},
+        {"wrong mfas replaced by the counter", bench.mfas_replaced},
     };
     for (const Count& count : counts) {
         std::printf("  %-46s %d\n", count.name, count.value);
@@ -273,6 +292,11 @@ int main(int argc, char** argv)
     }
     if (bench.accepted_with_change != 3)
         bench.error("3 acceptances with a change expected (sm, pm, then the new sm)");
+    if (bench.mfas_replaced != 3)
+        bench.error("3 wrong mfas expected on the tap, not " + std::to_string(bench.mfas_replaced));
+    if (bench.stable_lost != 3)
+        bench.error("3 stable bits lost expected (both at the loss of frame, sm at the new trace), not " +
+                    std::to_string(bench.stable_lost));
     std::printf("core seed %d: %llu clocks, %llu checks, %d errors\n", seed,
                 static_cast<unsigned long long>(bench.clock), static_cast<unsigned long long>(bench.checks),
                 bench.errors);

@@ -16,7 +16,10 @@ faults=(
     "mfas_sequence_not_checked@rx_trail_trace.v@wire       follows = clean_now && in_sequence && slot == position;@wire       follows = clean_now && in_sequence;"
     "host_bank_taken_late@rx_trail_trace.v@.b_addr({host_trace, host_bank,@.b_addr({host_trace, host_trace ? g_trace[1].accepted_bank : g_trace[0].accepted_bank,"
     "change_without_compare@rx_trail_trace.v@(accept && fresh_now)@(accept)"
-    "core_frame_start_from_row_start@otn_core.v@.in_frame_start(decoded_side[1]),\\n        .in_in_frame(decoded_side[2]),\\n        .host_read@.in_frame_start(decoded_side[0]),\\n        .in_in_frame(decoded_side[2]),\\n        .host_read"
+    "position_from_own_mfas@rx_trail_trace.v@wire [5:0] slot    = frame_mfas[5:0];@reg [5:0] own_mfas;\n    always @(posedge clk) if (in_valid && in_frame_start) own_mfas <= in_data[77:72];\n    wire [5:0] slot = own_mfas;"
+    "position_taken_at_frame_start@rx_trail_trace.v@wire [5:0] slot    = frame_mfas[5:0];@reg [5:0] early_mfas;\n    always @(posedge clk) if (in_valid && in_frame_start) early_mfas <= frame_mfas[5:0];\n    wire [5:0] slot = early_mfas;"
+    "core_position_before_decoding@otn_core.v@.frame_mfas(multiframe_mfas),@.frame_mfas(rx_mfas),"
+    "core_frame_start_from_row_start@otn_core.v@.in_frame_start(decoded_side[1]),\\n        .in_in_frame(decoded_side[2]),\\n        .frame_mfas@.in_frame_start(decoded_side[0]),\\n        .in_in_frame(decoded_side[2]),\\n        .frame_mfas"
 )
 
 missed=0

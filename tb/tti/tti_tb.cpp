@@ -2,6 +2,7 @@
 #include "verilated.h"
 
 #include "otn_model.h"
+#include "multiframe_counter.h"
 
 #include <cstdint>
 #include <cstdio>
@@ -45,6 +46,7 @@ struct Bench {
     std::unique_ptr<Vtti_top> top;
     std::mt19937 rng;
     TrailTraceMonitor model;
+    MultiframeCounter counter;
     std::uint64_t clock = 0;
     int errors = 0;
     std::uint64_t checks = 0;
@@ -61,12 +63,14 @@ struct Bench {
     int word_read_after_replacement = 0;
     int status_read_at_end = 0;
     int status_read_after_end = 0;
+    int wrong_mfas_kept = 0;
 
     explicit Bench(int seed) : context(new VerilatedContext), rng(static_cast<unsigned>(seed) * 7919u + 1)
     {
         top.reset(new Vtti_top(context.get()));
         top->clk = 0;
         top->rst_n = 0;
+        top->frame_mfas = 0;
         idle_stream();
         top->reg_valid = 0;
         top->eval();
@@ -192,7 +196,7 @@ struct Bench {
         frame[byte_index(pm_tti_row, pm_tti_column)] = slot.pm;
 
         std::array<TrailTrace, 2> before = model.trace;
-        model.push(frame, in_frame, slot.mfas);
+        model.push(frame, in_frame, counter.value);
         for (int t = 0; t < 2; ++t) {
             const TrailTrace& now = model.trace[t];
             if (now.accepted_once && (!before[t].accepted_once || before[t].matched != tti_accept_count) &&
@@ -215,15 +219,18 @@ struct Bench {
         bool frame_in = slot.in_frame_words == frame_words;
 
         TrailTraceMonitor probe = model;
+        MultiframeCounter counted_as = counter;
+        if (from == 0)
+            counted_as.frame_start(slot.mfas, slot.in_frame_words > 0);
         Frame frame{};
         frame[byte_index(1, mfas_column)] = slot.mfas;
         frame[byte_index(sm_tti_row, sm_tti_column)] = slot.sm;
         frame[byte_index(pm_tti_row, pm_tti_column)] = slot.pm;
-        probe.push(frame, frame_in, slot.mfas);
+        probe.push(frame, frame_in, counted_as.value);
         bool change_coming = (probe.change_flags() & ~model.change_flags()) != 0;
         bool new_value = probe.trace[0].accepted != model.trace[0].accepted ||
                          probe.trace[1].accepted != model.trace[1].accepted;
-        bool replacing = new_value || (slot.mfas & 63) == 63;
+        bool replacing = new_value || (counted_as.value & 63) == 63;
 
         // a word that the acceptance replaces, when there is one
         std::vector<std::uint32_t> replaced;
@@ -249,6 +256,7 @@ struct Bench {
             bool valid = !chance(gap_one_in);
             idle_stream();
             bool end = false;
+            bool start = false;
             if (valid) {
                 int w = words;
                 Word word{};
@@ -266,6 +274,7 @@ struct Bench {
                 top->in_frame_start = w == 0;
                 top->in_in_frame = w < slot.in_frame_words;
                 end = w == frame_words - 1;
+                start = w == 0;
                 ++words;
             }
 
@@ -291,7 +300,10 @@ struct Bench {
                     word_read_after_replacement += !replaced.empty();
                     break;
                 case 5:
+                    // read back at once, before a random clear can hide the outcome
                     write(tti_change_address, 3);
+                    after_pending = true;
+                    after_address = tti_change_address;
                     break;
                 default:
                     random_request();
@@ -303,6 +315,12 @@ struct Bench {
             bool clear_here = top->reg_valid && top->reg_write && top->reg_addr == tti_change_address;
             std::uint32_t flags = model.change_flags();
             step();
+
+            // the counter takes the frame's mfas at the edge of word 0
+            if (start) {
+                counter.frame_start(slot.mfas, top->in_in_frame);
+                top->frame_mfas = counter.value;
+            }
             if (end && counted) {
                 push(slot, frame_in);
                 if (clear_here && (model.change_flags() & ~flags))
@@ -351,6 +369,27 @@ struct Bench {
         }
         top->rst_n = 1;
         model.reset();
+        counter.reset();
+        top->frame_mfas = 0;
+    }
+
+    // status bits that must hold after a frame period, whatever the model says
+    void expect_status(std::uint32_t mask, std::uint32_t value, const std::string& why)
+    {
+        while (busy) {
+            idle_stream();
+            step();
+        }
+        read(tti_status_address, why);
+        idle_stream();
+        step();
+        ++checks;
+        if ((top->reg_rdata & mask) != value) {
+            char text[160];
+            std::snprintf(text, sizeof text, "%s: status 0x%08x, bits 0x%x expected 0x%x", why.c_str(),
+                          top->reg_rdata, mask, value);
+            error(text);
+        }
     }
 };
 
@@ -416,6 +455,41 @@ int run(int seed, int random_frames)
     bench.run_slot(far.next(0), 1000);
     frames(5 * tti_bytes);
 
+    // one wrong mfas in lock is replaced by the counter, so the byte keeps
+    // its place and neither trace loses its stable bit
+    for (int at : {30, 0, 63}) {
+        while ((far.mfas & 63) != at)
+            frames(1);
+        Slot wrong = far.next();
+        wrong.mfas ^= 0x25;
+        bench.run_slot(wrong, 16);
+        bench.expect_status(0x3f0103, 0x103 | static_cast<std::uint32_t>((at + 1) & 63) << 16,
+                            "one wrong mfas at position " + std::to_string(at));
+        ++bench.wrong_mfas_kept;
+    }
+    frames(tti_bytes);
+
+    // a second wrong mfas in a row unlocks the counter and breaks the multiframe
+    while ((far.mfas & 63) != 10)
+        frames(1);
+    for (int i = 0; i < 2; ++i) {
+        Slot wrong = far.next();
+        wrong.mfas ^= 0x25;
+        bench.run_slot(wrong, 16);
+    }
+    bench.expect_status(0x103, 0, "two wrong mfas in a row");
+    frames(4 * tti_bytes);
+    bench.expect_status(0x103, 0x103, "stable again after two wrong mfas");
+
+    // while the counter is unlocked the position is the received mfas, so the
+    // first frame back in frame starts a multiframe when it claims position 0
+    bench.run_slot(far.next(0), 1000);
+    Slot back = far.next();
+    back.mfas = 0x40;
+    bench.run_slot(back, 16);
+    bench.expect_status(0x3f0103, 0x010100, "unlocked counter, received mfas 0x40");
+    frames(5 * tti_bytes);
+
     // a new pm trace and a far-end restart of the mfas
     far.trace[1] = random_trace(bench.rng);
     frames(3 * tti_bytes + 10);
@@ -457,6 +531,16 @@ int run(int seed, int random_frames)
             played += 1 + fill;
         } else if (pick == 5) {
             far.mfas = static_cast<int>(bench.rng() & 255);
+        } else if (pick == 6) {
+            bool was_stable = (bench.model.status() & 0x103) == 0x103;
+            Slot slot = far.next();
+            slot.mfas ^= static_cast<u8>(1 + bench.rng() % 255);
+            bench.run_slot(slot, 16);
+            ++played;
+            if (was_stable) {
+                bench.expect_status(0x103, 0x103, "one wrong mfas in lock");
+                ++bench.wrong_mfas_kept;
+            }
         }
         for (int i = 0; i < clean; ++i)
             bench.run_slot(far.next(), i % 5 == 0 ? 2 : 16);
@@ -478,6 +562,7 @@ int run(int seed, int random_frames)
         {"word reads in the clock after it", bench.word_read_after_replacement},
         {"status reads in the clock of a frame end", bench.status_read_at_end},
         {"status reads just after a frame end", bench.status_read_after_end},
+        {"wrong mfas in lock with the stable bits kept", bench.wrong_mfas_kept},
     };
     for (const Count& count : counts) {
         std::printf("  %-46s %d\n", count.name, count.value);

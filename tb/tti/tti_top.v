@@ -7,6 +7,7 @@ module tti_top (
     input          in_row_start,
     input          in_frame_start,
     input          in_in_frame,
+    input  [7:0]   frame_mfas,
 
     input          reg_valid,
     input          reg_write,
@@ -32,6 +33,7 @@ module tti_top (
         .in_row_start(in_row_start),
         .in_frame_start(in_frame_start),
         .in_in_frame(in_in_frame),
+        .frame_mfas(frame_mfas),
         .host_read(tti_read),
         .host_word(tti_word),
         .host_ready(tti_ready),
