@@ -27,6 +27,7 @@ CHECKS = {
     "model-test": ["make", "--no-print-directory", "model-test"],
     "tti-tb": ["make", "--no-print-directory", "tti-tb"],
     "tb-training": ["make", "--no-print-directory", "-C", "tb/top", "training"],
+    "bridge-tb": ["make", "--no-print-directory", "bridge-tb"],
 }
 
 # a planted fault counts as caught only when a test itself reports the failure
@@ -36,6 +37,7 @@ CAUGHT = {
     "model-test": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
     "tti-tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
     "tb-training": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
+    "bridge-tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
     "pins": re.compile(r"(?m)^check_pins: .*(FAIL|mismatch|error)", re.I),
 }
 
@@ -153,7 +155,7 @@ def draw(path, check, seed):
         if not names:
             continue
         name = generator.choice(names)
-        row = {"id": "F%d" % (len(rows) + 1), "file": path, "operator": name,
+        row = {"id": "F%d" % (max([int(r["id"][1:]) for r in rows] + [0]) + 1), "file": path, "operator": name,
                "check": check, "status": "live", "line": text}
         rows.append(row)
         write_table(rows)
