@@ -309,10 +309,12 @@ that stays up until 8 ``rx_sclk`` cycles pass with no drop. Its rise sets
 ``LINE_STATUS`` bit 4 until the next receive line reset and adds one to the
 ``RX_OVERFLOW`` count, which only the shell reset clears.
 
-When the far end is back inside the margin no further word is dropped and
-nothing is reset. The last gap leaves the FIFO at most 8.5 us later, and the
-aligner takes the next FAS as its candidate and is in frame at the one after
-it. The counters keep counting, and LOS is not declared, because the
+When the far end is back inside the margin nothing is reset. The FIFO then
+drains slowly, and while its level is within a few words of full, a burst
+of the gearbox (3 words in 8 ``rx_sclk`` cycles) can still meet a full FIFO
+and drop a word. Once the level is 16 words below full no word is dropped.
+The last gap leaves the FIFO at most 8.5 us later, and the aligner takes the
+next FAS as its candidate and is in frame at the one after it. The counters keep counting, and LOS is not declared, because the
 far-end clock never stopped. The FIFO drains at the difference between 60 M
 words/s and the far end's word rate. At 6.5 % fast that is 0.09 words a
 microsecond, so the FIFO stays nearly full, and the receive latency about

@@ -365,6 +365,9 @@ void offset_fast_limit(Harness& h, const Options& options)
 // Beyond the margin the FIFO fills and drops words. The core loses frame,
 // the host sees the overflow, and the link comes back in frame without a
 // reset once the rate is inside again. Twice, so that the second event shows.
+// a level 16 words below full, two gearbox bursts and the pointer synchronizers
+constexpr int drained_level = 512 - 16;
+
 void offset_beyond_margin(Harness& h, const Options& options)
 {
     bool bad = options.bad_expectation;
@@ -407,10 +410,19 @@ void offset_beyond_margin(Harness& h, const Options& options)
         h.log.note("%s: RX_OVERFLOW %u, %u words dropped, %llu lof_tag", name.c_str(), count, beyond.dropped,
                    static_cast<unsigned long long>(h.rx.lof_tags() - tags));
 
-        // back inside, the FIFO drains slowly and the link comes back
+        // back inside, the FIFO drains slowly, and while it is within a
+        // gearbox burst of full a word can still meet a full FIFO
         std::string back = "6.5 % fast after episode " + std::to_string(episode);
-        run.begin(back, 65000.0);
+        std::string draining = back + ", draining";
+        run.begin(draining, 65000.0);
         Time inside_from = h.now();
+        h.wait_for([&run] { return run.last.rx_fifo_words < drained_level; }, static_cast<Time>(40 * frame_fs));
+        Phase drain = run.end();
+        run.holds(drain.fifo_low < drained_level, (draining + ": receive FIFO 16 words below full").c_str());
+        h.log.note("%s: %u words dropped in %.1f us before the FIFO was 16 words below full", draining.c_str(),
+                   drain.dropped, drain.microseconds());
+
+        run.begin(back, 65000.0);
         h.wait_for([&h] { return h.rx.in_frame(); }, static_cast<Time>(10 * frame_fs));
         h.log.note("%s: in frame at the tap %.1f us after the far end came back inside", back.c_str(),
                    static_cast<double>(h.now() - inside_from) / 1e9);
