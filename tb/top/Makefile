@@ -39,7 +39,13 @@ ETHERNET_SCENARIOS := ethernet_registers bridge_reset clean_loop drift_stalls co
     offset_200ppm offset_fast_limit offset_beyond_margin payload_errors mfas_errors tti_bad_mfas
 LONG_SCENARIOS := soak lof_alarm rates offset_200ppm_long
 
-.PHONY: test fpga training long bad build clean
+# tandem-connection BIP-8, at the router port where a request must fall on a given clock
+TCM_SCENARIOS := tcm_counted_reset tcm_snapshot_rows tcm_select_change
+TCM_ETHERNET_SCENARIOS := tcm_clean tcm_masks tcm_not_generated tcm_status tcm_cable_pull tcm_clear tcm_miscorrection
+CI_SCENARIOS += $(TCM_SCENARIOS)
+ETHERNET_SCENARIOS += $(TCM_ETHERNET_SCENARIOS)
+
+.PHONY: test fpga training long bad tcm-bad build clean
 
 test: fpga
 
@@ -68,15 +74,42 @@ WRONG_CHECKS := ethernet,payload_errors,payload bit errors;ethernet,mfas_errors,
     top,tti_read_placement,read in the clock before the SM acceptance;\
     top,tti_read_placement,read in the PM acceptance clock;top,tti_read_placement,acceptances 64 apart
 
-bad: build
+bad: build tcm-bad
 	$(PYTHON) run_tests.py --top $(TOP_SIM) --tx $(TX_SIM) --ecp5 $(ECP5_SIM) --expect-fail \
 	    --bad-expectation clean_loop training_one_pass \
-	    --ethernet $(ETHERNET_SIM) --on-ethernet clear_in_injection --on-ethernet offset_beyond_margin
+	    --ethernet $(ETHERNET_SIM) --on-ethernet clear_in_injection --on-ethernet offset_beyond_margin \
+	    --on-ethernet tcm_masks
 	@status=0; checks="$(WRONG_CHECKS)"; IFS=';'; for entry in $$checks; do \
 	    IFS=, read -r build scenario check <<< "$$entry"; \
 	    TB_WRONG_CHECK="$$check" $(PYTHON) run_tests.py --top $(BUILD)/$${build// /}/tb_top_sim --expect-fail \
 	        --bad-expectation $$scenario > $(BUILD)/wrong_check.txt || status=1; \
 	    echo "$$check: $$(tail -n 1 $(BUILD)/wrong_check.txt)"; \
+	done; exit $$status
+
+# each named check of the tandem-connection scenarios with a wrong expectation
+# alone, which must fail the scenario after the note that names the check
+TCM_WRONG_CHECKS := tcm_clean:model-positions tcm_clean:register-read tcm_clean:tx-bip-left \
+    tcm_clean:clean-counters tcm_clean:frames-counted tcm_clean:levels-compared tcm_clean:tcm-counters \
+    tcm_clean:bip-accounting tcm_clean:bip-balance tcm_clean:tcm-status tcm_clean:bip-report-order \
+    tcm_clean:bip-reports tcm_clean:bip-report-timing tcm_clean:unused-addresses tcm_masks:drained \
+    tcm_masks:run-total tcm_masks:run-matched tcm_masks:run-levels \
+    tcm_not_generated:template-byte tcm_not_generated:not-monitored tcm_not_generated:not-compared \
+    tcm_not_generated:monitored tcm_status:status-counts tcm_status:status-seen tcm_counted_reset:reset-release \
+    tcm_counted_reset:reset-not-compared tcm_cable_pull:pull-outcomes tcm_cable_pull:no-mismatch \
+    tcm_clear:pending-at-clear tcm_clear:clear-restart tcm_clear:clear-placed tcm_clear:cleared-copy \
+    tcm_clear:bip-pending-limit tcm_snapshot_rows:boundary-rows \
+    tcm_miscorrection:model-miscorrection tcm_miscorrection:miscorrected-codeword tcm_miscorrection:bip-mismatch \
+    tcm_select_change:select-writes tcm_select_change:select-edge tcm_select_change:select-at-word-0 \
+    tcm_select_change:tx-write-edge tcm_select_change:tx-edge-hit
+
+tcm-bad: $(TOP_SIM) $(ETHERNET_SIM)
+	@status=0; for pair in $(TCM_WRONG_CHECKS); do \
+	    scenario=$${pair%%:*}; check=$${pair#*:}; sim=$(ETHERNET_SIM); \
+	    case " $(TCM_SCENARIOS) " in *" $$scenario "*) sim=$(TOP_SIM);; esac; \
+	    if TB_WRONG_CHECK=$$check $(PYTHON) run_tests.py --top $$sim --expect-fail --bad-expectation $$scenario \
+	        > $(BUILD)/tcm_bad.txt 2>&1 && grep -q "given to the check '$$check'" $(BUILD)/tcm_bad.txt; then \
+	        echo "PASS $$scenario fails with a wrong expectation of $$check"; \
+	    else echo "FAIL $$scenario with a wrong expectation of $$check"; status=1; fi; \
 	done; exit $$status
 
 build: $(TOP_SIM) $(ETHERNET_SIM) $(TX_SIM) $(ECP5_SIM)
@@ -136,6 +169,10 @@ ASIC_PLUSARGS := +verilator+seed+{seed}
 ASIC_SCENARIOS := sram_power_up core_reset first_clock_access dr5_rx_line_reset dr5_tx_line_reset
 ASIC_ETHERNET_SCENARIOS := clean_loop injection_accounting dr1_cable_pull dr4_drain overhead_template \
     burst_accounting bridge_reset tti_capture
+
+# the BIP-8 entries of the accounting table and the tandem-connection counters
+ASIC_SCENARIOS += tcm_counted_reset tcm_select_change
+ASIC_ETHERNET_SCENARIOS += tcm_masks tcm_status
 
 .PHONY: asic asic-build asic-bad
 

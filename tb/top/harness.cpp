@@ -245,6 +245,19 @@ void Harness::read_sample(CoreSample& sample)
     sample.acct_valid = top->acct_valid;
     sample.acct_index = top->acct_index;
     sample.acct_count = top->acct_count;
+
+    sample.bip_valid = top->bip_valid;
+    sample.bip_index = top->bip_index;
+    sample.bip_mask = top->bip_mask;
+    sample.decoder_frame_start = top->probe_decoder_frame_start;
+    sample.decoder_input_valid = top->probe_decoder_input_valid;
+    sample.decoder_input_frame_start = top->probe_decoder_input_frame_start;
+    sample.tx_ready = top->probe_tx_ready;
+    sample.tx_valid = top->probe_tx_valid;
+    sample.core_reg_valid = top->probe_core_reg_valid;
+    sample.core_reg_write = top->probe_core_reg_write;
+    sample.core_reg_addr = top->probe_core_reg_addr;
+    sample.core_reg_wdata = top->probe_core_reg_wdata;
 }
 
 void Harness::before_core_edge()

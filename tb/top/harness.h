@@ -9,6 +9,7 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <string>
 #include <unordered_map>
 #include <vector>
@@ -41,6 +42,28 @@ private:
     int count = 0;
 };
 
+// with --bad-expectation every named check, or only the one that TB_WRONG_CHECK
+// names, is given one wrong expectation, and a note names it
+class WrongExpectation {
+public:
+    explicit WrongExpectation(Log& log) : log(log) {}
+
+    void enable(bool bad);
+    bool on() const { return enabled; }
+    bool take(const char* check);
+
+private:
+    Log& log;
+    bool enabled = false;
+    std::string only;
+    std::set<std::string> given;
+};
+
+// frame byte offsets of the BIP-8 positions (0 SM, 1 PM, t + 1 for TCMt) and
+// of the status byte of TCMt, from the table of frame words 255 and 510
+int bip_byte_offset(int position);
+int tcm_status_offset(int level);
+
 // transmit checker
 // a register change that the generator samples at a frame start stays
 // pending until a frame matches the model with it applied.
@@ -50,6 +73,7 @@ struct SentFrame {
     int words = 0;
     bool intact = true;
     std::array<int, otn::frame_codewords> injected{};
+    std::array<otn::u8, otn::bip_positions> bip_mask{};
 };
 
 class TxCheck {
@@ -75,6 +99,8 @@ public:
     std::uint64_t masked_total() const { return masked_frames; }
 
     std::function<void(std::uint64_t frame, std::uint64_t serial_start)> on_frame_start;
+    // a register change taken by the model at a frame
+    std::function<void(const std::string& what, std::uint64_t frame)> on_change_taken;
     bool bad_expectation = false;
 
 private:
@@ -85,6 +111,7 @@ private:
         otn::TxFrame frame;
         int mismatches = 0;
         int first_bad = -1;
+        std::size_t taken = 0;
     };
 
     void begin_frame(std::uint64_t frame);
@@ -254,6 +281,19 @@ struct CoreSample {
     bool acct_valid = false;
     std::uint8_t acct_index = 0;
     std::uint8_t acct_count = 0;
+
+    bool bip_valid = false;
+    std::uint8_t bip_index = 0;
+    std::uint8_t bip_mask = 0;
+    bool decoder_frame_start = false;
+    bool decoder_input_valid = false;
+    bool decoder_input_frame_start = false;
+    bool tx_ready = false;
+    bool tx_valid = false;
+    bool core_reg_valid = false;
+    bool core_reg_write = false;
+    std::uint32_t core_reg_addr = 0;
+    std::uint32_t core_reg_wdata = 0;
 };
 
 // line counts and fifo levels, sampled before each core clock edge
@@ -277,6 +317,11 @@ struct CounterSet {
     std::uint64_t pm_bip = 0;
     std::uint64_t frames = 0;
     std::array<std::uint64_t, 12> accounting{};
+
+    // per level t - 1: BIP-8 errors, errored frames, BEI, BIAE frames
+    std::array<std::array<std::uint64_t, 4>, otn::tcm_levels> tcm{};
+    // BIP-8 positions read: matched, mismatched and not-compared bits, mismatched positions
+    std::array<std::uint64_t, 4> bip{};
 };
 
 // model counts after an injector row, since the core reset
@@ -284,6 +329,10 @@ struct InjectorTotals {
     std::uint64_t injected = 0;
     std::uint64_t lost_symbols = 0;
     std::uint64_t lost_codewords = 0;
+
+    // BIP-8 bits reported, and those overwritten while pending
+    std::uint64_t bip_injected = 0;
+    std::uint64_t bip_overwritten = 0;
 };
 
 // row reports and injector rows counted from the core reset, as the
@@ -318,6 +367,20 @@ public:
     bool line_down() const { return last_line_down; }
 
     const CounterSet& current() const { return totals; }
+
+    // tandem connection and BIP-8 accounting
+    WrongExpectation wrong_once;
+    std::uint32_t tcm_status() const { return status_register; }
+    std::uint8_t select_register() const { return rx_select; }
+    const otn::BipAccountingCounters& bip_table_counters() const { return bip_table.counters(); }
+    std::uint64_t bip_rows_verified() const { return bip_rows_checked; }
+    std::uint64_t bip_reports() const { return bip_report_count; }
+    std::uint64_t tcm_frames_compared() const { return tcm_compared_frames; }
+    std::uint64_t select_writes() const { return select_write_count; }
+
+    // words on tx_data and tx_ready clocks since the core reset, which place word 0 of each frame
+    std::uint64_t tx_words() const { return tx_word_count; }
+    std::uint64_t tx_ready_clocks() const { return tx_ready_count; }
 
     // the accounting table and the counters at a snapshot position
     StreamPosition position() const { return {report_count, injector_clocks / 16}; }
@@ -376,14 +439,25 @@ private:
         int passes = 1;
         std::uint64_t payload_errors = 0;
         std::uint64_t mfas_errors = 0;
+
+        // the frame's BIP-8 positions and levels, filled at its last row
+        bool last_row = false;
+        std::array<bool, otn::bip_positions> bip_compared{};
+        std::array<otn::u8, otn::bip_positions> bip_difference{};
+        std::array<std::array<std::uint64_t, 4>, otn::tcm_levels> tcm{};
+        bool status_valid = false;
+        std::array<otn::u8, otn::tcm_levels> status{};
     };
 
-    // the 16 accounting reports of one injector row
+    // the 16 accounting reports of one injector row and the BIP-8 reports after them
     struct RowWrite {
         std::uint64_t number = 0;
         std::uint64_t clock = 0;
         std::array<std::uint8_t, 16> index{};
         std::array<std::uint8_t, 16> count{};
+        int bip_count = 0;
+        std::array<std::uint8_t, otn::bip_positions> bip_index{};
+        std::array<std::uint8_t, otn::bip_positions> bip_mask{};
     };
 
     struct TableEntry {
@@ -405,6 +479,10 @@ private:
     void frame_end(Time now);
     void aligner_word(const CoreSample& sample, Time now);
     void accounting_word(const CoreSample& sample);
+    void bip_word(const CoreSample& sample);
+    void select_word(const CoreSample& sample);
+    void close_write();
+    void tcm_frame(RowRead& read, const otn::Frame& corrected, bool compare, otn::u8 sent_bip);
     void multiframe_word(int received, bool in_frame);
     void payload_word(const otn::Word& word, bool in_frame);
     RowRead* read_for(std::uint64_t number);
@@ -502,6 +580,20 @@ private:
     std::uint64_t rx_history_first = 0;
     std::uint64_t tx_history_first = 0;
     std::deque<std::pair<std::uint64_t, StreamPosition>> position_changes;
+
+    otn::BipAccounting bip_table;
+    bool write_open = false;
+    std::uint64_t bip_report_count = 0;
+    std::uint64_t bip_rows_checked = 0;
+    std::uint64_t tcm_compared_frames = 0;
+    std::uint64_t select_write_count = 0;
+    std::uint64_t tx_word_count = 0;
+    std::uint64_t tx_ready_count = 0;
+    std::uint8_t rx_select = 0;
+    std::uint8_t select_at_decoder = 0;
+    std::uint8_t frame_select = 0;
+    bool select_at_report = false;
+    std::uint32_t status_register = 0;
 };
 
 // register access, by RGMII frames or at the router's input
@@ -692,6 +784,8 @@ struct Clock {
 struct Counters48 {
     std::array<std::array<std::uint64_t, 16>, 17> lane{};
     std::array<std::uint64_t, 12> accounting{};
+    std::array<std::array<std::uint64_t, 4>, otn::tcm_levels> tcm{};
+    std::array<std::uint64_t, 6> bip{};
     std::uint32_t rx_rows = 0;
     std::uint32_t tx_rows = 0;
 };
@@ -701,6 +795,7 @@ struct ClearBase {
     CounterSet rx;
     InjectorTotals tx;
     std::uint64_t pending = 0;
+    std::uint64_t bip_pending = 0;
     bool cleared = false;
 };
 
@@ -747,9 +842,12 @@ public:
     void wait_in_frame(double frames_limit);
 
     bool snapshot(Counters48& values, bool all_lanes, std::uint32_t command = 1);
+    bool collect_snapshot(Counters48& values, bool all_lanes);
     bool check_counters_quiet(const char* when, bool injection_idle);
     bool check_counters_running(const char* when);
     bool check_accounting_balance(const Counters48& values, const char* when);
+    bool check_bip_balance(const Counters48& values, const char* when);
+    bool check_tcm_status(const char* when);
     bool check_counters_exact(const Counters48& values, const char* when, bool all_lanes);
     bool snapshot_and_clear(Counters48& values, const char* when);
     bool clear_counters(const char* when);

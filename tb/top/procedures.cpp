@@ -24,6 +24,11 @@ const char* accounting_names[12] = {"injected symbols", "matched symbols", "expe
                                     "pending symbols", "matched codewords", "expected-uncorrectable codewords",
                                     "not-accounted codewords", "payload bit errors", "MFAS sequence errors"};
 
+const char* tcm_counter_names[4] = {"BIP-8 errors", "errored frames", "BEI", "BIAE frames"};
+
+const char* bip_names[6] = {"injected bits", "matched bits", "mismatched bits", "not-compared bits", "pending bits",
+                            "mismatched positions"};
+
 std::uint64_t model_counter(const CounterSet& set, int lane, int counter)
 {
     const otn::LaneCounters& counters = set.lane[lane];
@@ -58,12 +63,19 @@ std::uint64_t pending_symbols(const CounterSet& rx, const InjectorTotals& tx)
     return tx.injected - resolved_symbols(rx) - tx.lost_symbols;
 }
 
+// BIP-8 bits in entries still pending after the reports and rows of a position
+std::uint64_t pending_bits(const CounterSet& rx, const InjectorTotals& tx)
+{
+    return tx.bip_injected - rx.bip[0] - rx.bip[1] - rx.bip[2] - tx.bip_overwritten;
+}
+
 ClearBase base_at(const CounterSet& rx, const InjectorTotals& tx)
 {
     ClearBase base;
     base.rx = rx;
     base.tx = tx;
     base.pending = pending_symbols(rx, tx);
+    base.bip_pending = pending_bits(rx, tx);
     base.cleared = true;
     return base;
 }
@@ -82,7 +94,47 @@ Counters48 expected_counters(const ClearBase& base, const CounterSet& rx, const 
     want.accounting[4] = tx.lost_symbols - base.tx.lost_symbols;
     want.accounting[9] = tx.lost_codewords - base.tx.lost_codewords;
     want.accounting[6] = pending_symbols(rx, tx);
+
+    // tandem-connection counters, and the BIP-8 accounting like the symbols
+    for (int level = 0; level < otn::tcm_levels; ++level)
+        for (int q = 0; q < 4; ++q)
+            want.tcm[level][q] = rx.tcm[level][q] - base.rx.tcm[level][q];
+    want.bip[0] = base.bip_pending + tx.bip_injected - base.tx.bip_injected;
+    want.bip[1] = rx.bip[0] - base.rx.bip[0];
+    want.bip[2] = rx.bip[1] - base.rx.bip[1];
+    want.bip[3] = rx.bip[2] - base.rx.bip[2] + tx.bip_overwritten - base.tx.bip_overwritten;
+    want.bip[4] = pending_bits(rx, tx);
+    want.bip[5] = rx.bip[3] - base.rx.bip[3];
     return want;
+}
+
+// the six levels' counters and BIP-8 accounting counters 0 to 5
+int compare_tcm(const Counters48& read, const Counters48& want, std::vector<std::string>* lines)
+{
+    int differ = 0;
+    char text[200];
+    for (int level = 0; level < otn::tcm_levels; ++level)
+        for (int q = 0; q < 4; ++q)
+            if (read.tcm[level][q] != want.tcm[level][q]) {
+                ++differ;
+                if (lines) {
+                    std::snprintf(text, sizeof text, "TCM%d %s is %llu, model %llu", level + 1, tcm_counter_names[q],
+                                  static_cast<unsigned long long>(read.tcm[level][q]),
+                                  static_cast<unsigned long long>(want.tcm[level][q]));
+                    lines->push_back(text);
+                }
+            }
+    for (int b = 0; b < 6; ++b)
+        if (read.bip[b] != want.bip[b]) {
+            ++differ;
+            if (lines) {
+                std::snprintf(text, sizeof text, "BIP-8 accounting %s is %llu, model %llu", bip_names[b],
+                              static_cast<unsigned long long>(read.bip[b]),
+                              static_cast<unsigned long long>(want.bip[b]));
+                lines->push_back(text);
+            }
+        }
+    return differ;
 }
 
 // every counter of every lane and the totals, whose lane addresses of
@@ -241,6 +293,12 @@ bool Harness::snapshot(Counters48& values, bool all_lanes, std::uint32_t command
 {
     request_low = rx.position();
     registers().write(core_ctrl_address, command);
+    return collect_snapshot(values, all_lanes);
+}
+
+// the copy of a snapshot already requested, once CORE_STATUS bit 4 has fallen
+bool Harness::collect_snapshot(Counters48& values, bool all_lanes)
+{
     Time limit = time + 100 * fs_per_us;
     while (registers().read(core_status_address) & 0x10) {
         if (time > limit) {
@@ -262,6 +320,58 @@ bool Harness::snapshot(Counters48& values, bool all_lanes, std::uint32_t command
         values.accounting[a] = words[2 * a] | static_cast<std::uint64_t>(words[2 * a + 1] & 0xffff) << 32;
     values.rx_rows = words[24];
     values.tx_rows = words[25];
+
+    registers().read_burst(0x02420, 12, words);
+    for (int b = 0; b < 6; ++b)
+        values.bip[b] = words[2 * b] | static_cast<std::uint64_t>(words[2 * b + 1] & 0xffff) << 32;
+    registers().read_burst(0x02600, 16 * otn::tcm_levels, words);
+    for (int level = 0; level < otn::tcm_levels; ++level)
+        for (int q = 0; q < 4; ++q) {
+            size_t at = static_cast<size_t>(16 * level + 2 * q);
+            values.tcm[level][q] = words[at] | static_cast<std::uint64_t>(words[at + 1] & 0xffff) << 32;
+        }
+    std::uint32_t unused = rx.wrong_once.take("unused-addresses") ? 1 : 0;
+    for (int level = 0; level < otn::tcm_levels; ++level)
+        for (int at = 8; at < 16; ++at, unused = 0)
+            if (words[static_cast<size_t>(16 * level + at)] != unused)
+                log.error("TCM%d counter word %05x reads %08x, unused addresses read 0", level + 1,
+                          0x02600 + 16 * level + at, words[static_cast<size_t>(16 * level + at)]);
+    return true;
+}
+
+// BIP-8 injected bits against the outcomes and the pending bits
+bool Harness::check_bip_balance(const Counters48& values, const char* when)
+{
+    const auto& b = values.bip;
+    std::uint64_t injected = b[0];
+    if (rx.wrong_once.take("bip-balance"))
+        ++injected;
+    if (injected != b[1] + b[2] + b[3] + b[4]) {
+        log.error("%s: BIP-8 accounting does not balance, injected %llu against %llu + %llu + %llu + %llu", when,
+                  static_cast<unsigned long long>(injected), static_cast<unsigned long long>(b[1]),
+                  static_cast<unsigned long long>(b[2]), static_cast<unsigned long long>(b[3]),
+                  static_cast<unsigned long long>(b[4]));
+        return false;
+    }
+    std::uint64_t limit = b[4] && rx.wrong_once.take("bip-pending-limit") ? b[4] - 1 : 256;
+    if (b[4] > limit) {
+        log.error("%s: %llu BIP-8 bits pending, more than 32 entries hold", when, static_cast<unsigned long long>(b[4]));
+        return false;
+    }
+    return true;
+}
+
+// the live TCM_STATUS against the last frame counted, with the stream held
+bool Harness::check_tcm_status(const char* when)
+{
+    std::uint32_t status = registers().read(0x01008);
+    std::uint32_t want = rx.tcm_status();
+    if (rx.wrong_once.take("tcm-status"))
+        want ^= 1u << 25;
+    if (status != want) {
+        log.error("%s: TCM_STATUS %08x, model %08x from the last frame counted", when, status, want);
+        return false;
+    }
     return true;
 }
 
@@ -318,7 +428,9 @@ bool Harness::check_counters_exact(const Counters48& values, const char* when, b
             if (!rx_clear || !tx_clear)
                 continue;
             ClearBase base = base_at(*rx_clear, *tx_clear);
-            if (compare_counters(values, expected_counters(base, *rx_model, *tx_model), all_lanes, nullptr) == 0) {
+            Counters48 placed_want = expected_counters(base, *rx_model, *tx_model);
+            if (compare_counters(values, placed_want, all_lanes, nullptr) + compare_tcm(values, placed_want, nullptr) ==
+                0) {
                 log.note("%s: the clear took effect at row report %llu and injector row %llu", when,
                          static_cast<unsigned long long>(candidate.rx_rows),
                          static_cast<unsigned long long>(candidate.tx_rows));
@@ -337,13 +449,19 @@ bool Harness::check_counters_exact(const Counters48& values, const char* when, b
     Counters48 want = expected_counters(clear_base, *rx_model, *tx_model);
     if (all_lanes && rx.wrong("lane totals"))
         want.lane[5][14] = 1;
+    if (rx.wrong_once.take("tcm-counters"))
+        ++want.tcm[otn::tcm_levels - 1][0];
+    if (rx.wrong_once.take("bip-accounting"))
+        ++want.bip[1];
     std::vector<std::string> lines;
     int differ = compare_counters(values, want, all_lanes, &lines);
+    differ += compare_tcm(values, want, &lines);
     for (size_t i = 0; i < lines.size() && i < 8; ++i)
         log.error("%s: %s", when, lines[i].c_str());
     if (differ > 8)
         log.error("%s: %d counters differ from the model in all", when, differ);
     check_accounting_balance(values, when);
+    check_bip_balance(values, when);
     return log.errors() == errors;
 }
 
@@ -401,6 +519,17 @@ bool Harness::clear_counters(const char* when)
         log.error("%s: SNAP_RX_ROWS %u and SNAP_TX_ROWS %u after the clear, the last snapshot gave %llu and %llu", when,
                   words[24], words[25], static_cast<unsigned long long>(last_position.rx_rows),
                   static_cast<unsigned long long>(last_position.tx_rows));
+    registers().read_burst(0x02420, 12, words);
+    if (rx.wrong_once.take("cleared-copy"))
+        words[0] ^= 1;
+    for (int i = 0; i < 12; ++i)
+        if (words[static_cast<size_t>(i)] && ++nonzero <= 4)
+            log.error("%s: BIP-8 accounting word %05x reads %08x after the clear", when, 0x02420 + i,
+                      words[static_cast<size_t>(i)]);
+    registers().read_burst(0x02600, 16 * otn::tcm_levels, words);
+    for (size_t i = 0; i < words.size(); ++i)
+        if (words[i] && ++nonzero <= 4)
+            log.error("%s: TCM counter word %05zx reads %08x after the clear", when, 0x02600 + i, words[i]);
     return log.errors() == errors;
 }
 
@@ -446,6 +575,8 @@ bool Harness::check_counters_quiet(const char* when, bool injection_idle)
     if (losses != rx.losses_since_reset())
         log.error("%s: OOF_COUNT %u, %llu lof_tag words at the tap", when, losses,
                   static_cast<unsigned long long>(rx.losses_since_reset()));
+    if (core_probes)
+        check_tcm_status(when);
 
     last_counters = values;
     hold_rx_reset(false);

@@ -30,9 +30,62 @@ constexpr Time declaration_limit = 45 * fs_per_us;
 // the history keeps about 1,000 frames of rows for the snapshots to look up
 constexpr size_t history_rows = 4096;
 
+// frame word and byte of the TTI byte of TCM1 to TCM6, followed by the
+// BIP-8 byte and the status byte
+constexpr int tcm_field_word[otn::tcm_levels] = {510, 510, 510, 255, 255, 255};
+constexpr int tcm_field_byte[otn::tcm_levels] = {6, 3, 0, 10, 7, 4};
+
+// BIP-8 positions of the transmit reports after rows 1, 2 and 3, in order
+const std::vector<int> row_positions[otn::frame_rows] = {{0}, {7, 6, 5}, {1, 4, 3, 2}, {}};
+
+constexpr std::uint32_t rx_tcm_select_address = 0x01007;
+
+// status byte bits 7:4 BEI or BIAE, 3 BDI, 2:0 STAT
+int remote_errors(otn::u8 status)
+{
+    int value = status >> 4;
+    return value >= 1 && value <= 8 ? value : 0;
 }
 
-RxCheck::RxCheck(Log& log, const TxCheck& tx, const FarEnd& line) : log(log), tx(tx), line(line), aligner(5)
+std::uint64_t bip_pending(const CounterSet& rx, const InjectorTotals& tx)
+{
+    return tx.bip_injected - rx.bip[0] - rx.bip[1] - rx.bip[2] - tx.bip_overwritten;
+}
+
+}
+
+int bip_byte_offset(int position)
+{
+    if (position == 0)
+        return otn::byte_index(otn::sm_bip_row, otn::sm_bip_column);
+    if (position == 1)
+        return otn::byte_index(otn::pm_bip_row, otn::pm_bip_column);
+    int level = position - 1;
+    return tcm_field_word[level - 1] * otn::word_bytes + tcm_field_byte[level - 1] + 1;
+}
+
+int tcm_status_offset(int level)
+{
+    return tcm_field_word[level - 1] * otn::word_bytes + tcm_field_byte[level - 1] + 2;
+}
+
+void WrongExpectation::enable(bool bad)
+{
+    enabled = bad;
+    const char* name = std::getenv("TB_WRONG_CHECK");
+    only = name ? name : "";
+}
+
+bool WrongExpectation::take(const char* check)
+{
+    if (!enabled || (!only.empty() && only != check) || !given.insert(check).second)
+        return false;
+    log.note("wrong expectation given to the check '%s'", check);
+    return true;
+}
+
+RxCheck::RxCheck(Log& log, const TxCheck& tx, const FarEnd& line)
+    : wrong_once(log), log(log), tx(tx), line(line), aligner(5)
 {
     rx_history.emplace_back();
     tx_history.emplace_back();
@@ -125,6 +178,7 @@ void RxCheck::sample(const CoreSample& sample, Time now)
 {
     aligner_word(sample, now);
     accounting_word(sample);
+    bip_word(sample);
 
     if (sample.status_in_frame && !last_status_in_frame)
         ++status_rises;
@@ -161,8 +215,12 @@ void RxCheck::sample(const CoreSample& sample, Time now)
             log.error("tap word with side %x during line down is not an out-of-frame fill word", sample.tap_side);
     }
 
+    // a frame at the tap takes the select sampled as its word 0 left the decoder bank
+    if (sample.tap_valid && (sample.tap_side & 2))
+        frame_select = select_at_decoder;
     if (sample.tap_valid)
         tap_word(sample, now);
+    select_word(sample);
 
     settle();
     StreamPosition here = position();
@@ -180,6 +238,8 @@ void RxCheck::accounting_word(const CoreSample& sample)
     if (!sample.acct_valid)
         return;
     int lane = static_cast<int>(injector_clocks % 16);
+    if (lane == 0 && write_open)
+        close_write();
     if (lane == 0) {
         building_write = RowWrite();
         building_write.number = injector_clocks / 16 + 1;
@@ -206,8 +266,86 @@ void RxCheck::accounting_word(const CoreSample& sample)
                       static_cast<unsigned long long>(frame), row, want);
         building_write.index[l] = static_cast<std::uint8_t>(want);
     }
+
+    // the row's BIP-8 reports follow on the next clocks
+    write_open = true;
+}
+
+// BIP-8 reports of the transmit core, on the clocks right after a row's accounting reports
+void RxCheck::bip_word(const CoreSample& sample)
+{
+    if (!write_open) {
+        if (sample.bip_valid)
+            log.error("bip_valid with index %02x outside the reports of an injector row", sample.bip_index);
+        return;
+    }
+    if (!sample.bip_valid) {
+        if (!sample.acct_valid)
+            close_write();
+        return;
+    }
+    if (sample.acct_valid)
+        log.error("bip_valid and acct_valid in one clock");
+    ++bip_report_count;
+    int at = building_write.bip_count;
+    if (at == otn::bip_positions) {
+        log.error("injector row %llu reports more than %d BIP-8 positions",
+                  static_cast<unsigned long long>(building_write.number), otn::bip_positions);
+        return;
+    }
+    std::uint64_t late = wrong_once.take("bip-report-timing") ? 1 : 0;
+    if (building_write.clock + 16 + static_cast<std::uint64_t>(at) + late != clock_index)
+        log.error("injector row %llu reports BIP-8 position %d clocks after its lane 0, not %d",
+                  static_cast<unsigned long long>(building_write.number),
+                  static_cast<int>(clock_index - building_write.clock), 16 + at + static_cast<int>(late));
+    building_write.bip_index[at] = sample.bip_index;
+    building_write.bip_mask[at] = sample.bip_mask;
+    building_write.bip_count = at + 1;
+}
+
+// the injector row is complete with the first clock without a report
+void RxCheck::close_write()
+{
+    write_open = false;
+    std::uint64_t frame = (building_write.number - 1) / otn::frame_rows;
+    int row = static_cast<int>((building_write.number - 1) % otn::frame_rows);
+    std::vector<int> want = row_positions[row];
+    if (want.size() > 1 && wrong_once.take("bip-report-order"))
+        std::reverse(want.begin(), want.end());
+    bool same = building_write.bip_count == static_cast<int>(want.size());
+    for (int i = 0; same && i < building_write.bip_count; ++i)
+        same = building_write.bip_index[i] == ((frame & 3) << 3 | static_cast<unsigned>(want[i]));
+    if (!same) {
+        std::string got;
+        for (int i = 0; i < building_write.bip_count; ++i)
+            got += " " + std::to_string(building_write.bip_index[i] >> 3) + "." +
+                   std::to_string(building_write.bip_index[i] & 7);
+        std::string expected;
+        for (int position : want)
+            expected += " " + std::to_string(frame & 3) + "." + std::to_string(position);
+        log.error("injector row %llu (frame %llu row %d) reports BIP-8 positions%s, expected%s",
+                  static_cast<unsigned long long>(building_write.number), static_cast<unsigned long long>(frame),
+                  row + 1, got.empty() ? " none" : got.c_str(), expected.empty() ? " none" : expected.c_str());
+    } else {
+        for (int i = 0; i < building_write.bip_count; ++i)
+            building_write.bip_index[i] = static_cast<std::uint8_t>((frame & 3) << 3 | static_cast<unsigned>(want[i]));
+    }
     writes.push_back(building_write);
     unverified.push_back(building_write);
+}
+
+// RX_TCM_SELECT writes at the core port, and the select of each frame as its
+// word 0 leaves the decoder bank, which a write in the same clock misses
+void RxCheck::select_word(const CoreSample& sample)
+{
+    tx_word_count += sample.tx_valid;
+    tx_ready_count += sample.tx_ready;
+    if (sample.decoder_frame_start)
+        select_at_decoder = rx_select;
+    if (sample.core_reg_valid && sample.core_reg_write && sample.core_reg_addr == rx_tcm_select_address) {
+        rx_select = static_cast<std::uint8_t>(sample.core_reg_wdata & 0x3f);
+        ++select_write_count;
+    }
 }
 
 // the counts that the injector reported against the transmit model, once the
@@ -235,6 +373,18 @@ void RxCheck::verify_injector_rows(bool all)
                           static_cast<unsigned long long>(write.number), lane, write.count[lane], want,
                           static_cast<unsigned long long>(frame), row);
         }
+        for (int i = 0; i < write.bip_count; ++i) {
+            int position = write.bip_index[i] & 7;
+            int want = sent->bip_mask[position];
+            if (wrong_once.take("bip-reports"))
+                want ^= 0x10;
+            if (write.bip_mask[i] != want)
+                log.error("injector row %llu reports BIP-8 mask %02x at position %d, the model applied %02x to frame %llu",
+                          static_cast<unsigned long long>(write.number), write.bip_mask[i], position, want,
+                          static_cast<unsigned long long>(frame));
+        }
+        if (write.bip_count)
+            ++bip_rows_checked;
         ++rows_verified;
         unverified.pop_front();
     }
@@ -351,6 +501,32 @@ void RxCheck::apply_read(RowRead& read, int lanes)
             ++totals.accounting[11];
     }
 
+    // BIP-8 entries of the frame at its last row, and the levels' counts
+    if (read.counted && read.last_row) {
+        otn::BipAccountingCounters before = bip_table.counters();
+        bip_table.read(read.table_frame, read.bip_compared, read.bip_difference);
+        const otn::BipAccountingCounters& after = bip_table.counters();
+        totals.bip[0] += after.matched - before.matched;
+        totals.bip[1] += after.mismatched - before.mismatched;
+        totals.bip[2] += after.not_compared - before.not_compared;
+        totals.bip[3] += after.mismatched_positions - before.mismatched_positions;
+    }
+    for (int level = 0; level < otn::tcm_levels; ++level)
+        for (int q = 0; q < 4; ++q)
+            totals.tcm[level][q] += read.tcm[level][q];
+    if (read.status_valid) {
+        status_register = 0;
+        for (int level = 1; level <= otn::tcm_levels; ++level) {
+            otn::u8 status = read.status[level - 1];
+            status_register |= static_cast<std::uint32_t>((status >> 3) & 1) << (level - 1);
+            status_register |= static_cast<std::uint32_t>(status & 7) << (3 * level + 5);
+        }
+    }
+    if (bip_table.counters().pending != bip_pending(totals, injector))
+        log.error("testbench: BIP-8 pending bits %llu in the table, %llu from the counts",
+                  static_cast<unsigned long long>(bip_table.counters().pending),
+                  static_cast<unsigned long long>(bip_pending(totals, injector)));
+
     rx_history.push_back(totals);
     while (rx_history.size() > history_rows) {
         rx_history.pop_front();
@@ -370,6 +546,12 @@ void RxCheck::apply_write(const RowWrite& write)
         entry.pending = true;
         entry.count = write.count[lane];
         injector.injected += write.count[lane];
+    }
+    for (int i = 0; i < write.bip_count; ++i) {
+        std::uint64_t overwritten = bip_table.counters().not_compared;
+        bip_table.write(write.bip_index[i] >> 3, write.bip_index[i] & 7, write.bip_mask[i]);
+        injector.bip_overwritten += bip_table.counters().not_compared - overwritten;
+        injector.bip_injected += static_cast<std::uint64_t>(popcount(write.bip_mask[i]));
     }
     tx_history.push_back(injector);
     while (tx_history.size() > history_rows) {
@@ -709,6 +891,7 @@ void RxCheck::row_end(Time)
         read->counted = true;
         read->table_frame = multiframe_value & 3;
         read->row = row;
+        read->last_row = row == otn::frame_rows - 1;
     }
     for (int lane = 0; lane < otn::word_bytes; ++lane) {
         const otn::CodewordReport& want = reference.frame.report[otn::codeword_index(row + 1, lane)];
@@ -770,19 +953,56 @@ void RxCheck::frame_end(Time)
     otn::u8 bip = otn::bip8(corrected);
 
     // compared only when frames i to i + 2 were all in frame
+    bool compare = false;
+    otn::u8 sent_bip = 0;
     if (complete_frames.size() >= 2 && complete_frames.back().first + 1 == frame_number &&
         complete_frames[complete_frames.size() - 2].first + 2 == frame_number) {
-        otn::u8 sent_bip = static_cast<otn::u8>(complete_frames[complete_frames.size() - 2].second);
+        compare = true;
+        sent_bip = static_cast<otn::u8>(complete_frames[complete_frames.size() - 2].second);
         if (read) {
             read->sm_bip = popcount(sent_bip ^ corrected[otn::byte_index(otn::sm_bip_row, otn::sm_bip_column)]);
             read->pm_bip = popcount(sent_bip ^ corrected[otn::byte_index(otn::pm_bip_row, otn::pm_bip_column)]);
         }
     }
+    if (read)
+        tcm_frame(*read, corrected, compare, sent_bip);
     if (!complete_frames.empty() && complete_frames.back().first + 1 != frame_number)
         complete_frames.clear();
     complete_frames.emplace_back(frame_number, bip);
     while (complete_frames.size() > 2)
         complete_frames.pop_front();
+}
+
+// the BIP-8 positions and the levels of a frame counted at its last row, with
+// the select sampled at its word 0
+void RxCheck::tcm_frame(RowRead& read, const otn::Frame& corrected, bool compare, otn::u8 sent_bip)
+{
+    // the wrong expectation takes the register at the report instead, from then on
+    if (!select_at_report && wrong_once.take("select-at-word-0"))
+        select_at_report = true;
+    std::uint8_t select = select_at_report ? rx_select : frame_select;
+    for (int position = 0; position < otn::bip_positions; ++position) {
+        bool generated = position < 2 || ((select >> (position - 2)) & 1);
+        read.bip_compared[position] = compare && generated;
+        read.bip_difference[position] = static_cast<otn::u8>(corrected[bip_byte_offset(position)] ^ sent_bip);
+    }
+    for (int level = 1; level <= otn::tcm_levels; ++level) {
+        otn::u8 status = corrected[tcm_status_offset(level)];
+        read.status[level - 1] = status;
+        if (!((select >> (level - 1)) & 1))
+            continue;
+        std::array<std::uint64_t, 4>& counts = read.tcm[level - 1];
+        if (compare) {
+            int errors = popcount(read.bip_difference[level + 1]);
+            counts[0] = static_cast<std::uint64_t>(errors);
+            counts[1] = errors > 0;
+        }
+        counts[2] = static_cast<std::uint64_t>(remote_errors(status));
+        counts[3] = (status >> 4) == 0xb;
+    }
+    read.status_valid = true;
+    if (compare && select)
+        ++tcm_compared_frames;
 }
 
 // a reset of the core starts every count and the alignment again
@@ -833,6 +1053,15 @@ void RxCheck::core_reset()
     declarations.clear();
     tags_at_reset = tags;
     lost_at_reset = model_lost;
+    bip_table.reset();
+    write_open = false;
+    building_write = RowWrite();
+    rx_select = 0;
+    tx_word_count = 0;
+    tx_ready_count = 0;
+    select_at_decoder = 0;
+    frame_select = 0;
+    status_register = 0;
 }
 
 void RxCheck::finish(Time now)
@@ -843,6 +1072,9 @@ void RxCheck::finish(Time now)
     log.note("injector rows: %llu checked against the model, %llu with no transmitted frame, %llu still in flight",
              static_cast<unsigned long long>(rows_verified), static_cast<unsigned long long>(missing),
              static_cast<unsigned long long>(rows_unverified - missing));
+    log.note("BIP-8 reports: %llu, in %llu injector rows checked against the model, %llu frames compared on the levels",
+             static_cast<unsigned long long>(bip_report_count), static_cast<unsigned long long>(bip_rows_checked),
+             static_cast<unsigned long long>(tcm_compared_frames));
     while (!declarations.empty() && now - declarations.front() > declaration_limit) {
         log.error("the received words were aligned %.1f us ago but in_frame never rose",
                   (now - declarations.front()) / 1e9);

@@ -79,7 +79,18 @@ module tb_top (
 
     output         acct_valid,
     output [7:0]   acct_index,
-    output [7:0]   acct_count
+    output [7:0]   acct_count,
+
+    output         bip_valid,
+    output [4:0]   bip_index,
+    output [7:0]   bip_mask,
+    output         probe_decoder_frame_start,
+    output         probe_decoder_input_valid,
+    output         probe_decoder_input_frame_start,
+    output         probe_core_reg_valid,
+    output         probe_core_reg_write,
+    output [17:0]  probe_core_reg_addr,
+    output [31:0]  probe_core_reg_wdata
 );
 
     wire mdio;
@@ -166,6 +177,16 @@ module tb_top (
     assign acct_valid = 1'b0;
     assign acct_index = 8'd0;
     assign acct_count = 8'd0;
+    assign bip_valid = 1'b0;
+    assign bip_index = 5'd0;
+    assign bip_mask = 8'd0;
+    assign probe_decoder_frame_start = 1'b0;
+    assign probe_decoder_input_valid = 1'b0;
+    assign probe_decoder_input_frame_start = 1'b0;
+    assign probe_core_reg_valid = 1'b0;
+    assign probe_core_reg_write = 1'b0;
+    assign probe_core_reg_addr = 18'd0;
+    assign probe_core_reg_wdata = 32'd0;
 `else
     assign probe_mdio_master_drive = `TB_BRIDGE.management.drive;
 
@@ -277,6 +298,21 @@ module tb_top (
     assign acct_valid        = `TB_CORE.acct_valid;
     assign acct_index        = `TB_CORE.acct_index;
     assign acct_count        = `TB_CORE.acct_count;
+
+    // BIP-8 reports of the transmit core, which follow a row's accounting reports
+    assign bip_valid         = `TB_CORE.bip_valid;
+    assign bip_index         = `TB_CORE.bip_index;
+    assign bip_mask          = `TB_CORE.bip_mask;
+
+    // word 0 of a frame leaving the decoder bank, where RX_TCM_SELECT is sampled,
+    // and the requests at the core port, which place a select write
+    assign probe_decoder_frame_start = `TB_CORE.decoder.out_valid && `TB_CORE.decoder.out_side[1];
+    assign probe_decoder_input_valid = `TB_CORE.decoder.in_valid;
+    assign probe_decoder_input_frame_start = `TB_CORE.decoder.in_valid && `TB_CORE.decoder.in_side[1];
+    assign probe_core_reg_valid      = `TB_CORE.reg_valid;
+    assign probe_core_reg_write      = `TB_CORE.reg_write;
+    assign probe_core_reg_addr       = `TB_CORE.reg_addr;
+    assign probe_core_reg_wdata      = `TB_CORE.reg_wdata;
 `endif
 
 endmodule

@@ -121,13 +121,16 @@ void TxCheck::begin_frame(std::uint64_t frame)
     frame_open = true;
     candidates.clear();
 
-    // a change queued after this frame began waits for the next frame
+    // a change queued after this frame began waits for the next frame. The
+    // frame may take any first part of the queue, since writes in quick
+    // succession can fall on both sides of its word 0.
     pending_applied = pending.size();
-    if (!pending.empty()) {
+    for (std::size_t taken = pending.size(); taken > 0; --taken) {
         Candidate with{generator, {}, 0, -1};
-        for (auto& item : pending)
-            item.second(with.generator);
+        for (std::size_t i = 0; i < taken; ++i)
+            pending[i].second(with.generator);
         with.frame = with.generator.next();
+        with.taken = taken;
         candidates.push_back(std::move(with));
     }
     Candidate without{generator, {}, 0, -1};
@@ -158,12 +161,27 @@ void TxCheck::end_frame()
     frame_open = false;
 
     Candidate* chosen = &candidates.back();
-    if (candidates.size() == 2) {
+    Candidate* partial = nullptr;
+    for (std::size_t c = 1; c + 1 < candidates.size() && !partial; ++c)
+        if (candidates[c].mismatches == 0)
+            partial = &candidates[c];
+    if (candidates.size() >= 2) {
         Candidate& with = candidates[0];
-        Candidate& without = candidates[1];
+        Candidate& without = candidates.back();
+        std::size_t taken = 0;
+        if (with.mismatches == 0)
+            taken = pending_applied;
+        else if (partial)
+            taken = partial->taken;
+        for (std::size_t i = 0; i < taken && on_change_taken; ++i)
+            on_change_taken(pending[i].first, current_frame);
         if (with.mismatches == 0) {
             chosen = &with;
             pending.erase(pending.begin(), pending.begin() + static_cast<std::ptrdiff_t>(pending_applied));
+            pending_frames = 0;
+        } else if (partial) {
+            chosen = partial;
+            pending.erase(pending.begin(), pending.begin() + static_cast<std::ptrdiff_t>(partial->taken));
             pending_frames = 0;
         } else if (without.mismatches == 0) {
             chosen = &without;
@@ -185,7 +203,7 @@ void TxCheck::end_frame()
                   static_cast<unsigned long long>(current_frame), chosen->mismatches, chosen->first_bad);
     }
 
-    if (candidates.size() == 2)
+    if (candidates.size() >= 2)
         bad_words += chosen->mismatches;
 
     generator = chosen->generator;
@@ -196,6 +214,7 @@ void TxCheck::end_frame()
         injected_sum += count;
     }
     masked_frames += chosen->frame.injection.mask_applied;
+    record.bip_mask = chosen->frame.applied_mask;
     if (record.words != otn::frame_words)
         record.intact = false;
     ++checked_frames;
