@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Planted faults: draw lines into tests/faults.tsv, or plant each and require its check to fail.
 
-  plant_faults.py draw FILE CHECK [--seed N]   add one row for a line of FILE
+  plant_faults.py draw FILE CHECK [--seed N] [--since REV]
+                                               add one row for a line of FILE, or for a
+                                               line added to FILE since the git revision REV
   plant_faults.py run [ID ...]                 plant every live row (or those given)
 
 A row whose fault was proved equivalent stays in the table with status
@@ -122,7 +124,8 @@ def read_table():
 
 def write_table(rows):
     with open(TABLE, "w") as handle:
-        handle.write("# planted faults, drawn by scripts/plant_faults.py draw; rows are only added\n")
+        handle.write("# planted faults, drawn by scripts/plant_faults.py draw; rows are only added, "
+                     "and a row whose fault does not build leaves the table\n")
         handle.write("#" + "\t".join(COLUMNS) + "\n")
         for row in rows:
             handle.write("\t".join(row[c] for c in COLUMNS) + "\n")
@@ -137,7 +140,19 @@ def find_line(lines, wanted):
     return stripped.index(close[0]) if close else None
 
 
-def draw(path, check, seed):
+def added_lines(path, since):
+    # line numbers (from 0) of the lines that the working file added since the revision
+    diff = subprocess.run(["git", "diff", "-U0", since, "--", path], capture_output=True, text=True)
+    if diff.returncode != 0:
+        sys.exit("plant_faults: git diff against %s failed: %s" % (since, diff.stderr.strip()))
+    added = []
+    for match in re.finditer(r"(?m)^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff.stdout):
+        first, count = int(match.group(1)), int(match.group(2) or "1")
+        added.extend(range(first - 1, first - 1 + count))
+    return added
+
+
+def draw(path, check, seed, since=None):
     if check not in CHECKS:
         sys.exit("plant_faults: unknown check " + check)
     operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
@@ -145,7 +160,9 @@ def draw(path, check, seed):
     taken = {(r["file"], r["line"]) for r in rows}
     lines = open(path).read().splitlines()
     generator = random.Random(seed)
-    order = list(range(len(lines)))
+    order = added_lines(path, since) if since else list(range(len(lines)))
+    if not order:
+        sys.exit("plant_faults: %s has no line added since %s" % (path, since))
     generator.shuffle(order)
     for index in order:
         text = lines[index].strip()
@@ -244,9 +261,14 @@ def main():
             position = args.index("--seed")
             seed = int(args[position + 1])
             del args[position:position + 2]
+        since = None
+        if "--since" in args:
+            position = args.index("--since")
+            since = args[position + 1]
+            del args[position:position + 2]
         if len(args) != 2:
             sys.exit(__doc__)
-        return draw(args[0], args[1], seed)
+        return draw(args[0], args[1], seed, since)
     return run(sys.argv[2:])
 
 
