@@ -840,9 +840,17 @@ reset.
   words that leave before the first codeword has passed through it are
   forced to zero.
 * The analyzer zeroes its counter memories with a sequencer after reset.
-  ``CORE_STATUS`` bit 4 stays set until this is done, and a read of a
-  counter before then returns 0.
-* The accounting table marks are flops, cleared by reset.
+  ``CORE_STATUS`` bit 4 stays set until the snapshot copy is zeroed (512
+  clocks), and a read of a counter before then returns 0. The second page
+  of the counter banks, which holds the tandem-connection and BIP-8
+  accounting counters, is zeroed in the 64 clocks after that, long before
+  the first row report, which cannot come before 765 words have left the
+  decoders. A snapshot or clear requested before then is taken after it.
+* The accounting table keeps the pending mark of each entry in a ninth bit
+  beside its count. A sequencer zeroes the table after reset, two entries a
+  clock on its two ports, in 144 clocks. The injector reports its first row
+  no earlier than 260 clocks after the reset, and the receive side reads the
+  table only after the decoders have filled.
 * The overhead template and the injector masks are read only after the host
   has enabled them (``TX_CTRL`` bit 2, ``INJ_CTRL``). A reset clears the
   enables. After power-up the host writes every word of a memory before it

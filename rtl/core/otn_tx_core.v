@@ -31,7 +31,8 @@ module otn_tx_core (
     wire        bip_counted;
     wire        bip_run_start;
     wire [31:0] bip_frames_left;
-    wire [63:0] bip_applied;
+    wire [63:0] bip_masks;
+    wire [7:0]  bip_carried;
 
     wire        inject_arm;
     wire [1:0]  inject_mode;
@@ -122,7 +123,8 @@ module otn_tx_core (
         .bip_run_start   (bip_run_start),
         .bip_run_frames  (host_wdata),
         .bip_frames_left (bip_frames_left),
-        .bip_applied     (bip_applied),
+        .bip_masks       (bip_masks),
+        .bip_carried     (bip_carried),
         .host_request    (template_request),
         .host_write      (host_write),
         .host_address    (host_address),
@@ -225,7 +227,8 @@ module otn_tx_core (
         .acct_valid       (acct_valid),
         .acct_index       (acct_index),
         .acct_count       (acct_count),
-        .bip_applied      (bip_applied),
+        .bip_masks        (bip_masks),
+        .bip_carried      (bip_carried),
         .bip_valid        (bip_valid),
         .bip_index        (bip_index),
         .bip_mask         (bip_mask)

@@ -57,148 +57,128 @@ module rx_accounting (
     endfunction
 
     integer k;
-    genvar  entry;
+    integer b;
 
-    // transmit side, old entry read on port a, new one written on port b a clock later
+    // table entries, the pending mark in bit 8 over the count or mask
+    // Codeword entries sit at 0 to 255 and bip-8 entries at 256 + {frame,
+    // position}. The marks live in the ram, so a sequencer zeroes the table
+    // after reset, two entries a clock on both ports. It ends after 144 clocks,
+    // and the injector reports its first row no earlier than 260 clocks after
+    // the reset.
+    reg       zeroing;
+    reg [7:0] zero_index;
+
+    // reports of both kinds, old entry read on port a, new one written on port b a clock later
+    wire       report_valid = acct_valid || bip_valid;
+    wire [8:0] report_address = acct_valid ? {1'b0, acct_index} : {4'b1000, bip_index};
+    wire [7:0] report_value = acct_valid ? acct_count : bip_mask;
+
     reg       write_go;
-    reg [7:0] write_address;
+    reg       write_position;
+    reg [8:0] write_address;
     reg [7:0] write_count;
-    reg       write_replaces;
     reg       write_bypass;
+    reg       write_cleared;
     reg [7:0] bypass_count;
     reg       losing;
+    reg       lost_position;
     reg [7:0] lost_entry;
 
-    wire       repeat_address = write_go && acct_index == write_address;
-    wire [7:0] old_count;
-
-    // bip-8 reports follow the codeword reports of their row, on the same ports
-    reg       bip_write_go;
-    reg [4:0] bip_write_address;
-    reg [7:0] bip_write_mask;
-    reg       bip_write_replaces;
-    reg       bip_losing;
-    reg [7:0] bip_lost_mask;
+    wire       repeat_address = write_go && report_address == write_address;
+    wire [8:0] old_entry;
+    wire       write_replaces = write_bypass || (!write_cleared && old_entry[8]);
 
     // receive side, one entry a clock while the transmit side is quiet, the
     // 16 codewords of a row and after the last row the frame's 8 positions
+    // The clock after a read writes the entry back unmarked, on port a, or on
+    // port b when a report holds port a. Port b is free then, because the
+    // read came in a clock without a report.
     reg       reading;
     reg       read_positions;
     reg [1:0] read_row;
     reg [4:0] read_step;
     reg       taken;
     reg       taken_position;
-    reg       taken_marked;
+    reg [8:0] taken_address;
     reg [3:0] taken_lane;
     reg       judging;
     reg       judged_position;
     reg [7:0] judged_injected;
     reg [3:0] judged_lane;
 
-    wire       transmit_quiet = !write_go && !acct_valid && !bip_write_go && !bip_valid;
+    wire       transmit_quiet = !report_valid && !write_go;
     wire       take_entry = reading && transmit_quiet;
+    wire       clear_on_a = taken && !report_valid;
+    wire       clear_on_b = taken && report_valid;
     wire       take_position = read_step[4];
     wire [3:0] read_lane = read_step[3:0];
-    wire [7:0] read_address = {row_frame, read_row, read_lane};
-    wire [4:0] read_position = {row_frame, read_step[2:0]};
-    wire [7:0] entry_count;
+    wire [8:0] read_address = take_position ? {4'b1000, row_frame, read_step[2:0]}
+                                            : {1'b0, row_frame, read_row, read_lane};
+    wire [8:0] entry;
 
-    // entry marks, set by the transmit side and cleared by the receive side,
-    // never both in one clock
-    reg  [255:0] marked;
-
-    wire [7:0]  mark_address = acct_valid ? acct_index : read_address;
-    wire [15:0] mark_row = acct_valid || (take_entry && !take_position) ? 16'd1 << mark_address[7:4] : 16'd0;
-    wire [15:0] mark_lane = 16'd1 << mark_address[3:0];
-    wire        marked_now = marked[mark_address];
-
-    generate
-        for (entry = 0; entry < 256; entry = entry + 1) begin : mark
-            always @(posedge clk or negedge rst_n)
-                if (!rst_n)
-                    marked[entry] <= 1'b0;
-                else if (mark_row[entry / 16] && mark_lane[entry % 16])
-                    marked[entry] <= acct_valid;
-        end
-    endgenerate
-
-    reg  [31:0] position_marked;
-
-    wire [31:0] position_set = bip_valid ? 32'd1 << bip_index : 32'd0;
-    wire [31:0] position_clear = take_entry && take_position ? 32'd1 << read_position : 32'd0;
-
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            position_marked <= 32'd0;
-        else
-            position_marked <= (position_marked & ~position_clear) | position_set;
-
-    // codeword entries at 0 to 255, bip-8 entries at 256 + {frame, position}
-    wire [8:0] table_a_address = acct_valid ? {1'b0, acct_index} : {4'b1000, bip_index};
-    wire [8:0] table_b_address = write_go ? {1'b0, write_address}
-                               : bip_write_go ? {4'b1000, bip_write_address}
-                               : take_position ? {4'b1000, read_position} : {1'b0, read_address};
+    // a report of the entry being unmarked skips its read, and its old entry counts as unmarked
+    wire clear_hit = clear_on_b && report_address == taken_address;
 
     cell_sram_dp #(
         .DEPTH(288),
-        .WIDTH(8)
+        .WIDTH(9)
     ) table_ram (
         .clk(clk),
-        .a_en((acct_valid && !repeat_address) || bip_valid),
-        .a_we(1'b0),
-        .a_addr(table_a_address),
-        .a_wdata(8'd0),
-        .a_rdata(old_count),
-        .b_en(write_go || bip_write_go || take_entry),
-        .b_we(write_go || bip_write_go),
-        .b_addr(table_b_address),
-        .b_wdata(write_go ? write_count : bip_write_mask),
-        .b_rdata(entry_count)
+        .a_en(zeroing || clear_on_a || (report_valid && !repeat_address && !clear_hit)),
+        .a_we(zeroing || clear_on_a),
+        .a_addr(zeroing ? {zero_index, 1'b0} : clear_on_a ? taken_address : report_address),
+        .a_wdata(9'd0),
+        .a_rdata(old_entry),
+        .b_en(zeroing || write_go || take_entry || clear_on_b),
+        .b_we(zeroing || write_go || clear_on_b),
+        .b_addr(zeroing ? {zero_index, 1'b1} : write_go ? write_address : clear_on_b ? taken_address : read_address),
+        .b_wdata(write_go ? {1'b1, write_count} : 9'd0),
+        .b_rdata(entry)
     );
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
+            zeroing <= 1'b1;
+            zero_index <= 8'd0;
+        end else if (zeroing) begin
+            zero_index <= zero_index + 8'd1;
+            if (zero_index == 8'd143)
+                zeroing <= 1'b0;
+        end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
             write_go <= 1'b0;
-            write_address <= 8'd0;
+            write_position <= 1'b0;
+            write_address <= 9'd0;
             write_count <= 8'd0;
-            write_replaces <= 1'b0;
             write_bypass <= 1'b0;
+            write_cleared <= 1'b0;
             bypass_count <= 8'd0;
-            bip_write_go <= 1'b0;
-            bip_write_address <= 5'd0;
-            bip_write_mask <= 8'd0;
-            bip_write_replaces <= 1'b0;
-            bip_losing <= 1'b0;
-            bip_lost_mask <= 8'd0;
             reading <= 1'b0;
             read_positions <= 1'b0;
             read_row <= 2'd0;
             read_step <= 5'd0;
             taken <= 1'b0;
             taken_position <= 1'b0;
-            taken_marked <= 1'b0;
+            taken_address <= 9'd0;
             taken_lane <= 4'd0;
             losing <= 1'b0;
+            lost_position <= 1'b0;
             lost_entry <= 8'd0;
             judging <= 1'b0;
             judged_position <= 1'b0;
             judged_injected <= 8'd0;
             judged_lane <= 4'd0;
         end else begin
-            write_go <= acct_valid;
-            if (acct_valid) begin
-                write_address <= acct_index;
-                write_count <= acct_count;
-                write_replaces <= marked_now;
+            write_go <= report_valid;
+            if (report_valid) begin
+                write_position <= bip_valid;
+                write_address <= report_address;
+                write_count <= report_value;
                 write_bypass <= repeat_address;
+                write_cleared <= clear_hit;
                 bypass_count <= write_count;
-            end
-
-            bip_write_go <= bip_valid;
-            if (bip_valid) begin
-                bip_write_address <= bip_index;
-                bip_write_mask <= bip_mask;
-                bip_write_replaces <= position_marked[bip_index];
             end
 
             if (row_start) begin
@@ -215,21 +195,20 @@ module rx_accounting (
             taken <= take_entry;
             if (take_entry) begin
                 taken_position <= take_position;
-                taken_marked <= take_position ? position_marked[read_position] : marked_now;
+                taken_address <= read_address;
                 taken_lane <= read_lane;
             end
 
             // ram data is registered before any arithmetic
             losing <= write_go && write_replaces;
-            if (write_go)
-                lost_entry <= write_bypass ? bypass_count : old_count;
-            bip_losing <= bip_write_go && bip_write_replaces;
-            if (bip_write_go)
-                bip_lost_mask <= old_count;
+            if (write_go) begin
+                lost_position <= write_position;
+                lost_entry <= write_bypass ? bypass_count : old_entry[7:0];
+            end
             judging <= taken;
             if (taken) begin
                 judged_position <= taken_position;
-                judged_injected <= taken_marked ? entry_count : 8'd0;
+                judged_injected <= entry[8] ? entry[7:0] : 8'd0;
                 judged_lane <= taken_lane;
             end
         end
@@ -241,7 +220,7 @@ module rx_accounting (
     wire       outcome_expected = judged_injected > 8'd8 && failed;
 
     wire [7:0] injected_now = acct_valid ? acct_count : 8'd0;
-    wire [7:0] lost_count = losing ? lost_entry : 8'd0;
+    wire [7:0] lost_count = losing && !lost_position ? lost_entry : 8'd0;
     wire [7:0] resolved_count = judging && !judged_position ? judged_injected : 8'd0;
 
     wire [15:0] pending_next = pending + {8'd0, injected_now} - {8'd0, lost_count} - {8'd0, resolved_count};
@@ -252,7 +231,7 @@ module rx_accounting (
         event_amounts = 170'd0;
         event_amounts[17*INJECTED +: 17] = {9'd0, injected_now};
         event_amounts[17*LOST +: 17] = {9'd0, lost_count};
-        event_amounts[17*LOST_WORDS +: 17] = {16'd0, losing};
+        event_amounts[17*LOST_WORDS +: 17] = {16'd0, losing && !lost_position};
         if (judging && !judged_position) begin
             if (outcome_matched) begin
                 event_amounts[17*MATCHED +: 17] = {9'd0, judged_injected};
@@ -298,20 +277,21 @@ module rx_accounting (
     // that leaves its entry, overwritten or read
     // An overwrite is judged two clocks after a transmit report and a read two
     // clocks after a quiet clock, so the two never share the second popcount.
+    wire       position_losing = losing && lost_position;
     wire [2:0] judged_slot = judged_lane[2:0];
     wire       position_compared = row_compared[judged_slot];
     wire       position_equal = (row_received[8*judged_slot +: 8] ^ row_computed) == judged_injected;
     wire       position_judged = judging && judged_position;
     wire [3:0] injected_bits = bip_valid ? popcount8(bip_mask) : 4'd0;
-    wire [3:0] leaving_bits = bip_losing || position_judged
-                            ? popcount8(bip_losing ? bip_lost_mask : judged_injected) : 4'd0;
+    wire [3:0] leaving_bits = position_losing || position_judged
+                            ? popcount8(position_losing ? lost_entry : judged_injected) : 4'd0;
 
     reg [79:0] bip_events;
 
     always @* begin
         bip_events = 80'd0;
         bip_events[10*BIP_INJECTED +: 10] = {6'd0, injected_bits};
-        if (bip_losing)
+        if (position_losing)
             bip_events[10*BIP_NOT_COMPARED +: 10] = {6'd0, leaving_bits};
         if (position_judged) begin
             if (!position_compared)
@@ -339,17 +319,16 @@ module rx_accounting (
             bip_sums <= 80'd0;
         end else begin
             bip_pending <= bip_pending + {5'd0, injected_bits} - {5'd0, leaving_bits};
-            for (k = 0; k < 8; k = k + 1)
+            for (b = 0; b < 8; b = b + 1)
                 if (clear)
-                    bip_sums[10*k +: 10] <= k == BIP_INJECTED ? {1'b0, bip_pending} : 10'd0;
-                else if (bip_take_slot[k])
-                    bip_sums[10*k +: 10] <= bip_events[10*k +: 10];
+                    bip_sums[10*b +: 10] <= b == BIP_INJECTED ? {1'b0, bip_pending} : 10'd0;
+                else if (bip_take_slot[b])
+                    bip_sums[10*b +: 10] <= bip_events[10*b +: 10];
                 else
-                    bip_sums[10*k +: 10] <= bip_sums[10*k +: 10] + bip_events[10*k +: 10];
+                    bip_sums[10*b +: 10] <= bip_sums[10*b +: 10] + bip_events[10*b +: 10];
         end
 
-    wire idle = !acct_valid && !write_go && !losing && !bip_valid && !bip_write_go && !bip_losing
-             && !reading && !taken && !judging;
+    wire idle = !acct_valid && !bip_valid && !write_go && !losing && !reading && !taken && !judging;
 
     assign due = idle && (sums != 170'd0 || bip_sums != 80'd0);
     assign quiet = idle && sums == 170'd0 && bip_sums == 80'd0;

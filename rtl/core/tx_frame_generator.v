@@ -10,7 +10,8 @@ module tx_frame_generator (
     input  wire         bip_run_start,
     input  wire [31:0]  bip_run_frames,
     output reg  [31:0]  bip_frames_left,
-    output reg  [63:0]  bip_applied,
+    output reg  [63:0]  bip_masks,
+    output reg  [7:0]   bip_carried,
 
     input  wire         host_request,
     input  wire         host_write,
@@ -44,16 +45,15 @@ module tx_frame_generator (
     wire frame_end   = row == 2'd3 && row_end;
     wire payload     = word != 8'd0 && word < 8'd239;
 
-    // controls are sampled once a frame, on its first word
+    // controls are sampled once a frame, on its first word, the bip-8 masks
+    // by position (0 sm, 1 pm, t + 1 for tcm t) with the positions they apply to
     reg  [2:0]  frame_control;
     reg  [5:0]  frame_tcm_select;
     wire [2:0]  control_now = frame_begin ? control : frame_control;
 
-    // applied masks by bip-8 position: 0 sm, 1 pm, t + 1 for tcm t
-    wire        masks_on = !bip_counted || bip_frames_left != 32'd0;
-    wire [63:0] generated = {{8{tcm_select[5]}}, {8{tcm_select[4]}}, {8{tcm_select[3]}},
-                             {8{tcm_select[2]}}, {8{tcm_select[1]}}, {8{tcm_select[0]}}, 16'hffff};
-    wire [63:0] masks_now = masks_on ? {tcm_mask, bip_mask} & generated : 64'd0;
+    // the carry of left + ffffffff is set while frames of the run are left
+    wire [32:0] run_step = {1'b0, bip_frames_left} + 33'h0ffffffff;
+    wire        masks_on = !bip_counted || run_step[32];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -63,12 +63,14 @@ module tx_frame_generator (
             mfas             <= 8'd0;
             frame_control    <= 3'd0;
             frame_tcm_select <= 6'd0;
-            bip_applied      <= 64'd0;
+            bip_masks        <= 64'd0;
+            bip_carried      <= 8'd0;
         end else if (advance) begin
             if (frame_begin) begin
                 frame_control    <= control;
                 frame_tcm_select <= tcm_select;
-                bip_applied      <= masks_now;
+                bip_masks        <= {tcm_mask, bip_mask};
+                bip_carried      <= masks_on ? {tcm_select, 2'b11} : 8'd0;
             end
             word  <= row_end ? 8'd0 : word + 8'd1;
             index <= frame_end ? 10'd0 : index + 10'd1;
@@ -85,8 +87,8 @@ module tx_frame_generator (
             bip_frames_left <= 32'd0;
         else if (bip_run_start)
             bip_frames_left <= bip_run_frames;
-        else if (advance && frame_begin && bip_frames_left != 32'd0)
-            bip_frames_left <= bip_frames_left - 32'd1;
+        else if (advance && frame_begin && run_step[32])
+            bip_frames_left <= run_step[31:0];
 
     // prbs-31 payload, bit i of the window as a mask over the state, bit 158 oldest
 
@@ -216,6 +218,7 @@ module tx_frame_generator (
     reg  [7:0]   bip_next;
     reg  [7:0]   bip_insert;
     reg  [127:0] merged;
+    reg  [63:0]  applied;
     reg  [7:0]   bip_fold;
     wire         gen_frame_begin = gen_row == 2'd0 && gen_word == 8'd0;
     integer      j;
@@ -227,30 +230,35 @@ module tx_frame_generator (
     end
 
     always @* begin
+        for (j = 0; j < 8; j = j + 1)
+            applied[8*j +: 8] = bip_carried[j] ? bip_masks[8*j +: 8] : 8'd0;
+    end
+
+    always @* begin
         merged = gen_payload;
         if (gen_word == 8'd0) begin
             merged = gen_template_on ? template_data : 128'd0;
             if (gen_row == 2'd0) begin
                 merged[127:80]  = FAS;
                 merged[79:72]   = gen_mfas;
-                merged[63:56]   = bip_next ^ bip_applied[7:0];
+                merged[63:56]   = bip_next ^ applied[7:0];
             end
             if (gen_row == 2'd1) begin
                 if (frame_tcm_select[5])
-                    merged[87:80] = bip_insert ^ bip_applied[63:56];
+                    merged[87:80] = bip_insert ^ applied[63:56];
                 if (frame_tcm_select[4])
-                    merged[63:56] = bip_insert ^ bip_applied[55:48];
+                    merged[63:56] = bip_insert ^ applied[55:48];
                 if (frame_tcm_select[3])
-                    merged[39:32] = bip_insert ^ bip_applied[47:40];
+                    merged[39:32] = bip_insert ^ applied[47:40];
             end
             if (gen_row == 2'd2) begin
-                merged[47:40] = bip_insert ^ bip_applied[15:8];
+                merged[47:40] = bip_insert ^ applied[15:8];
                 if (frame_tcm_select[2])
-                    merged[119:112] = bip_insert ^ bip_applied[39:32];
+                    merged[119:112] = bip_insert ^ applied[39:32];
                 if (frame_tcm_select[1])
-                    merged[95:88] = bip_insert ^ bip_applied[31:24];
+                    merged[95:88] = bip_insert ^ applied[31:24];
                 if (frame_tcm_select[0])
-                    merged[71:64] = bip_insert ^ bip_applied[23:16];
+                    merged[71:64] = bip_insert ^ applied[23:16];
             end
         end
     end

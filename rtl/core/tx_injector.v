@@ -40,7 +40,8 @@ module tx_injector (
     output reg  [7:0]   acct_index,
     output reg  [7:0]   acct_count,
 
-    input  wire [63:0]  bip_applied,
+    input  wire [63:0]  bip_masks,
+    input  wire [7:0]   bip_carried,
     output reg          bip_valid,
     output reg  [4:0]   bip_index,
     output reg  [7:0]   bip_mask
@@ -475,56 +476,60 @@ module tx_injector (
         end
     end
 
-    // bip-8 positions of a row, reported after its codewords: sm after row 0,
-    // tcm6 to tcm4 after row 1, pm and tcm3 to tcm1 after row 2
-    // The generator holds the applied masks of a frame until its next frame
-    // start, which comes more than 200 words after the last of these reports,
-    // so the masks are read here rather than carried along the pipeline.
-    reg [1:0] bip_row;
+    // bip-8 positions in the order of their reports, sm after row 0, tcm6 to
+    // tcm4 after row 1, pm and tcm3 to tcm1 after row 2
+    // The generator holds the masks of a frame until its next frame start,
+    // which comes more than 200 words after the last of these reports, so the
+    // masks are read here rather than carried along the pipeline.
+    reg       bip_active;
     reg [1:0] bip_frame;
-    reg [1:0] bip_slot;
-    reg [2:0] bip_left;
+    reg [2:0] bip_order;
     reg [2:0] bip_position;
+    reg [7:0] bip_report;
 
     always @* begin
-        case ({bip_row, bip_slot})
-            4'b01_00: bip_position = 3'd7;
-            4'b01_01: bip_position = 3'd6;
-            4'b01_10: bip_position = 3'd5;
-            4'b10_00: bip_position = 3'd1;
-            4'b10_01: bip_position = 3'd4;
-            4'b10_10: bip_position = 3'd3;
-            4'b10_11: bip_position = 3'd2;
-            default:  bip_position = 3'd0;
+        case (bip_order)
+            3'd1:    bip_position = 3'd7;
+            3'd2:    bip_position = 3'd6;
+            3'd3:    bip_position = 3'd5;
+            3'd4:    bip_position = 3'd1;
+            3'd5:    bip_position = 3'd4;
+            3'd6:    bip_position = 3'd3;
+            3'd7:    bip_position = 3'd2;
+            default: bip_position = 3'd0;
+        endcase
+        case (bip_order)
+            3'd1:    bip_report = bip_carried[7] ? bip_masks[63:56] : 8'd0;
+            3'd2:    bip_report = bip_carried[6] ? bip_masks[55:48] : 8'd0;
+            3'd3:    bip_report = bip_carried[5] ? bip_masks[47:40] : 8'd0;
+            3'd4:    bip_report = bip_carried[1] ? bip_masks[15:8] : 8'd0;
+            3'd5:    bip_report = bip_carried[4] ? bip_masks[39:32] : 8'd0;
+            3'd6:    bip_report = bip_carried[3] ? bip_masks[31:24] : 8'd0;
+            3'd7:    bip_report = bip_carried[2] ? bip_masks[23:16] : 8'd0;
+            default: bip_report = bip_carried[0] ? bip_masks[7:0] : 8'd0;
         endcase
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bip_row   <= 2'd0;
-            bip_frame <= 2'd0;
-            bip_slot  <= 2'd0;
-            bip_left  <= 3'd0;
-            bip_valid <= 1'b0;
-            bip_index <= 5'd0;
-            bip_mask  <= 8'd0;
+            bip_active <= 1'b0;
+            bip_frame  <= 2'd0;
+            bip_order  <= 3'd0;
+            bip_valid  <= 1'b0;
+            bip_index  <= 5'd0;
+            bip_mask   <= 8'd0;
         end else if (count_valid && count_word == 8'd254) begin
-            bip_row   <= count_base[1:0];
-            bip_frame <= count_base[3:2];
-            bip_slot  <= 2'd0;
-            case (count_base[1:0])
-                2'd0:    bip_left <= 3'd1;
-                2'd1:    bip_left <= 3'd3;
-                2'd2:    bip_left <= 3'd4;
-                default: bip_left <= 3'd0;
-            endcase
-            bip_valid <= 1'b0;
-        end else if (report_left == 4'd0 && bip_left != 3'd0) begin
-            bip_valid <= 1'b1;
-            bip_index <= {bip_frame, bip_position};
-            bip_mask  <= bip_applied[8*bip_position +: 8];
-            bip_slot  <= bip_slot + 2'd1;
-            bip_left  <= bip_left - 3'd1;
+            bip_active <= count_base[1:0] != 2'd3;
+            bip_frame  <= count_base[3:2];
+            bip_order  <= count_base[1:0] == 2'd0 ? 3'd0 : count_base[1:0] == 2'd1 ? 3'd1 : 3'd4;
+            bip_valid  <= 1'b0;
+        end else if (report_left == 4'd0 && bip_active) begin
+            bip_valid  <= 1'b1;
+            bip_index  <= {bip_frame, bip_position};
+            bip_mask   <= bip_report;
+            bip_order  <= bip_order + 3'd1;
+            if (bip_order == 3'd0 || bip_order == 3'd3 || bip_order == 3'd7)
+                bip_active <= 1'b0;
         end else begin
             bip_valid <= 1'b0;
         end

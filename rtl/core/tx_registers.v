@@ -72,33 +72,42 @@ module tx_registers (
 
     wire accepted = template_hit ? template_accept : mask_accept;
 
-    // the run length goes to the generator in the clock of the write, with host_wdata
-    assign bip_run_start = state == DECODE && write && address == 18'h03007;
-
-    reg [31:0] register_value;
+    // read data by page and register
+    wire       transmit_page = address[17:4] == 14'h0300;
+    wire       injector_page = address[17:4] == 14'h0500;
+    reg [31:0] transmit_value;
+    reg [31:0] injector_value;
 
     always @* begin
-        case (address)
-            18'h03000: register_value = {29'd0, tx_control};
-            18'h03001: register_value = {16'd0, bip_mask};
-            18'h03002: register_value = frame_count;
-            18'h03003: register_value = {26'd0, tcm_select};
-            18'h03004: register_value = tcm_mask[31:0];
-            18'h03005: register_value = {16'd0, tcm_mask[47:32]};
-            18'h03006: register_value = {31'd0, bip_counted};
-            18'h03007: register_value = bip_run_frames;
-            18'h03008: register_value = bip_frames_left;
-            18'h05000: register_value = {23'd0, inject_random, 3'd0, inject_mask_b, 2'd0, inject_mode};
-            18'h05001: register_value = inject_period;
-            18'h05002: register_value = inject_frames;
-            18'h05003: register_value = {8'd0, inject_threshold};
-            18'h05004: register_value = inject_seed;
-            18'h05005: register_value = {29'd0, inject_mask_on && inject_mask_b_on, inject_mask_on, inject_pending};
-            18'h05006: register_value = inject_masked_frames;
-            18'h05007: register_value = inject_symbols;
-            default:   register_value = 32'd0;
+        case (address[3:0])
+            4'd0:    transmit_value = {29'd0, tx_control};
+            4'd1:    transmit_value = {16'd0, bip_mask};
+            4'd2:    transmit_value = frame_count;
+            4'd3:    transmit_value = {26'd0, tcm_select};
+            4'd4:    transmit_value = tcm_mask[31:0];
+            4'd5:    transmit_value = {16'd0, tcm_mask[47:32]};
+            4'd6:    transmit_value = {31'd0, bip_counted};
+            4'd7:    transmit_value = bip_run_frames;
+            4'd8:    transmit_value = bip_frames_left;
+            default: transmit_value = 32'd0;
+        endcase
+        case (address[3:0])
+            4'd0:    injector_value = {23'd0, inject_random, 3'd0, inject_mask_b, 2'd0, inject_mode};
+            4'd1:    injector_value = inject_period;
+            4'd2:    injector_value = inject_frames;
+            4'd3:    injector_value = {8'd0, inject_threshold};
+            4'd4:    injector_value = inject_seed;
+            4'd5:    injector_value = {29'd0, inject_mask_on && inject_mask_b_on, inject_mask_on, inject_pending};
+            4'd6:    injector_value = inject_masked_frames;
+            4'd7:    injector_value = inject_symbols;
+            default: injector_value = 32'd0;
         endcase
     end
+
+    wire [31:0] register_value = (transmit_page ? transmit_value : 32'd0) | (injector_page ? injector_value : 32'd0);
+
+    // the run length goes to the generator in the clock of the write, with host_wdata
+    assign bip_run_start = state == DECODE && write && transmit_page && address[3:0] == 4'd7;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
