@@ -641,9 +641,11 @@ the mask that the frame applies to it. The first two frames after reset
 carry a BIP-8 of zero (XORed with the mask), which no receiver compares
 because they have no earlier frames.
 
-The generator passes the mask applied at each BIP-8 position to the
-injector with word 0 of the row that carries it, and the injector reports
-it with that row (see *Injection accounting*). A position's applied mask is
+The generator holds the masks that a frame applies, and the levels that it
+generates, from the frame's word 0 to the next frame start. The injector
+reads them when it reports the row that carries each position (see
+*Injection accounting*), which is more than 200 words before that frame
+start. A position's applied mask is
 its mask byte when the frame carries the masks and the position is
 generated, and zero otherwise. SM and PM are always generated.
 
