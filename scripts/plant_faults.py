@@ -29,6 +29,7 @@ CHECKS = {
     "model-test": ["make", "--no-print-directory", "model-test"],
     "tti-tb": ["make", "--no-print-directory", "tti-tb"],
     "tb-training": ["make", "--no-print-directory", "-C", "tb/top", "training"],
+    "tb-tcm": ["make", "--no-print-directory", "-C", "tb/top", "tcm"],
     "bridge-tb": ["make", "--no-print-directory", "bridge-tb"],
 }
 
@@ -39,6 +40,7 @@ CAUGHT = {
     "model-test": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
     "tti-tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
     "tb-training": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
+    "tb-tcm": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
     "bridge-tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
     "pins": re.compile(r"(?m)^check_pins: .*(FAIL|mismatch|error)", re.I),
 }

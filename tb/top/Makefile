@@ -45,7 +45,7 @@ TCM_ETHERNET_SCENARIOS := tcm_clean tcm_masks tcm_not_generated tcm_status tcm_c
 CI_SCENARIOS += $(TCM_SCENARIOS)
 ETHERNET_SCENARIOS += $(TCM_ETHERNET_SCENARIOS)
 
-.PHONY: test fpga training long bad tcm-bad build clean
+.PHONY: test fpga tcm training long bad tcm-bad build clean
 
 test: fpga
 
@@ -60,6 +60,11 @@ long: build
 	    $(addprefix --on-ethernet ,$(LONG_SCENARIOS))
 	$(PYTHON) run_tests.py --top $(TOP_SIM) --seed 2 --seed 3 --seed 4 $(CI_SCENARIOS) \
 	    --ethernet $(ETHERNET_SIM) $(addprefix --on-ethernet ,$(ETHERNET_SCENARIOS))
+
+# the tandem-connection scenarios alone, which check planted faults of that logic
+tcm: $(TOP_SIM) $(ETHERNET_SIM)
+	$(PYTHON) run_tests.py --top $(TOP_SIM) $(TCM_SCENARIOS) \
+	    --ethernet $(ETHERNET_SIM) $(addprefix --on-ethernet ,$(TCM_ETHERNET_SCENARIOS))
 
 # the training scenarios alone, which check planted faults of the line receiver
 training: $(TOP_SIM) $(ETHERNET_SIM)
