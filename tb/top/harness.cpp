@@ -45,7 +45,7 @@ void Harness::command_line(int argc, char** argv)
 
 Harness::Harness(std::uint64_t seed)
     : log(&time), line(log, seed * 7919 + 1), tx(log), rx(log, tx, line), router(*this),
-      ethernet(*this, static_cast<std::uint32_t>(0x7a900000u ^ seed)), phy(log), random(seed),
+      ethernet(*this, static_cast<std::uint32_t>(0x7a900000u ^ seed)), phy(log), timing(log), random(seed),
       context(new VerilatedContext), top(nullptr)
 {
     model_fault_hook = [this](const char* where, const char* what) {
@@ -266,6 +266,14 @@ void Harness::before_core_edge()
     if (core_probes) {
         read_sample(sample);
         rx.sample(sample, time);
+        unsigned faults = top->probe_timing_fault;
+        unsigned measured = top->probe_timing_measured;
+        if (faults || measured) {
+            std::array<int, TimingWatch::count> margins{};
+            for (int k = 0; k < TimingWatch::count; ++k)
+                margins[k] = static_cast<std::int16_t>(field(top->probe_timing_margin, k, 16));
+            timing.sample(faults, measured, margins);
+        }
     }
     ++core_count;
 
@@ -512,6 +520,69 @@ void Harness::start_plls()
     clocks[tx_edge90].origin = time + 2500000 / 3;
     clocks[mac90].origin = time + 2000000;
     mac_count = 0;
+}
+
+namespace {
+
+struct TimingRule {
+    const char* name;
+    const char* fault;
+    int least;
+};
+
+// in the bit order of timing_assertions
+const TimingRule timing_rules[TimingWatch::count] = {
+    {"table_zeroing", "a transmit report or a table read while the accounting table is zeroed", 1},
+    {"counter_zeroing", "a row report while the counter memory is zeroed", 1},
+    {"tcm_steps", "a tandem-connection step read the captured bytes after the next frame start", 0},
+    {"position_reads", "an accounting read of a last row after the next frame start", 0},
+    {"mask_reports", "an injector BIP-8 report read masks that the generator had replaced", 0},
+    {"row_steps", "a row report while the sequencer steps of the row before were running", 0},
+    {"table_reads", "a row report before the accounting reads of the row before were judged", 0},
+    {"report_placement", "a row report off the first word of its row, or a last row before its PM capture", 1},
+};
+
+}
+
+void TimingWatch::sample(unsigned faults, unsigned measured, const std::array<int, count>& margins)
+{
+    for (int k = 0; k < count; ++k) {
+        const TimingRule& rule = timing_rules[k];
+        if (faults >> k & 1) {
+            ++broken[k];
+            if (margins[k])
+                log.error("timing assertion %s: %s (%d clocks)", rule.name, rule.fault, margins[k]);
+            else
+                log.error("timing assertion %s: %s", rule.name, rule.fault);
+        } else if (measured >> k & 1) {
+            if (!checked[k] || margins[k] < fewest[k])
+                fewest[k] = margins[k];
+            ++checked[k];
+            if (margins[k] < rule.least) {
+                ++broken[k];
+                log.error("timing assertion %s: %d clocks of margin, the rule asks for %d", rule.name, margins[k],
+                          rule.least);
+            }
+        }
+    }
+}
+
+void TimingWatch::report(bool probes) const
+{
+    if (!probes) {
+        log.note("timing assertions off, the netlist keeps no probes inside the core");
+        return;
+    }
+    for (int k = 0; k < count; ++k) {
+        const TimingRule& rule = timing_rules[k];
+        if (checked[k])
+            log.note("timing margin %s: fewest %d clocks in %llu checks, at least %d needed, %llu faults", rule.name,
+                     fewest[k], static_cast<unsigned long long>(checked[k]), rule.least,
+                     static_cast<unsigned long long>(broken[k]));
+        else
+            log.note("timing margin %s: not reached, %llu faults", rule.name,
+                     static_cast<unsigned long long>(broken[k]));
+    }
 }
 
 void Harness::run_for(Time duration)

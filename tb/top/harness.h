@@ -596,6 +596,25 @@ private:
     std::uint32_t status_register = 0;
 };
 
+// timing assumptions of the core, watched by timing_assertions in tb_top.v:
+// a fault is an error of the run, and the fewest clocks of margin of each are
+// noted at the end
+class TimingWatch {
+public:
+    explicit TimingWatch(Log& log) : log(log) {}
+
+    static constexpr int count = 8;
+
+    void sample(unsigned faults, unsigned measured, const std::array<int, count>& margins);
+    void report(bool probes) const;
+
+private:
+    Log& log;
+    std::array<std::uint64_t, count> checked{};
+    std::array<std::uint64_t, count> broken{};
+    std::array<int, count> fewest{};
+};
+
 // register access, by RGMII frames or at the router's input
 class RegisterPort {
 public:
@@ -815,6 +834,7 @@ public:
     RouterPort router;
     EthernetPort ethernet;
     Phy phy;
+    TimingWatch timing;
     std::mt19937_64 random;
 
     RegisterPort& registers() { return *port; }

@@ -586,6 +586,7 @@ bool Harness::check_counters_quiet(const char* when, bool injection_idle)
 void Harness::summary()
 {
     rx.finish(time);
+    timing.report(core_probes);
     auto histogram = rx.count_histogram();
     std::printf("  transmit: %llu frames, %llu words checked at the pins, %llu words unlike the model, "
                 "%llu lost in restarts\n",

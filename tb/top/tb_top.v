@@ -90,7 +90,11 @@ module tb_top (
     output         probe_core_reg_valid,
     output         probe_core_reg_write,
     output [17:0]  probe_core_reg_addr,
-    output [31:0]  probe_core_reg_wdata
+    output [31:0]  probe_core_reg_wdata,
+
+    output [7:0]   probe_timing_fault,
+    output [7:0]   probe_timing_measured,
+    output [127:0] probe_timing_margin
 );
 
     wire mdio;
@@ -187,6 +191,9 @@ module tb_top (
     assign probe_core_reg_write = 1'b0;
     assign probe_core_reg_addr = 18'd0;
     assign probe_core_reg_wdata = 32'd0;
+    assign probe_timing_fault = 8'd0;
+    assign probe_timing_measured = 8'd0;
+    assign probe_timing_margin = 128'd0;
 `else
     assign probe_mdio_master_drive = `TB_BRIDGE.management.drive;
 
@@ -313,6 +320,350 @@ module tb_top (
     assign probe_core_reg_write      = `TB_CORE.reg_write;
     assign probe_core_reg_addr       = `TB_CORE.reg_addr;
     assign probe_core_reg_wdata      = `TB_CORE.reg_wdata;
+
+    // timing assumptions of the core that rest on an event coming late enough
+    timing_assertions timing (
+        .clk                   (`TB_CORE.core_clk),
+        .rst_n                 (`TB_CORE.core_rst_n),
+        .table_zeroing         (`TB_CORE.analyzer.accounting.zeroing),
+        .table_report          (`TB_CORE.analyzer.accounting.acct_valid || `TB_CORE.analyzer.accounting.bip_valid),
+        .table_reading         (`TB_CORE.analyzer.accounting.reading),
+        .table_taken           (`TB_CORE.analyzer.accounting.taken),
+        .table_take            (`TB_CORE.analyzer.accounting.take_entry),
+        .table_judging         (`TB_CORE.analyzer.accounting.judging),
+        .table_row_start       (`TB_CORE.analyzer.accounting.row_start),
+        .table_last_row        (`TB_CORE.analyzer.accounting.row_number == 2'd3),
+        .counter_zeroing       (`TB_CORE.analyzer.initializing || `TB_CORE.analyzer.zeroing),
+        .report                (`TB_CORE.analyzer.rep_seen),
+        .row_update            (`TB_CORE.analyzer.row_update),
+        .last_row              (`TB_CORE.analyzer.frame_end),
+        .output_frame_start    (`TB_CORE.analyzer.opu_valid && `TB_CORE.analyzer.dec_frame_start),
+        .output_row_start      (`TB_CORE.analyzer.opu_valid && `TB_CORE.analyzer.dec_row_start),
+        .output_pm_row         (`TB_CORE.analyzer.opu_valid && `TB_CORE.analyzer.dec_row_start
+                                && !`TB_CORE.analyzer.dec_frame_start && `TB_CORE.analyzer.opu_row == 2'd2),
+        .row_steps             (`TB_CORE.analyzer.running && !`TB_CORE.analyzer.folding),
+        .step                  (`TB_CORE.analyzer.step),
+        .generator_frame_start (`TB_CORE.transmit.generator.advance && `TB_CORE.transmit.generator.frame_begin),
+        .generator_frame       (`TB_CORE.transmit.generator.mfas[1:0]),
+        .mask_report           (!(`TB_CORE.transmit.injector.count_valid
+                                  && `TB_CORE.transmit.injector.count_word == 8'd254)
+                                && `TB_CORE.transmit.injector.report_left == 4'd0
+                                && `TB_CORE.transmit.injector.bip_active),
+        .mask_report_frame     (`TB_CORE.transmit.injector.bip_frame),
+        .mask_report_last      (`TB_CORE.transmit.injector.bip_order == 3'd7),
+        .fault                 (probe_timing_fault),
+        .measured              (probe_timing_measured),
+        .margin                (probe_timing_margin)
+    );
 `endif
 
 endmodule
+
+`ifndef TB_NETLIST
+// Each assertion raises its fault bit in the clock in which the order that
+// the core relies on is broken, once a window for the two frame-start rules,
+// and its measured bit with the margin in clocks (16 bits, signed) where the
+// order held. The harness makes a fault an error.
+module timing_assertions (
+    input              clk,
+    input              rst_n,
+
+    input              table_zeroing,
+    input              table_report,
+    input              table_reading,
+    input              table_taken,
+    input              table_take,
+    input              table_judging,
+    input              table_row_start,
+    input              table_last_row,
+
+    input              counter_zeroing,
+    input              report,
+    input              row_update,
+    input              last_row,
+    input              output_frame_start,
+    input              output_row_start,
+    input              output_pm_row,
+    input              row_steps,
+    input      [6:0]   step,
+
+    input              generator_frame_start,
+    input      [1:0]   generator_frame,
+    input              mask_report,
+    input      [1:0]   mask_report_frame,
+    input              mask_report_last,
+
+    output     [7:0]   fault,
+    output     [7:0]   measured,
+    output     [127:0] margin
+);
+
+    localparam TABLE_ZEROING = 0;
+    localparam COUNTER_ZEROING = 1;
+    localparam TCM_STEPS = 2;
+    localparam POSITION_READS = 3;
+    localparam MASK_REPORTS = 4;
+    localparam ROW_STEPS = 5;
+    localparam TABLE_READS = 6;
+    localparam REPORT_PLACEMENT = 7;
+
+    reg [31:0] now = 32'd0;
+
+    always @(posedge clk)
+        now <= now + 32'd1;
+
+    function [15:0] clocks;
+        input [31:0] later;
+        input [31:0] earlier;
+        reg   [31:0] difference;
+        begin
+            difference = later - earlier;
+            if (!difference[31] && difference > 32'd32767)
+                clocks = 16'h7fff;
+            else if (difference[31] && difference < 32'hffff8000)
+                clocks = 16'h8000;
+            else
+                clocks = difference[15:0];
+        end
+    endfunction
+
+    reg [7:0]  fault_now;
+    reg [7:0]  measured_now;
+    reg [15:0] margin_now [0:7];
+
+    assign fault = fault_now;
+    assign measured = measured_now;
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : field
+            assign margin[16*g +: 16] = margin_now[g];
+        end
+    endgenerate
+
+    // accounting table zeroed before the first report
+    reg        table_started;
+    reg [31:0] table_zeroed;
+
+    // counter memory, second page included, zeroed before the first row report
+    reg        counter_started;
+    reg [31:0] counter_zeroed;
+
+    // tandem-connection steps of a last-row report read the captured bytes
+    // and the bip-8 of frame k - 2 no later than the next frame start
+    reg        tcm_window;
+    reg        tcm_done;
+    reg        tcm_after;
+    reg [31:0] tcm_last;
+    reg [31:0] tcm_start;
+
+    wire tcm_read = row_steps && step >= 7'd104;
+    wire tcm_final = tcm_read && step == 7'd127;
+
+    // accounting reads of the last row, the bip-8 positions included, which
+    // end only at the next row start because a row out of frame reads nothing
+    reg        position_window;
+    reg        position_after;
+    reg [31:0] position_last;
+    reg [31:0] position_start;
+
+    wire table_more = table_reading || table_taken;
+    wire table_read = table_take || table_judging;
+
+    // injector mask reports against the generator's next frame start
+    reg        masks_held;
+    reg [1:0]  masks_frame;
+    reg        masks_read;
+    reg [31:0] masks_last;
+    reg [31:0] masks_replaced;
+
+    wire mask_final = mask_report && mask_report_last && mask_report_frame == masks_frame;
+
+    // row steps and table reads end before the next row report
+    reg        steps_seen;
+    reg [31:0] steps_last;
+    reg        reads_seen;
+    reg [31:0] reads_last;
+
+    // every report on the first word of its row, a last row after the pm capture
+    reg        pm_seen;
+    reg [31:0] pm_time;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            fault_now <= 8'd0;
+            measured_now <= 8'd0;
+            table_started <= 1'b0;
+            table_zeroed <= 32'd0;
+            counter_started <= 1'b0;
+            counter_zeroed <= 32'd0;
+            tcm_window <= 1'b0;
+            tcm_done <= 1'b0;
+            tcm_after <= 1'b0;
+            tcm_last <= 32'd0;
+            tcm_start <= 32'd0;
+            position_window <= 1'b0;
+            position_after <= 1'b0;
+            position_last <= 32'd0;
+            position_start <= 32'd0;
+            masks_held <= 1'b0;
+            masks_frame <= 2'd0;
+            masks_read <= 1'b0;
+            masks_last <= 32'd0;
+            masks_replaced <= 32'd0;
+            steps_seen <= 1'b0;
+            steps_last <= 32'd0;
+            reads_seen <= 1'b0;
+            reads_last <= 32'd0;
+            pm_seen <= 1'b0;
+            pm_time <= 32'd0;
+        end else begin
+            fault_now <= 8'd0;
+            measured_now <= 8'd0;
+
+            // table zeroing
+            if (table_zeroing)
+                table_zeroed <= now;
+            if (table_zeroing && (table_report || table_reading)) begin
+                fault_now[TABLE_ZEROING] <= 1'b1;
+                margin_now[TABLE_ZEROING] <= 16'd0;
+            end else if (table_report && !table_started) begin
+                measured_now[TABLE_ZEROING] <= 1'b1;
+                margin_now[TABLE_ZEROING] <= clocks(now, table_zeroed);
+            end
+            if (table_report)
+                table_started <= 1'b1;
+
+            // counter zeroing
+            if (counter_zeroing)
+                counter_zeroed <= now;
+            if (counter_zeroing && report) begin
+                fault_now[COUNTER_ZEROING] <= 1'b1;
+                margin_now[COUNTER_ZEROING] <= 16'd0;
+            end else if (report && !counter_started) begin
+                measured_now[COUNTER_ZEROING] <= 1'b1;
+                margin_now[COUNTER_ZEROING] <= clocks(now, counter_zeroed);
+            end
+            if (report)
+                counter_started <= 1'b1;
+
+            // tandem-connection steps, a read in the clock of the frame start still sees the old bytes
+            if (tcm_window && output_frame_start && !tcm_after) begin
+                tcm_after <= 1'b1;
+                tcm_start <= now;
+                if (tcm_done || tcm_final) begin
+                    measured_now[TCM_STEPS] <= 1'b1;
+                    margin_now[TCM_STEPS] <= clocks(now, tcm_final ? now : tcm_last);
+                end
+            end
+            if (tcm_window && tcm_read) begin
+                tcm_last <= now;
+                if (tcm_final)
+                    tcm_done <= 1'b1;
+                if (tcm_after) begin
+                    fault_now[TCM_STEPS] <= 1'b1;
+                    margin_now[TCM_STEPS] <= clocks(tcm_start, now);
+                    tcm_window <= 1'b0;
+                end
+            end
+            if (row_update) begin
+                tcm_window <= last_row;
+                tcm_done <= 1'b0;
+                tcm_after <= 1'b0;
+            end
+
+            // last-row table reads
+            if (position_window && output_frame_start && !position_after) begin
+                position_after <= 1'b1;
+                position_start <= now;
+                if (!table_more) begin
+                    measured_now[POSITION_READS] <= 1'b1;
+                    margin_now[POSITION_READS] <= clocks(now, table_read ? now : position_last);
+                end
+            end
+            if (position_window && table_read) begin
+                position_last <= now;
+                if (position_after) begin
+                    fault_now[POSITION_READS] <= 1'b1;
+                    margin_now[POSITION_READS] <= clocks(position_start, now);
+                    position_window <= 1'b0;
+                end
+            end
+            if (table_row_start) begin
+                position_window <= table_last_row;
+                position_after <= 1'b0;
+            end
+
+            // mask reports, a report in the clock of the frame start still sees the old masks
+            if (mask_report && masks_held && mask_report_frame != masks_frame) begin
+                fault_now[MASK_REPORTS] <= 1'b1;
+                margin_now[MASK_REPORTS] <= clocks(masks_replaced, now);
+            end
+            if (mask_final) begin
+                masks_read <= 1'b1;
+                masks_last <= now;
+            end
+            if (generator_frame_start) begin
+                if (masks_held && (masks_read || mask_final)) begin
+                    measured_now[MASK_REPORTS] <= 1'b1;
+                    margin_now[MASK_REPORTS] <= clocks(now, mask_final ? now : masks_last);
+                end
+                masks_held <= 1'b1;
+                masks_frame <= generator_frame;
+                masks_read <= 1'b0;
+                masks_replaced <= now;
+            end
+
+            // row steps, the step in the clock of the next report is still issued
+            if (row_steps) begin
+                steps_seen <= 1'b1;
+                steps_last <= now;
+            end
+            if (row_update && row_steps && step != 7'd127) begin
+                fault_now[ROW_STEPS] <= 1'b1;
+                margin_now[ROW_STEPS] <= {9'd0, step} - 16'd127;
+            end else if (row_update && steps_seen) begin
+                measured_now[ROW_STEPS] <= 1'b1;
+                margin_now[ROW_STEPS] <= clocks(now, row_steps ? now : steps_last);
+            end
+            if (row_update)
+                steps_seen <= 1'b0;
+
+            // table reads, a judgement in the clock of the next report still sees the old row
+            if (table_judging) begin
+                reads_seen <= 1'b1;
+                reads_last <= now;
+            end
+            if (row_update && table_more) begin
+                fault_now[TABLE_READS] <= 1'b1;
+                margin_now[TABLE_READS] <= 16'd0;
+            end else if (row_update && reads_seen) begin
+                measured_now[TABLE_READS] <= 1'b1;
+                margin_now[TABLE_READS] <= clocks(now, table_judging ? now : reads_last);
+            end
+            if (row_update)
+                reads_seen <= 1'b0;
+
+            // report placement
+            if (output_frame_start)
+                pm_seen <= 1'b0;
+            if (output_pm_row) begin
+                pm_seen <= 1'b1;
+                pm_time <= now;
+            end
+            if (report && !output_row_start) begin
+                fault_now[REPORT_PLACEMENT] <= 1'b1;
+                margin_now[REPORT_PLACEMENT] <= 16'd0;
+            end else if (row_update && last_row) begin
+                if (pm_seen) begin
+                    measured_now[REPORT_PLACEMENT] <= 1'b1;
+                    margin_now[REPORT_PLACEMENT] <= clocks(now, pm_time);
+                end else begin
+                    fault_now[REPORT_PLACEMENT] <= 1'b1;
+                    margin_now[REPORT_PLACEMENT] <= 16'd0;
+                end
+            end
+        end
+
+endmodule
+`endif
