@@ -125,6 +125,17 @@ capture, template, masks, packet FIFO and response cache) went to the
 second row (8), to *y* = 70 (23) and to *y* = 82 (9) in the seed 1 run at
 b06b6b6.
 
+The seven EBRs of the analyzer and the trail trace capture (counter memory,
+snapshot copy, accounting table, trail trace memory) also stay with the
+placer, although it spreads the three counter memory tiles along the second
+row. Binding all seven to the free second-row sites between decoder lanes 5
+and 8, or between lanes 2 and 5, gained 0.7 to 2.0 ns on ``core_clk`` in
+seven of the eight runs at commit 84a4b24. It also pulled the analyzer
+logic down to that row and pushed decoder logic up into the MAC region.
+With the first binding ``mac_clk`` or ``tx_sclk`` fell under 0.3 ns of slack
+on three of the four seeds, and with the second ``mac_clk`` and ``rx_sclk``
+each failed on one seed (``runs/pnr-full.md``).
+
 The reasons come from the records of the first place and route and of the
 complete design (``runs/pnr-first.md``, ``runs/pnr-full.md``). Without the
 script the placer filled exactly the two lower rows, *y* = 70

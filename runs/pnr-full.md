@@ -316,3 +316,97 @@ seed from the log. The same netlist and seed, run again alone with
 `scripts/run_pnr.sh 4`, gave the same figures, exit code 0 and a summary
 that passed. The cause of the first stop is not known, and it was not seen
 again.
+
+## Closure after the tandem-connection change
+
+The first routed run of the tandem-connection RTL, at commit bf8d308, missed
+`core_clk` on seed 3 at 49.01 MHz (-3.736 ns), with 69.21, 67.39 and 63.52
+MHz on seeds 1, 2 and 4. Its worst path ran from the analyzer's accounting
+through the counter sequencer to the read address of the counter memory
+(`core.analyzer.delta_ram`, three tiles), 1.65 ns of logic and 18.75 ns of
+routing in four routes of 4.2 to 4.7 ns between a tile at (91,46) and the
+logic at x = 50 to 58. At that commit the 288 pending marks of the
+accounting table were flops read through a 256-to-1 multiplexer. Commit
+eb9e92e moved them into a ninth bit of each table word, and at 84a4b24 no
+worst path passes through the accounting. The bf8d308 figures were not
+rerun here.
+
+The batch below is `make synth` and `make pnr-seeds` at commit 84a4b24 with
+no local change. The flat synthesis has 50,032 LUTs (46,292 LUT4 and 1,870
+CCU2C), 40,172 flops and 105 EBRs (46 DP16KD, 59 PDPW16KD), against 49,470
+LUTs, 39,976 flops and 104 EBRs after the transmit gearbox change. nextpnr
+places 51,385 of 83,640 TRELLIS_COMB and 105 of 208 EBRs, and a seed took
+806 to 859 s with four side by side. Every seed meets every clock with at
+least 0.3 ns of setup slack. nextpnr reported no hold
+violation, all 33 crossings were found and within their bounds, the gate
+checks passed and `ecppack` wrote every bitstream, on all four seeds
+(`scripts/release_summary.py` read on the four summaries).
+
+None of the worst `core_clk` paths reaches the counter memory's read
+address now. Read back through the `src` attributes of the synthesized
+JSON, seed 1 ends in the row sums of the analyzer's sequencer (held lane
+report, lane multiplexer and adder), seed 2 is the trace ring read that
+fans out along the top EBR row, and seeds 3 and 4 are the host read of the
+receive registers from the router's address flop through the trail trace
+read multiplexer. They take 14.13 to 14.96 ns of the 16.67 ns
+period, and the longest single route is that of seed 2:
+
+```
+Info:   clk-to-q  0.40  0.40 Source trace.ring_read_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.Q
+Info:    routing  4.66  5.05 Net trace.ring_read_TRELLIS_FF_CE_Q[2] (65,25) -> (40,21)
+Info:    routing  8.09  13.32 Net trace.ring_read_TRELLIS_FF_CE_Q_LUT4_D_Z[3] (40,21) -> (113,21)
+Info: 0.94 ns logic, 13.76 ns routing
+```
+
+The worst `rx_sclk` path of every seed is in the training checker of a
+receive lane (`deskewed` to `clean` or `bit_errors`, 5.26 to 5.75 ns), not
+at the gearbox select, so `gearbox_48_128` is unchanged.
+
+The counter memory's tiles are still placed far apart (x = 46, 73 and 91 on
+seed 2), so two bindings of the analyzer's seven EBRs (counter memory,
+snapshot copy, accounting table and trail trace memory) were tried in
+`fpga/floorplan.py`, on the same netlist. Run A took the free second-row
+sites between decoder lanes 5 and 8 (x = 44 to 62), run B those between
+lanes 2 and 5 (x = 22 to 40).
+
+| clock (MHz, slack ns) | target | 84a4b24 seeds 1 / 2 / 3 / 4 | A seeds 1 / 2 / 3 / 4 | B seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|---|
+| `core_clk` | 60 | 69.09 / 68.05 / 66.84 / 70.78 | 72.82 / 71.33 / 74.24 / 78.35 | 75.29 / 76.37 / 77.18 / 67.71 |
+| `mac_clk` | 125 | 140.83 (0.899) / 142.41 / 146.39 / 135.15 (0.601) | 146.95 / 129.58 (0.283) / 126.81 (0.114) / 132.38 (0.446) | 146.65 / 148.72 / **125.00 (0.000)** / 151.77 |
+| `rgmii_rxc` | 125 | 154.18 / 130.01 (0.308) / 154.39 / 175.90 | 169.87 / 160.23 / 160.28 / 168.69 | 155.96 / 172.32 / 180.90 / 176.18 |
+| `rx_sclk` | 150 | 190.01 / 188.32 / 173.94 (0.917) / 188.15 | 165.78 / 190.66 / 165.67 / 178.73 | 158.28 (0.348) / 165.26 (0.615) / 168.49 / **149.01 (-0.045)** |
+| `tx_sclk` | 150 | 193.91 / 180.80 / 214.96 / 175.53 | 152.60 (0.113) / 193.76 / 193.50 / 200.72 | 182.58 / 190.73 / 184.40 / 185.05 |
+| gated injector branch | 60 | 150.24 / 149.23 / 127.84 / 139.41 | 148.24 / 159.67 / 146.63 / 141.04 | 137.12 / 133.69 / 138.81 / 151.56 |
+
+Slack is given for the tightest clock of each seed and for any clock under
+0.3 ns. Both bindings gained 0.7 to 2.0 ns on `core_clk` (except B seed 4)
+and lost the margin elsewhere. The analyzer logic followed its EBRs down to
+the second row (central 80 % of its LUT cells from y = 9 to 37 to y = 24 to
+48), and the decoder lanes beside those sites moved up. Decoder LUT cells
+inside the MAC region rose from between 681 and 1,227 a seed to between
+1,253 and 2,004, and the `mac_clk` paths of A seeds 2 and 3 and B seed 3 are MAC logic with
+congested short routes (B seed 3):
+
+```
+Info:    routing  1.71  6.66 Net bridge.word_address_next[11] (66,18) -> (66,18)
+Info:      setup  0.00  8.00 Source bridge.word_address_next_LUT4_Z_4_D_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q.DI
+ERROR: Max frequency for clock                  '$glbnet$mac_clk': 125.00 MHz (FAIL at 125.00 MHz)
+```
+
+In B seed 4 flops of the line receiver's training snapshot were placed at
+y = 24, and `rx_sclk` missed on the path from the receive logic at (62,79)
+to their LSR inputs, with a route of 3.46 ns from (62,51) to (63,24).
+Neither binding was kept, and `fpga/floorplan.py` leaves the analyzer's
+EBRs to the placer. nextpnr reported no hold violation in either batch,
+every crossing was within its bound and every bitstream was written.
+
+In B seed 3 nextpnr exited with code 1 on that `mac_clk` path of exactly
+8.00 ns, but the run summary counts the clock as met (achieved equals the
+constraint, slack 0.000), and `make pnr-seeds` returns 0 whatever a seed
+gives.
+
+The thinnest margin of the kept netlist is `rgmii_rxc` on the committed
+seed 2, 0.308 ns. Its path is within the write state machine of the
+receive MAC (`mac_rx.v`), a carry and six LUT levels into the clock enable
+of the packet FIFO's write data, placed in x = 76 to 83, y = 3 to 6
+(1.98 ns logic, 5.71 ns routing).
