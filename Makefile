@@ -145,7 +145,9 @@ pnr: $(BUILD)/synth/$(TOP).json
 	scripts/run_pnr.sh $(SEED)
 
 pnr-seeds: $(BUILD)/synth/$(TOP).json
-	for seed in 1 2 3 4; do scripts/run_pnr.sh $$seed & done; wait
+	@jobs=""; for seed in 1 2 3 4; do scripts/run_pnr.sh $$seed & jobs="$$jobs $$!"; done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	[ $$status -eq 0 ] || echo "pnr-seeds: a seed failed, see build/pnr-*/status.txt"; exit $$status
 
 # model checking, outside CI
 

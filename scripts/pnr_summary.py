@@ -42,7 +42,8 @@ def main():
         constraint = figures["constraint"]
         achieved = figures["achieved"]
         slack = 1000.0 / constraint - 1000.0 / achieved
-        met = met and achieved >= constraint
+        # a tie on the printed figures is nextpnr's own fail, so it counts as missed
+        met = met and achieved > constraint
         lines.append("| %s | %.2f | %.2f | %.3f |" % (clock, constraint, achieved, slack))
 
     # nextpnr prints hold figures only when a path violates

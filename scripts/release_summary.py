@@ -45,7 +45,11 @@ def read_seed(seed):
     gates = re.findall(r"(?m)^\| \S+ \S+ \| \S+ \S+ \| ([\d.]+) \| ([\d.]+) \| \| \|$", text)
     gate_holds = re.findall(r"(?m)^\| \S+ \| \S+ \| \| \| ([\d.]+) \| ([\d.]+) \|$", text)
     problems = re.findall(r"(?m)^(crossing sinks .*|crossings that matched .*|clock gate .*)$", text)
-    packed = "ecppack wrote" in open(status).read()
+    status_text = open(status).read()
+    packed = "ecppack wrote" in status_text
+    exit_line = re.search(r"nextpnr exit (\d+)", status_text)
+    if exit_line is None:
+        fail("%s has no nextpnr exit line" % status)
     return {
         "clocks": clocks,
         "hold": int(hold.group(1)),
@@ -54,11 +58,13 @@ def read_seed(seed):
         "gate_holds": [(float(a), float(b)) for a, b in gate_holds],
         "problems": problems,
         "packed": packed,
+        "nextpnr_exit": int(exit_line.group(1)),
     }
 
 
 def seed_met(figures):
-    return (all(achieved >= constraint for _, constraint, achieved, _ in figures["clocks"])
+    return (all(achieved > constraint for _, constraint, achieved, _ in figures["clocks"])
+            and figures["nextpnr_exit"] == 0
             and figures["hold"] == 0
             and all(total <= bound for _, total, bound in figures["crossings"])
             and bool(figures["crossings"])
