@@ -329,8 +329,9 @@ module rx_analyzer #(
 
     // bip-8 bytes by position, 0 sm, 1 pm, t + 1 for tcm t
     // The tandem-connection steps read them and the bip-8 of frame k - 2
-    // directly, because both change only with the next frame start, more
-    // than 255 clocks after the last-row report that starts the steps.
+    // directly, because both change only with the next frame start, at least
+    // 255 clocks after the last-row report that starts the steps, and the
+    // steps end 128 clocks after it (asserted by the top-level testbench).
     wire [63:0] position_received = {tcm_received, pm_received, sm_received};
     wire [63:0] position_status = {tcm_status_received, 16'd0};
     wire [7:0]  position_selected = {held_tcm_select, 2'b00};
