@@ -229,8 +229,10 @@ def run(selected):
             return "%s: cannot plant (%s)" % (row["id"], problem), False
         log = os.path.join("build", "faults", row["id"] + ".log")
         with open(log, "w") as handle:
+            # a testbench stops starting scenarios after its first failure
             status = subprocess.call(CHECKS[row["check"]], cwd=copy, stdout=handle,
-                                     stderr=subprocess.STDOUT, timeout=3600)
+                                     stderr=subprocess.STDOUT, timeout=3600,
+                                     env=dict(os.environ, TB_FAIL_FAST="1"))
         text = open(log).read()
         if status != 0 and not CAUGHT[row["check"]].search(text):
             return ("%s: the check broke without a test failing (does the copy build?), see %s"

@@ -4,10 +4,18 @@ import concurrent.futures
 import os
 import subprocess
 import sys
+import threading
 import time
+
+# with TB_FAIL_FAST set, as in the checks of planted faults, runs not yet
+# started after a failure are skipped, and the whole run still fails
+fail_fast = bool(os.environ.get("TB_FAIL_FAST"))
+stop = threading.Event()
 
 
 def run(name, label, command, timeout, expect_fail, log_dir):
+    if stop.is_set():
+        return None, f"SKIP {label}, not run after an earlier failure\n"
     started = time.time()
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -34,6 +42,8 @@ def run(name, label, command, timeout, expect_fail, log_dir):
     if expect_fail:
         ok = not passed and code is not None and any(line.startswith("ERROR") for line in lines)
         return ok, text + f"{'PASS' if ok else 'FAIL'} {label} fails on a wrong expectation ({seconds:.0f} s)\n"
+    if fail_fast and not passed:
+        stop.set()
     return passed, text + f"{'PASS' if passed else 'FAIL'} {label} ({seconds:.0f} s)\n"
 
 
@@ -75,6 +85,7 @@ def main():
         os.makedirs(args.log_dir, exist_ok=True)
     passed = 0
     failed = []
+    skipped = 0
     labels = [f"{name} on {build}" if build.startswith("ethernet") else f"{name} {build}".strip()
               for name, _, build in runs]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
@@ -83,14 +94,18 @@ def main():
         for label, (ok, text) in zip(labels, results):
             sys.stdout.write(f"== {label}\n" + text)
             sys.stdout.flush()
-            if ok:
+            if ok is None:
+                skipped += 1
+            elif ok:
                 passed += 1
             else:
                 failed.append(label.replace(" ", "_"))
     if failed:
         print("failed: " + " ".join(failed))
+    if skipped:
+        print(f"{skipped} not run after the first failure")
     print(f"{passed} passed, {len(failed)} failed")
-    return 1 if failed else 0
+    return 1 if failed or skipped else 0
 
 
 if __name__ == "__main__":
