@@ -28,20 +28,22 @@ testbench on the FPGA cells and on the ASIC cell models, a four-state Icarus
 run of the top level after reset, synthesis of the whole design, nextpnr's
 packer with the constraints, the pin and clock check, the crossing check
 (every crossing of the netlist must be listed), the netlist reset check and
-the planted faults. `.ci/run` runs the same stages one by one and ends with
-`N passed, M failed`. It needs Verilator, Yosys, nextpnr-ecp5 with the
-Trellis database, Icarus Verilog, g++ and Python 3, and installs the Debian
-packages of any that are missing. A clean run from a fresh clone, with an
-empty HOME, took 24 min 53 s on the development machine at commit 7ab1b46
-(16 stages: top-level testbench 456 s for the FPGA and ASIC sets, flattened
-synthesis 271 s, planted faults 234 s, decoder testbench 129 s, clock gate
-testbench 118 s), which is above the 20-minute aim (known issue 18).
+the planted faults. `.ci/run` runs the same stages in chains side by side
+(`make ci-chains`), keeps each stage's log in `build/ci`, reports each
+stage on its own and ends with `N passed, M failed`. It needs Verilator,
+Yosys, nextpnr-ecp5 with the Trellis database, Icarus Verilog, g++ and
+Python 3, and installs the Debian packages of any that are missing. A clean
+run from a fresh clone, with an empty HOME, took 10 min 42 s on the
+development machine at commit f2bdd12 (16 stages; the longest, the
+top-level testbench, 432 s, planted faults 421 s, flattened synthesis
+218 s).
 
 Other targets, outside CI:
 
 | command | what it does |
 |---|---|
 | `make release` | every CI stage from a clean `build/`, the long runs, the netlist smoke test, coverage, the per-unit resources and four place-and-route seeds, with the release bars in `build/release/summary.md` |
+| `make -C tb/top tcm` | the tandem-connection scenarios alone |
 | `make long` | more than 1,000 frames in the top-level testbench, the LOF alarm, the rate record and the CI scenarios on three more seeds |
 | `make coverage` | line coverage of the RTL over the top-level set and the unit testbenches, merged, against the 90 % bar |
 | `make netlist` | smoke test of the synthesized netlist in Verilator, a clean loop checked at the pins and registers, about 15 minutes after synthesis, part of `make release` (`make netlist-bad` runs it with wrong expectations and must fail) |
@@ -58,21 +60,26 @@ changes.
 
 ## Status
 
-This is release 1.0, at commit c73decb. The release run (`make release`
-from a fresh clone with an empty `build/`, record in `runs/release-1.0.md`)
-gave the figures below unless an item names another record.
+This is release 1.1, at commit f2bdd12. The release run (`make release`
+from a fresh clone with an empty `build/`, record in `runs/release-1.1.md`)
+gave the figures below unless an item names another record. Release 1.0
+was commit c73decb (`runs/release-1.0.md`).
 
 Met:
 
 - **Closure.** nextpnr meets every clock, hold included, on the committed
   seed 2 and on each of seeds 1, 3 and 4, all four reported, with no
-  allow-fail or allow-unconstrained option (`runs/release-1.0.md`). On seed
-  2, `core_clk` reaches 70.49 MHz (60), `mac_clk` 135.30 MHz (125, 0.609 ns
-  of slack, the least of any clock), `rgmii_rxc` 167.70 MHz (125),
-  `rx_sclk` 190.19 and `tx_sclk` 167.98 MHz (150) and the gated injector
-  branch 148.83 MHz (60). The MAC and bridge are held in a region beside
-  bank 1 (`runs/mac-closure.md`, `doc/floorplan.rst`). nextpnr reports no hold
-  violation, and `ecppack` writes the bitstream of every seed.
+  allow-fail or allow-unconstrained option, and every clock keeps 0.3 ns
+  or more on all four seeds (`runs/release-1.1.md`). On seed 2, `core_clk`
+  reaches 68.05 MHz (60), `mac_clk` 142.41 MHz (125), `rgmii_rxc`
+  130.01 MHz (125, 0.308 ns, the least of any clock on any seed), `rx_sclk`
+  188.32 and `tx_sclk` 180.80 MHz (150) and the gated injector branch
+  149.23 MHz (60). `tx_sclk` is 175.53 to 214.96 MHz on seeds 1 to 4 since
+  the transmit gearbox phase became one-hot with its selects loaded a clock
+  ahead. The MAC and bridge are held in a region beside bank 1
+  (`runs/mac-closure.md`, `doc/floorplan.rst`). nextpnr reports no hold
+  violation, every seed's nextpnr exits 0, and `ecppack` writes the
+  bitstream of every seed.
 - **Crossings.** The crossing check finds every crossing between clock
   families in the netlist and fails on one that `fpga/crossings.txt` lacks
   (33 crossings, 555 sinks). After routing every listed sink is found
@@ -80,57 +87,80 @@ Met:
   the gated injector branch pass the run summary's setup and hold checks.
 - **Pins and budgets.** Every port has its site, bank and I/O standard,
   checked against the pin and clock plans and the Trellis database (`make
-  pins`, nine planted bad constraint files caught). The pin and bank plan
+  pins`, planted bad constraint files caught). The pin and bank plan
   budgets the line link, RGMII receive and transmit, and MDIO, with each
   assumed figure marked.
+- **Tandem connection monitoring.** BIP-8 generation at all six TCM levels
+  with a level select, per-level masks, continuous and counted injection
+  (exactly N frames from the next frame start); per-level monitoring with
+  BIP-8 bit errors, errored frames, BEI as G.798 reads it and BIAE frames in
+  the counter SRAM, BDI and STAT per level; the applied masks in the
+  accounting table with their row's report. Specified in `doc/spec.rst` and
+  `doc/interface.rst`, design review rows TC-1 to TC-4. Ten top-level
+  scenarios (`make -C tb/top tcm`), four of them on the ASIC cell build too:
+  every level clean, distinct masks counted and continuous, a level
+  monitored but not generated, BEI and BIAE values 0 to 15, BDI and STAT, counted
+  injection after a core reset, across a cable pull and with a clear in
+  mid-injection with the BIP balance exact at every snapshot, a snapshot in
+  rows 1 to 3, a miscorrection seen as a BIP mismatch, a level select
+  changed in traffic. Analyzer with accounting +102 LUTs (+3.0 %), transmit
+  core +245 (+2.7 %) against release 1.0 (`make unit-stat`).
 - **Rates.** More than 1,000 frames at the top level: 2,720 line words and
-  1,020 valid core words a frame in 1,088 core clocks, 18.133 us a frame,
-  the receive FIFO at 3 to 5 words under 363 ppm of far-end wander, and a
-  fast far-end margin of 6.67 % (`runs/rates.md`).
-- **Model.** The bit-exact C++ model and its 20 unit tests, each seen to
-  fail on a bad input. Miscorrection rates of random errors and of bursts
-  from the model alone (`runs/model-miscorrection.md`, bursts of 9 errors a
-  codeword 1.69e-5, of 10 to 16 errors 1.90e-5 to 2.22e-5 a codeword).
+  1,020 valid core words a frame in 1,088 core clocks, 18.133 us a frame.
+  The far end runs at a steady offset on top of its wander: +200 and
+  -200 ppm over 19.9 ms each and +6.5 % (the fast limit) over 0.90 ms,
+  checked word for word with every counter exact, the receive FIFO at 3 to
+  5 words in each; beyond the margin the receive FIFO drops words, counts
+  them in `RX_OVERFLOW`, the aligner goes out of frame and recovers without
+  a reset once the rate is back (`runs/rates.md`).
+- **Model.** The bit-exact C++ model and its 26 unit tests, each seen to
+  fail on a bad input, TCM generation, masks, monitoring and BIP
+  accounting included. Miscorrection rates of random errors and of bursts
+  from the model alone (`runs/model-miscorrection.md`).
 - **Host protocol.** Model-checked before the bridge was written, 18 planted
   faults caught (`runs/model-check.md`).
-- **Top-level testbench.** 34 runs pass in CI on the FPGA cells and 26 on
-  the ASIC cell models (SRAM contents drawn per seed,
-  the ICG latch model on the injector's branch), and the long set passes
-  (soak of more than 1,000 frames, LOF alarm, rates, the CI set on seeds 2
-  to 4). They include the SM and PM trail trace sent from the template,
-  changed in traffic and kept through a cable pull; one-pass training of
-  every lane at 0 and 7 UI and of spreads up to 14 UI; every counter read
-  in traffic compared exactly with the model at the row its snapshot stamp
-  names, a clear in mid-injection included; mask bursts across codewords,
-  rows and the FAS with the accounting; every domain reset alone in
-  mid-traffic (shell `core_clk` reset, the reset button, `rgmii_rxc`,
-  `mac_clk`, the line domains, the core) with an access in the first clock
-  after each; and MDIO through the bridge to a clause 22 PHY model.
+- **Top-level testbench.** 54 runs pass in CI on the FPGA cells and 34 on
+  the ASIC cell models (SRAM contents drawn per seed, the ICG latch model on
+  the injector's branch), and the long set passes (156 runs). Every counter
+  read in traffic, the payload bit error and MFAS error counters and the
+  per-lane counters 13 to 15 included, is compared exactly with the model
+  at the row its snapshot stamp names. A lost response and its retried
+  request return the cached answer and execute once (`bridge_replay`), and
+  the packet FIFO is filled to its last byte and one past
+  (`bridge_fifo_full`). The trail trace takes a byte's position from the
+  locked multiframe counter and keeps its stable indication across one
+  bad MFAS (`tti_bad_mfas`); a host read in the clock that replaces the
+  accepted TTI is placed (`tti_read_placement`). Eight timing assertions
+  hold the ordering that the zeroing sequencers and the report placement
+  rely on, each with its margin in clocks.
 - **Netlist smoke test.** The synthesized netlist of the whole top level
   runs a clean loop in Verilator with yosys's ECP5 cell models, checked at
   the pins and through the registers against the model (`make netlist`, in
-  the release target, 17 min in the release run).
-- **Four-state run.** In Icarus, 75 signals of the top level stay known
-  from the release of their own domain's reset (`make icarus`).
-- **Coverage.** 99.6 % of the RTL's lines, Verilator line coverage over
-  the top-level set and the unit testbenches merged, every exclusion listed
-  with its reason (`runs/coverage.md`).
+  the release target).
+- **Four-state run.** In Icarus, the watched control signals of the top
+  level stay known from the release of their own domain's reset (`make
+  icarus`).
+- **Coverage.** 99.6 % of the RTL's lines (3,321 of 3,334), Verilator line
+  coverage over the top-level set and the unit testbenches merged, every
+  exclusion listed with its reason (`runs/coverage.md`).
 - **Units.** Every unit met its out-of-context target, a third above its
-  clock, when it was last run (`runs/*-ooc.md`), except the line fabric,
-  whose out-of-context run no longer synthesizes (known issue 15). The
-  bridge's record predates the MAC rewrite, which cut its deepest paths
-  from 11 to 7 LUT levels.
-- **Planted faults.** Six live faults, one in the constraints, each caught
-  by its check (`tests/faults.tsv`, `make faults`); two rows were shown
-  equivalent and stay listed.
+  clock, when it was last run (`runs/*-ooc.md`). The line fabric meets
+  200 MHz with the current RTL when ABC9 runs without `&mfs` (known issue
+  15), and the bridge after the MAC rewrite reaches 175.1 to 181.2 MHz
+  against 166.7 (`runs/shell-ooc.md`, `runs/bridge-ooc.md`).
+- **Planted faults.** 13 live faults, one in the constraints, each caught
+  by its check (`tests/faults.tsv`, `make faults`); F17 was shown
+  equivalent and stays listed.
+- **CI.** `.ci/run` from a fresh clone with an empty HOME took 10 min 42 s
+  on the development machine at commit f2bdd12, 16 stages passed.
 
 Known issues:
 
-1. **Margin on two seeds.** Every seed meets every clock, and the committed
-   seed 2 leaves 0.609 ns (`mac_clk`), but seeds 1 and 3 leave only 0.292
-   and 0.194 ns on `tx_sclk` and seed 3 0.254 ns on `mac_clk`, so the next
-   change of a unit can lose closure on some seeds. The worst `tx_sclk` path
-   runs from the transmit FIFO's read valid through the gearbox advance.
+1. **Least margin.** Every clock keeps 0.3 ns or more on all four seeds,
+   but only just: `rgmii_rxc` on the committed seed 2 leaves 0.308 ns, on
+   the write state machine of `mac_rx` (seven LUT levels). Two bindings of
+   the analyzer's EBRs that moved it were tried and dropped
+   (`runs/pnr-full.md`).
 2. nextpnr gives global routes no delay and models IOLOGIC with placeholder
    delays. Clock skew, the insertion delay of the core and receive reset
    globals, the 0.5 ns skew allowance between `core_clk` and the gated
@@ -143,8 +173,8 @@ Known issues:
    the receive hold margin is lost.
 3. The hold figures of the gate checks are model-based lower bounds (fixed
    clock to output, minimum pip delays, no hold time of the capturing flop).
-4. The design is smaller than the plan's estimate: 49,547 LUTs flat and
-   104 EBRs (plan 50,900 and 128), from the release synthesis. Each
+4. The design is smaller than the plan's estimate: 50,032 LUTs flat and
+   105 EBRs (plan 50,900 and 128), from the release synthesis. Each
    decoder lane is about 1,670 LUT4 (plan 1,900) and uses 1 EBR.
 5. The four-state run (`make icarus`) shortens the power-on and LOS counts,
    forces the PLL clocks, which the Icarus ECP5 models do not drive, and
@@ -158,8 +188,13 @@ Known issues:
    leaves undefined is found only by the four-state run. The ASIC and FPGA
    gate cells are compared clock by clock on the transmit core alone
    (`make gate-tb`), and at the top level as pass or fail.
-7. Tandem-connection BIP-8 monitoring and injection at all six levels is
-   not built.
+7. **TCM limits.** `TCM_STATUS` is compared with the model only while the
+   line is held steady; masks A and B are never aimed at TCM bytes; the
+   transmit write timing is checked for `TX_TCM_SELECT` and
+   `TX_BIP_FRAMES` only. The G.709 byte positions of the six fields were
+   typed from the standard's figure, not from a machine-readable source.
+   The BIP balance of the accounting holds by construction of the model and
+   is compared, not proven.
 8. What the `ODDRX2F` outputs do while `tx_sclk` is stopped by the
    edge-clock sequence is taken from the testbench's own model: the data
    lanes repeat their last word and the forwarded clock pauses for about
@@ -169,42 +204,47 @@ Known issues:
    procedure reads a locked lane without bit 21 as that case (CR-8). Lane 0
    finds lag 0 against itself whatever it receives.
 10. The bridge's settle time after a reset (model-checked) cannot be reached
-    by its RTL testbench, no top-level scenario gets a `REPLAY` answer, and
-    the Ethernet build of the testbench shortens the PHY reset (the full
-    2^21 cycles are checked after power-on only). A bridge reset also resets
-    the PHY, so the link is down for about 17 ms. The MAC rewrite for
-    closure was shown equal by simulation only (identical pin traces), and
-    two planted faults (the replay term of the opcode decode, the packet
-    FIFO space one byte off) pass every test.
+    by its RTL testbench, and the Ethernet build of the testbench shortens
+    the PHY reset (the full 2^21 cycles are checked after power-on only). A
+    bridge reset also resets the PHY, so the link is down for about 17 ms.
+    The MAC rewrite for closure was shown equal by simulation only
+    (identical pin traces). A fault in the replay term of the opcode decode,
+    planted outside the fault table, still passes `bridge_replay`: the
+    opcode flags are next read after the next header, which loads them again, so no request tells
+    it apart (`tb/top/README.rst`). The packet FIFO space fault one byte off
+    is caught by `bridge_fifo_full`, which also found a space check in
+    `mac_rx` that judged a frame by the previous frame's need, now fixed.
 11. The trace ring does not store the per-word `in_frame` and `lof_tag`
     bits (they would need two more EBRs); frame starts are given by
     `TRACE_FRAME`.
-12. The testbench has no model of accounting counters 10 and 11 (payload
-    and MFAS errors) and does not compare the per-lane copies of counters 13
-    to 15 or the data of fill words.
+12. The testbench does not compare the data of fill words, and its payload
+    checker reads the specification's "never locks out of frame" as no
+    PRBS lock decision taken while the aligner is out of frame.
 13. The aligner examines one candidate alignment at a time, so a copy of
     the FAS in the payload can delay acquisition by a frame.
-14. The trail trace capture takes a byte's position from its own frame's
-    MFAS, so one corrupted MFAS byte restarts the acceptance, and the stable
-    indication stays low for up to 4.6 ms. A host read of the accepted TTI
-    in the clock that replaces it is not placed by the testbench.
-15. The out-of-context run of the line fabric (`fpga/ooc/shell/run.sh`) stops
-    in yosys's ABC9 step (`Assertion 'Lit >= 0' failed`) since commit
-    06f917b changed the FIFO read side, with and without flattening. The line
-    fabric is timed in the full runs only, and the receive figures of
-    `runs/shell-ooc.md` after that commit were made with the older FIFO.
-16. The rate record computes the far-end frequency margin (6.67 % fast) from
-    measured words and clocks; the line model keeps the far end's average
-    rate equal to the transmit rate, so no run at a frequency offset was
-    made.
+14. While the multiframe counter is not locked, the trail trace capture
+    takes a byte's position from the received MFAS; two bad MFAS in a row
+    break the multiframe lock and restart the acceptance.
+15. The line fabric's out-of-context run maps with ABC9 without `&mfs`,
+    since ABC aborts in `&mfs` on `line_rx` (yosys 0.69); the full runs map
+    with the default script, so the two are mapped slightly differently
+    (`runs/shell-ooc.md`).
+16. The far-end offsets are steps. A far-end oscillator that sweeps through
+    the margin, an offset run with a cable pull and routed timing of
+    `rx_sclk` above 150 MHz were not run, and offsets between 6.67 % and
+    6.76 % fast were not run. `RX_OVERFLOW` counts drop events, and drops
+    within 8 clocks of each other count once.
 17. `make -C tb/decoder schedule` cuts a codeword short after an even
     number of symbols only; the blocked lookup of an odd cut is reached by
     `make -C tb/decoder edge`.
-18. CI takes about 25 minutes against its 20-minute aim. The top-level set
-    grew with the reset, trail trace, training and counter scenarios and
-    the ASIC cell builds, and the runs already go three at a time; the
-    flattened synthesis (about 4.5 minutes) is needed by five later
-    stages.
+18. The zeroing sequencers of the counter tables and the report placement
+    rely on the order of events (a frame start at least 255 clocks after
+    the last-row report, and similar); this is held by the testbench's
+    timing assertions in simulation only, off in the netlist build, not by
+    a proof.
+19. One nextpnr run was seen to exit 1 with a complete report during the
+    closure work, with no cause found; the closure checks now count a
+    non-zero exit as a failed seed.
 
 ## Layout
 
