@@ -213,7 +213,7 @@ that covers it.
        of clocks of one gate family on either edge, against half the period
        between opposite edges.
      - ``make gate-tb`` (three builds identical), and the toy
-       ``toy_gated_enable.v`` of ``tb/gate/crossing``, which must fail.
+       ``toy_gated_enable.v`` of ``tests/cases/crossing``, which must fail.
    * - CR-2
      - With two gates on one clock, the paths between the two gated
        branches were not checked. A toy with two gates had a 34.6 ns path
@@ -222,7 +222,7 @@ that covers it.
      - Every gated branch and the global of its source form a family, and
        every ordered pair of clocks of a family is checked for setup and
        hold.
-     - Toy ``toy_two_gates.v`` of ``tb/gate/crossing``, which must fail.
+     - Toy ``toy_two_gates.v`` of ``tests/cases/crossing``, which must fail.
    * - CR-3
      - The pre-route script treated any ``DCCA`` that drives a gate as a
        nextpnr global buffer, so a gate fed from another gate was rewired
@@ -240,7 +240,7 @@ that covers it.
        figure stays model-based (fixed clock to output, no hold time of the
        capturing flop, an assumed skew allowance), and the clock and reset
        plan says so.
-     - Toy run of ``tb/gate/crossing``, which reproduces the minimum-delay
+     - Toy run of ``tb/gate/crossing/check.sh`` on ``tests/cases/crossing``, which reproduces the minimum-delay
        figures.
    * - CR-5
      - Three rows of the crossing table (``RX_LANE_DELAY``, ``DELAYF`` LOADN

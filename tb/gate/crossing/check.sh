@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
 
 out=build/gate/crossing
-list=tb/gate/crossing/crossings.txt
+list=tests/cases/crossing/crossings.txt
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -15,14 +15,14 @@ route_toy() {
     local source=$1 run=$2 pre="--pre-route scripts/pnr_pre_route.py"
     [ "${3:-}" = unfed ] && pre=""
     mkdir -p "$out/$run"
-    RTL_FILES="tb/gate/crossing/$source rtl/cells/fpga/cell_clock_gate.v rtl/shell/sync_bit.v" \
+    RTL_FILES="tests/cases/crossing/$source rtl/cells/fpga/cell_clock_gate.v rtl/shell/sync_bit.v" \
     TOP=toy OUT=$out/$run yosys -q -l "$out/$run/yosys.log" -c fpga/synth.tcl \
         || { echo "crossing: synthesis of $source failed"; exit 1; }
     python3 scripts/check_crossings.py --json "$out/$run/toy.json" --list $list \
         --out "$out/$run/crossing_cells.csv" > "$out/$run/cells.txt" \
         || { echo "crossing: sink cells of $source not found"; cat "$out/$run/cells.txt"; exit 1; }
     CROSSING_CELLS="$out/$run/crossing_cells.csv" PNR_OUT=$out/$run nextpnr-ecp5 --85k --package CABGA554 \
-        --speed 8 --json "$out/$run/toy.json" --lpf tb/gate/crossing/toy.lpf --seed 1 \
+        --speed 8 --json "$out/$run/toy.json" --lpf tests/cases/crossing/toy.lpf --seed 1 \
         --placer static --router router2 $pre \
         --report "$out/$run/report.json" --detailed-timing-report \
         --post-route scripts/pnr_post.py \
