@@ -298,7 +298,7 @@ Address Name              Access Reset Contents
                                        bridge reset (self-clearing, reads 1 while pending)
 0x011   ``LINE_STATUS``   RO     0x0A  bits 0 to 2 as in the register map, bit 3 transmit
                                        line in reset, bit 4 receive FIFO overflow seen, bit 5
-                                       transmit gearbox underflow seen
+                                       transmit FIFO underflow seen
 ======= ================= ====== ===== =====================================================
 
 Bit 4 is cleared by a receive line reset and bit 5 by a transmit line reset.

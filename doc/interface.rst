@@ -903,29 +903,29 @@ it has been written, and until the first acceptance a read returns 0.
 Transmit registers
 ~~~~~~~~~~~~~~~~~~
 
-========= ================== ====== ===== ==========================================
-Address   Name               Access Reset Contents
-========= ================== ====== ===== ==========================================
-0x03000   ``TX_CTRL``        RW     0x3   bit 0 PRBS-31 payload (else zeros), bit 1
-                                          FEC parity (else zero parity), bit 2 take
-                                          overhead from the template
-0x03001   ``TX_BIP_MASK``    RW     0     bits 7:0 XOR on the SM BIP-8, bits 15:8 on
-                                          the PM BIP-8
-0x03002   ``TX_FRAME_COUNT`` RO     0     frames sent since the core reset, 32 bits,
-                                          wrapping
-0x03003   ``TX_TCM_SELECT``  RW     0     bits 5:0, bit *t* - 1 generates the BIP-8
-                                          of TCM\ *t*
-0x03004   ``TX_TCM_MASK_LOW``  RW   0     XOR on the BIP-8 of TCM1 (bits 7:0), TCM2
-                                          (15:8), TCM3 (23:16) and TCM4 (31:24)
-0x03005   ``TX_TCM_MASK_HIGH`` RW   0     XOR on the BIP-8 of TCM5 (bits 7:0) and
-                                          TCM6 (15:8)
-0x03006   ``TX_BIP_CTRL``    RW     0     bit 0 counted masks (else continuous)
-0x03007   ``TX_BIP_FRAMES``  RW     0     *N*, 32 bits, a write starts a counted run
-                                          of *N* frames
-0x03008   ``TX_BIP_LEFT``    RO     0     frames of the run not yet started, 32 bits
-0x04000   ``OH_TEMPLATE``    RW     X     frame *m* (MFAS) overhead byte *b* in word
-                                          ``0x04000 + 16m + b div 4``
-========= ================== ====== ===== ==========================================
+========= ==================== ====== ===== ==========================================
+Address   Name                 Access Reset Contents
+========= ==================== ====== ===== ==========================================
+0x03000   ``TX_CTRL``          RW     0x3   bit 0 PRBS-31 payload (else zeros), bit 1
+                                            FEC parity (else zero parity), bit 2 take
+                                            overhead from the template
+0x03001   ``TX_BIP_MASK``      RW     0     bits 7:0 XOR on the SM BIP-8, bits 15:8 on
+                                            the PM BIP-8
+0x03002   ``TX_FRAME_COUNT``   RO     0     frames sent since the core reset, 32 bits,
+                                            wrapping
+0x03003   ``TX_TCM_SELECT``    RW     0     bits 5:0, bit *t* - 1 generates the BIP-8
+                                            of TCM\ *t*
+0x03004   ``TX_TCM_MASK_LOW``  RW     0     XOR on the BIP-8 of TCM1 (bits 7:0), TCM2
+                                            (15:8), TCM3 (23:16) and TCM4 (31:24)
+0x03005   ``TX_TCM_MASK_HIGH`` RW     0     XOR on the BIP-8 of TCM5 (bits 7:0) and
+                                            TCM6 (15:8)
+0x03006   ``TX_BIP_CTRL``      RW     0     bit 0 counted masks (else continuous)
+0x03007   ``TX_BIP_FRAMES``    RW     0     *N*, 32 bits, a write starts a counted run
+                                            of *N* frames
+0x03008   ``TX_BIP_LEFT``      RO     0     frames of the run not yet started, 32 bits
+0x04000   ``OH_TEMPLATE``      RW     X     frame *m* (MFAS) overhead byte *b* in word
+                                            ``0x04000 + 16m + b div 4``
+========= ==================== ====== ===== ==========================================
 
 The generator always overwrites the FAS, MFAS and the SM and PM BIP-8
 positions of the template, and the BIP-8 position of every level that
