@@ -369,12 +369,13 @@ class Registers:
                                  f"only 0x{target.mask >> target.lsb:x} clears it")
             self.session.write(address, bits)
         elif target.kind == "action":
-            if len(register.fields) > 1:
-                raise ValueError(
-                    f"{register.name}.{target.name} is an action field beside other fields, "
-                    f"so {register.name} is written whole")
+            # one write, never merged with the other action fields: every write of such a
+            # register starts something, so a merge would repeat the action they hold
             self._check_condition(register)
-            self.session.write(address, bits)
+            word = bits
+            if register.plain_mask:
+                word |= self.session.read(address) & register.plain_mask
+            self.session.write(address, word)
         else:
             raise ValueError(f"{register.name}.{target.name} is {target.kind}")
 

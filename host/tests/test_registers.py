@@ -79,10 +79,9 @@ class FieldClassTest(RegisterCase):
         self.assertEqual(self.file.writes(RESET_CTRL), [0x1])
         self.assertEqual(self.file.actions, [("action", RESET_CTRL, 0x1)])
         self.assertEqual(self.registers.read("RESET_CTRL"), 0)
-        # an action field beside other fields cannot be written alone
-        with self.assertRaises(ValueError):
-            self.registers.write_field("RESET_CTRL", core_reset, 1)
-        self.check(self.file.writes(RESET_CTRL), [0x1], "RESET_CTRL writes")
+        # a field write of an action register is one write of that field alone
+        self.registers.write_field("RESET_CTRL", core_reset, 1)
+        self.check(self.file.writes(RESET_CTRL), [0x1, 0x1], "RESET_CTRL writes")
         self.assert_protocol(self.fake)
 
     def test_trace_arm_read_back_compares_plain_fields_only(self):
@@ -101,13 +100,13 @@ class FieldClassTest(RegisterCase):
         random, kind = self.field("INJ_CTRL", 8)
         self.assertEqual(kind, "action")
         self.assertGreater(len(self.table["INJ_CTRL"]["fields"]), 1)
-        with self.assertRaises(ValueError):
-            self.registers.write_field("INJ_CTRL", random, 1)
-        self.assertEqual(self.file.arms, [])
-
-        self.registers.write("INJ_CTRL", 0x100)
+        self.registers.write_field("INJ_CTRL", random, 1)
         self.assertEqual(self.file.writes(INJ_CTRL), [0x100])
         self.check(self.file.arms, [0x100], "INJ_CTRL arms")
+
+        self.registers.write("INJ_CTRL", 0x013)
+        self.assertEqual(self.file.writes(INJ_CTRL), [0x100, 0x013])
+        self.assertEqual(self.file.arms, [0x100, 0x013])
         self.assert_protocol(self.fake)
 
     def test_plain_field_merged_and_read_back(self):
