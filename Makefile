@@ -20,10 +20,10 @@ endif
 
 FPGA_RTL := $(FPGA_CELLS) $(CORE_RTL) $(SHELL_RTL)
 
-.PHONY: FORCE unit-stat test lint model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb synth pack pins crossings resets faults \
+.PHONY: FORCE unit-stat test lint host-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb synth pack pins crossings resets faults \
         icarus icarus-bad netlist netlist-bad model pnr pnr-seeds long coverage release ci-stages ci-chains clean
 
-CI_STAGES := lint model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb icarus synth pack pins crossings resets faults
+CI_STAGES := lint host-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb icarus synth pack pins crossings resets faults
 
 test: $(CI_STAGES)
 	@echo "make test: every stage passed"
@@ -39,7 +39,7 @@ ci-chains:
 	@echo "synth>pack,pins,crossings,resets"
 	@echo "synth>faults"
 	@echo "tb"
-	@echo "lint,model-test,decoder-tb,bridge-tb,trace-tb"
+	@echo "lint,host-test,model-test,decoder-tb,bridge-tb,trace-tb"
 	@echo "gate-tb,tti-tb,cells-tb,icarus"
 
 # lint
@@ -50,6 +50,16 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(TOP) \
 	    $(ECP5_MODELS) $(FPGA_RTL)
 	@echo "lint: core with ASIC cells and FPGA top with ECP5 models are clean"
+
+# host program: unit tests against the protocol fake and the raw transport test,
+# each seen failing on a wrong expectation, and the register table against the
+# specification's tables
+
+host-test:
+	PYTHONPATH=host $(PYTHON) -m unittest discover -s host/tests -t host
+	$(PYTHON) host/tests/run_bad.py
+	$(PYTHON) scripts/check_regmap.py
+	$(PYTHON) scripts/check_regmap.py --self-test
 
 # simulation
 
