@@ -15,7 +15,7 @@ endif
 
 MODEL := $(ROOT)/model/otn_model.cpp
 HARNESS := harness.cpp procedures.cpp line.cpp tx_check.cpp rx_check.cpp ethernet.cpp phy.cpp log.cpp dpi.cpp \
-    scenarios.cpp $(sort $(wildcard scenarios_*.cpp))
+    scenarios.cpp $(sort $(wildcard scenarios_*.cpp)) server.cpp
 HEADERS := harness.h scenarios.h $(ROOT)/model/otn_model.h
 
 VERILATOR_FLAGS := --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style -DOTN_TB_HARNESS \

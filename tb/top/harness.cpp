@@ -98,6 +98,7 @@ Harness::Harness(std::uint64_t seed)
     top->hold_core_root = 0;
     top->hold_mac_root = 0;
     top->hold_rgmii_rx = 0;
+    top->hold_bridge_core = 0;
     top->eval();
     port = router_build() ? static_cast<RegisterPort*>(&router) : static_cast<RegisterPort*>(&ethernet);
     phy_reset_short = router_build() ? 0 : 4096;
@@ -197,6 +198,11 @@ void Harness::hold_rgmii_rx_reset(bool hold)
     top->hold_rgmii_rx = hold;
 }
 
+void Harness::hold_bridge_core(bool hold)
+{
+    top->hold_bridge_core = hold;
+}
+
 void Harness::press_button(bool pressed)
 {
     top->reset_button_n = !pressed;
@@ -276,6 +282,9 @@ void Harness::before_core_edge()
         }
     }
     ++core_count;
+
+    if (on_register_access && top->probe_bridge_reg_valid)
+        on_register_access(top->probe_bridge_reg_write, top->probe_bridge_reg_addr, top->probe_bridge_reg_wdata);
 
     if (on_core_clock) {
         RateSample rates;

@@ -37,9 +37,15 @@ public:
     void note(const char* format, ...) __attribute__((format(printf, 2, 3)));
     int errors() const { return count; }
 
+    // the text of the first error after a mark, for a caller that reports it
+    void mark() { marked = count; first_marked.clear(); }
+    const std::string& first_since_mark() const { return first_marked; }
+
 private:
     const Time* now;
     int count = 0;
+    int marked = 0;
+    std::string first_marked;
 };
 
 // with --bad-expectation every named check, or only the one that TB_WRONG_CHECK
@@ -87,6 +93,11 @@ public:
     void restart(bool from_reset = false);
     void change(const std::string& what, std::function<void(otn::TxGenerator&)> apply);
     bool change_pending() const { return !pending.empty(); }
+    // the last change queued is this one and no frame has tried it yet
+    bool change_waiting(const std::string& what) const
+    {
+        return pending.size() > pending_applied && pending.back().first == what;
+    }
 
     std::uint64_t words_checked() const { return checked_words; }
     std::uint64_t frames_checked() const { return checked_frames; }
@@ -102,6 +113,8 @@ public:
     // a register change taken by the model at a frame
     std::function<void(const std::string& what, std::uint64_t frame)> on_change_taken;
     bool bad_expectation = false;
+    // line bits searched after a break before the stream counts as lost
+    std::uint64_t resync_limit = 4000000;
 
 private:
     enum class State { waiting, resync, running };
@@ -119,6 +132,7 @@ private:
     void enter_resync(const otn::Word& word);
     void check_word(const otn::Word& word);
     void try_resync();
+    void extend_resync(std::uint64_t last);
     void resume(std::uint64_t start);
 
     Log& log;
@@ -143,9 +157,13 @@ private:
     int restart_count = 0;
     std::vector<std::uint8_t> resync_bits;
     std::uint64_t resync_serial = 0;
+    std::uint64_t resync_passed = 0;
     size_t resync_scan = 0;
+    std::uint64_t resync_key = 0;
+    size_t resync_key_end = 0;
     std::vector<otn::Word> resync_words;
-    std::multimap<std::uint64_t, std::uint64_t> resync_keys;
+    std::unordered_multimap<std::uint64_t, std::uint64_t> resync_keys;
+    otn::TxGenerator resync_ahead;
     otn::TxFrame resync_frame;
 
     std::vector<std::pair<std::string, std::function<void(otn::TxGenerator&)>>> pending;
@@ -392,8 +410,12 @@ public:
     std::uint64_t injector_rows_verified() const { return rows_verified; }
     void verify_injector_rows(bool all);
 
-    // the last tap words with their corrected flags
+    // the last tap words with their corrected flags, and the tap word numbers
+    // of the last lof_tag words and of the row starts with tap_uncorrectable
     std::deque<std::pair<otn::Word, std::uint16_t>> recent_words;
+    size_t recent_limit = 32768;
+    std::deque<std::uint64_t> tag_words;
+    std::deque<std::uint64_t> uncorrectable_words;
     std::uint64_t word_total() const { return words_seen; }
     std::uint64_t fill_words_checked() const { return fill_checked; }
     int expected_lof_changes = 0;
@@ -870,6 +892,8 @@ public:
     bool check_tcm_status(const char* when);
     bool check_counters_exact(const Counters48& values, const char* when, bool all_lanes);
     bool snapshot_and_clear(Counters48& values, const char* when);
+    // the model's clear boundary at a snapshot position, as a clear written with that snapshot sets it
+    void clear_at(const StreamPosition& at);
     bool clear_counters(const char* when);
 
     // a clear written by other means between these receive clocks, which the
@@ -885,6 +909,8 @@ public:
                   std::function<void(otn::TxGenerator&)> apply);
 
     std::function<void(const CoreSample&, const RateSample&)> on_core_clock;
+    // every request that the bridge issues on the router port, in the clock of its reg_valid
+    std::function<void(bool write, std::uint32_t address, std::uint32_t data)> on_register_access;
 
     void plan_errors(std::function<void(std::uint64_t frame, std::uint64_t serial_start)> planner)
     {
@@ -903,6 +929,8 @@ public:
     void hold_shell_reset(bool hold);
     void hold_mac_reset(bool hold);
     void hold_rgmii_rx_reset(bool hold);
+    // the bridge's core_clk side alone, which only the testbench can reset
+    void hold_bridge_core(bool hold);
     void press_button(bool pressed);
     void stop_receive_clock(bool stop);
 
@@ -963,6 +991,7 @@ public:
     std::uint64_t shell_release_clock = 0;
     std::uint64_t issue_clock = 0;
     int core_resets = 0;
+    // once per run, where a caller needs the outcome before the run ends
     void summary();
     void delay_tap(const char* where, int value);
 
@@ -1000,6 +1029,7 @@ private:
     std::uint64_t mac_count = 0;
     std::uint64_t tx_clock_pauses = 0;
     std::uint64_t tx_clock_errors = 0;
+    bool summarized = false;
 
     std::function<void(std::uint64_t, std::uint64_t)> error_planner;
 };

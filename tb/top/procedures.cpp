@@ -486,6 +486,17 @@ bool Harness::snapshot_and_clear(Counters48& values, const char* when)
     return good;
 }
 
+void Harness::clear_at(const StreamPosition& at)
+{
+    const CounterSet* rx_model = rx.counters_at(at.rx_rows);
+    const InjectorTotals* tx_model = rx.injector_at(at.tx_rows);
+    if (rx_model && tx_model)
+        clear_base = base_at(*rx_model, *tx_model);
+    else
+        log.error("a clear at row report %llu and injector row %llu is outside the model's history",
+                  static_cast<unsigned long long>(at.rx_rows), static_cast<unsigned long long>(at.tx_rows));
+}
+
 // CORE_CTRL bit 1 alone, which latches no position
 bool Harness::clear_counters(const char* when)
 {
@@ -585,6 +596,9 @@ bool Harness::check_counters_quiet(const char* when, bool injection_idle)
 
 void Harness::summary()
 {
+    if (summarized)
+        return;
+    summarized = true;
     rx.finish(time);
     timing.report(core_probes);
     auto histogram = rx.count_histogram();

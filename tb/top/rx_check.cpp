@@ -627,9 +627,14 @@ void RxCheck::tap_word(const CoreSample& sample, Time now)
     bool lof_tag = sample.tap_side & 8;
 
     recent_words.emplace_back(sample.tap_data, sample.tap_corrected);
-    if (recent_words.size() > 32768)
+    if (recent_words.size() > recent_limit)
         recent_words.pop_front();
     ++words_seen;
+    if (sample.tap_uncorrectable) {
+        uncorrectable_words.push_back(words_seen - 1);
+        if (uncorrectable_words.size() > 4096)
+            uncorrectable_words.pop_front();
+    }
 
     // row structure holds in and out of frame
     if (row_start) {
@@ -654,6 +659,9 @@ void RxCheck::tap_word(const CoreSample& sample, Time now)
     if (lof_tag) {
         ++tags;
         tag_word = words_seen - 1;
+        tag_words.push_back(tag_word);
+        if (tag_words.size() > 4096)
+            tag_words.pop_front();
         if (!tap_in_frame)
             log.error("lof_tag on a word that follows an out-of-frame word");
         if (in_frame)

@@ -873,6 +873,10 @@ int main(int argc, char** argv)
             options.frames = std::atof(argv[++i]);
         else if (arg == "--bad-expectation")
             options.bad_expectation = true;
+        else if (arg == "--socket" && i + 1 < argc)
+            options.socket = argv[++i];
+        else if (arg == "--skew")
+            options.skew = true;
         else if (arg[0] != '+')
             options.scenario = arg;
     }

@@ -11,6 +11,10 @@ struct Options {
     std::uint64_t seed = 1;
     double frames = 0;
     bool bad_expectation = false;
+
+    // the simulation server's socket, and lanes left skewed for the host to train
+    std::string socket;
+    bool skew = false;
 };
 
 struct Scenario {

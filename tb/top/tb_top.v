@@ -31,6 +31,7 @@ module tb_top (
     input          hold_core_root,
     input          hold_mac_root,
     input          hold_rgmii_rx,
+    input          hold_bridge_core,
 
     output         probe_pll_reset,
     output         probe_core_root_rst_n,
@@ -91,6 +92,10 @@ module tb_top (
     output         probe_core_reg_write,
     output [17:0]  probe_core_reg_addr,
     output [31:0]  probe_core_reg_wdata,
+    output         probe_bridge_reg_valid,
+    output         probe_bridge_reg_write,
+    output [19:0]  probe_bridge_reg_addr,
+    output [31:0]  probe_bridge_reg_wdata,
 
     output [7:0]   probe_timing_fault,
     output [7:0]   probe_timing_measured,
@@ -191,6 +196,10 @@ module tb_top (
     assign probe_core_reg_write = 1'b0;
     assign probe_core_reg_addr = 18'd0;
     assign probe_core_reg_wdata = 32'd0;
+    assign probe_bridge_reg_valid = 1'b0;
+    assign probe_bridge_reg_write = 1'b0;
+    assign probe_bridge_reg_addr = 20'd0;
+    assign probe_bridge_reg_wdata = 32'd0;
     assign probe_timing_fault = 8'd0;
     assign probe_timing_measured = 8'd0;
     assign probe_timing_margin = 128'd0;
@@ -235,6 +244,13 @@ module tb_top (
             force `TB_BRIDGE.receive.rx_reset.async_rst_n = 1'b0;
         else
             release `TB_BRIDGE.receive.rx_reset.async_rst_n;
+
+    // the bridge's core_clk side alone, which the design resets only with the shell
+    always @*
+        if (hold_bridge_core)
+            force `TB_BRIDGE.core_rst_n = 1'b0;
+        else
+            release `TB_BRIDGE.core_rst_n;
 
     assign probe_pll_reset = `TB_FPGA.pll_reset;
     assign probe_core_root_rst_n = `TB_FPGA.core_root_rst_n;
@@ -320,6 +336,12 @@ module tb_top (
     assign probe_core_reg_write      = `TB_CORE.reg_write;
     assign probe_core_reg_addr       = `TB_CORE.reg_addr;
     assign probe_core_reg_wdata      = `TB_CORE.reg_wdata;
+
+    // every request that the bridge issues on the router port, shell registers included
+    assign probe_bridge_reg_valid    = `TB_BRIDGE.reg_valid;
+    assign probe_bridge_reg_write    = `TB_BRIDGE.reg_write;
+    assign probe_bridge_reg_addr     = `TB_BRIDGE.reg_addr;
+    assign probe_bridge_reg_wdata    = `TB_BRIDGE.reg_wdata;
 
     // timing assumptions of the core that rest on an event coming late enough
     timing_assertions timing (

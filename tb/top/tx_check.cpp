@@ -44,28 +44,36 @@ void TxCheck::enter_resync(const otn::Word& word)
         found->second.intact = false;
 
     // the restart may begin with any word of the next 32 frames, never an
-    // earlier one, or after a core reset with any word of the first 32 frames
+    // earlier one, or after a core reset with any word of the first 32 frames.
+    // The words searched move on with the line when it carries something else
+    // for longer, such as the training pattern.
     resync_words.clear();
     resync_keys.clear();
     resync_first = restart_fresh ? 0 : word_index;
-    std::uint64_t first = resync_first;
-    std::uint64_t last = first + 32 * otn::frame_words;
-    otn::TxGenerator ahead = candidates.back().generator;
+    resync_passed = 0;
+    resync_key = 0;
+    resync_key_end = 0;
+    resync_ahead = candidates.back().generator;
     if (restart_fresh) {
-        ahead = otn::TxGenerator();
-        ahead.reset();
-        fresh_generator = ahead;
+        resync_ahead = otn::TxGenerator();
+        resync_ahead.reset();
+        fresh_generator = resync_ahead;
     }
     resync_frame = otn::TxFrame();
     resync_frame.number = ~0ull;
-    for (std::uint64_t w = first; w <= last; ++w) {
+    extend_resync(resync_first + 32 * otn::frame_words);
+}
+
+void TxCheck::extend_resync(std::uint64_t last)
+{
+    for (std::uint64_t w = resync_first + resync_words.size(); w <= last; ++w) {
         std::uint64_t frame = w / otn::frame_words;
         otn::Word word;
         if (frame == current_frame && !restart_fresh) {
             word = otn::frame_word(candidates.back().frame.scrambled, static_cast<int>(w % otn::frame_words));
         } else {
             if (resync_frame.number != frame || w % otn::frame_words == 0)
-                resync_frame = ahead.next();
+                resync_frame = resync_ahead.next();
             word = otn::frame_word(resync_frame.scrambled, static_cast<int>(w % otn::frame_words));
         }
         resync_words.push_back(word);
@@ -268,13 +276,17 @@ void TxCheck::try_resync()
 {
     const size_t confirm = 32 * 128;
     while (resync_scan + confirm <= resync_bits.size()) {
-        std::uint64_t key = 0;
-        for (size_t b = 0; b < 64; ++b)
-            key = key << 1 | resync_bits[resync_scan + b];
-        auto range = resync_keys.equal_range(key);
+        std::uint64_t carried = resync_first + (resync_passed + resync_scan) / 128;
+        if (resync_first + resync_words.size() < carried + 16 * otn::frame_words)
+            extend_resync(carried + 32 * otn::frame_words);
+        while (resync_key_end < resync_scan + 64)
+            resync_key = resync_key << 1 | resync_bits[resync_key_end++];
+        auto range = resync_keys.equal_range(resync_key);
         for (auto it = range.first; it != range.second; ++it) {
             std::uint64_t start = it->second;
-            bool good = start + 32 <= resync_first + resync_words.size();
+            if (start + 32 > resync_first + resync_words.size())
+                extend_resync(start + 32);
+            bool good = true;
             for (size_t b = 0; b < confirm && good; ++b) {
                 const otn::Word& word = resync_words[start - resync_first + b / 128];
                 int expected = (word[(b & 127) >> 3] >> (7 - (b & 7))) & 1;
@@ -286,12 +298,22 @@ void TxCheck::try_resync()
             }
         }
         ++resync_scan;
-        if (resync_scan > 4000000) {
-            log.error("transmit stream shows no model word from %llu to %llu within 4 million bits of the break",
+        if (resync_passed + resync_scan > resync_limit) {
+            log.error("transmit stream shows no model word from %llu to %llu within %llu bits of the break",
                       static_cast<unsigned long long>(resync_first),
-                      static_cast<unsigned long long>(resync_first + resync_words.size() - 1));
+                      static_cast<unsigned long long>(resync_first + resync_words.size() - 1),
+                      static_cast<unsigned long long>(resync_limit));
             state = State::waiting;
             return;
+        }
+
+        // bits already searched are dropped now and then
+        if (resync_scan >= (1u << 22)) {
+            resync_bits.erase(resync_bits.begin(), resync_bits.begin() + static_cast<std::ptrdiff_t>(resync_scan));
+            resync_passed += resync_scan;
+            resync_serial += resync_scan;
+            resync_key_end -= resync_scan;
+            resync_scan = 0;
         }
     }
 }
