@@ -55,6 +55,8 @@ public:
     explicit WrongExpectation(Log& log) : log(log) {}
 
     void enable(bool bad);
+    // without TB_WRONG_CHECK, only these checks are given one
+    void limit(std::set<std::string> checks) { among = std::move(checks); }
     bool on() const { return enabled; }
     bool take(const char* check);
 
@@ -62,6 +64,7 @@ private:
     Log& log;
     bool enabled = false;
     std::string only;
+    std::set<std::string> among;
     std::set<std::string> given;
 };
 
@@ -816,10 +819,21 @@ struct Clock {
     std::uint64_t count = 0;
     bool level = false;
 
+    // kept until the count or the origin moves, because the division is a
+    // good part of every step
     Time next() const
     {
-        return origin + static_cast<Time>((static_cast<__int128>(count + 1) * numerator) / denominator);
+        if (count != cached_count || origin != cached_origin) {
+            cached_count = count;
+            cached_origin = origin;
+            cached_next = origin + static_cast<Time>((static_cast<__int128>(count + 1) * numerator) / denominator);
+        }
+        return cached_next;
     }
+
+    mutable std::uint64_t cached_count = UINT64_MAX;
+    mutable Time cached_origin = 0;
+    mutable Time cached_next = 0;
 };
 
 struct Counters48 {

@@ -449,6 +449,8 @@ bool Harness::check_counters_exact(const Counters48& values, const char* when, b
     Counters48 want = expected_counters(clear_base, *rx_model, *tx_model);
     if (all_lanes && rx.wrong("lane totals"))
         want.lane[5][14] = 1;
+    if (rx.wrong_once.take("counters"))
+        ++want.lane[16][15];
     if (rx.wrong_once.take("tcm-counters"))
         ++want.tcm[otn::tcm_levels - 1][0];
     if (rx.wrong_once.take("bip-accounting"))

@@ -78,7 +78,8 @@ void WrongExpectation::enable(bool bad)
 
 bool WrongExpectation::take(const char* check)
 {
-    if (!enabled || (!only.empty() && only != check) || !given.insert(check).second)
+    if (!enabled || (!only.empty() && only != check) || (only.empty() && !among.empty() && !among.count(check)) ||
+        !given.insert(check).second)
         return false;
     log.note("wrong expectation given to the check '%s'", check);
     return true;

@@ -191,7 +191,7 @@ private:
     std::string line(const std::vector<std::string>& words);
     std::string check(const std::vector<std::string>& words);
 
-    std::string outcome(const char* name, const std::string& good);
+    std::string outcome(const std::string& good);
     std::string check_counters(const std::vector<std::string>& words);
     std::string check_trace(const std::vector<std::string>& words);
     std::string check_tcm_status(const std::vector<std::string>& words);
@@ -243,6 +243,7 @@ void Server::start()
     h.rx.bad_expectation = false;
     h.tx.bad_expectation = false;
     h.rx.wrong_once.enable(options.bad_expectation);
+    h.rx.wrong_once.limit({"counters", "trace", "tcm-status", "deskew", "injection", "balance", "tti"});
 
     // the host decides how long the line stays down, the trace download takes
     // about 12 ms and training keeps the frames off the line for as long as it runs
@@ -747,11 +748,11 @@ std::string Server::check(const std::vector<std::string>& words)
 }
 
 // ok with the text of a check that logged no error, else fail with its first error
-std::string Server::outcome(const char* name, const std::string& good)
+std::string Server::outcome(const std::string& good)
 {
     if (h.log.first_since_mark().empty())
         return "ok " + good;
-    return std::string("fail ") + name + ": " + h.log.first_since_mark();
+    return "fail " + h.log.first_since_mark();
 }
 
 // Every counter of the copy against the model at the rows that the copy
@@ -810,7 +811,7 @@ std::string Server::check_counters(const std::vector<std::string>& args)
             snapshot = i;
     if (snapshot < 0) {
         h.log.error("check counters: no snapshot (CORE_CTRL bit 0) was written since the core reset or the last check");
-        return outcome("counters", "");
+        return outcome("");
     }
     bool cleared_after = false;
     for (size_t i = static_cast<size_t>(snapshot) + 1; i < commands.size(); ++i)
@@ -823,7 +824,7 @@ std::string Server::check_counters(const std::vector<std::string>& args)
                             words[static_cast<size_t>(i)]);
                 break;
             }
-        return outcome("counters", "cleared copy reads 0");
+        return outcome("cleared copy reads 0");
     }
     const Command& taken = commands[static_cast<size_t>(snapshot)];
     for (int i = snapshot - 1; i >= 0; --i) {
@@ -836,14 +837,12 @@ std::string Server::check_counters(const std::vector<std::string>& args)
 
     h.request_low = taken.position;
     h.request_high = h.rx.position();
-    if (h.rx.wrong_once.take("counters"))
-        ++values.lane[16][15];
     h.check_counters_exact(values, "check counters", true);
     StreamPosition at = h.last_position;
     if (taken.value & 2)
         h.clear_at(at);
     commands.erase(commands.begin(), commands.begin() + snapshot + 1);
-    return outcome("counters", format("exact at row report %llu and injector row %llu",
+    return outcome(format("exact at row report %llu and injector row %llu",
                                       static_cast<unsigned long long>(at.rx_rows),
                                       static_cast<unsigned long long>(at.tx_rows)));
 }
@@ -865,14 +864,14 @@ std::string Server::check_trace(const std::vector<std::string>& args)
     h.log.mark();
     if (!trace_armed) {
         h.log.error("check trace: the trace was not armed through the bridge");
-        return outcome("trace", "");
+        return outcome("");
     }
     int entries = static_cast<int>(words.size() / 8);
     int at_trigger = static_cast<int>((trigger + ring_entries - oldest) % ring_entries);
     if (at_trigger >= entries) {
         h.log.error("check trace: trigger entry %llu lies beyond the %d entries read from entry %llu",
                     static_cast<unsigned long long>(trigger), entries, static_cast<unsigned long long>(oldest));
-        return outcome("trace", "");
+        return outcome("");
     }
 
     // the causes enabled at a word, as the last write of TRACE_CTRL set them
@@ -898,16 +897,16 @@ std::string Server::check_trace(const std::vector<std::string>& args)
     std::vector<std::uint64_t> candidates;
     if (first_event != UINT64_MAX)
         candidates.push_back(first_event);
-    if (!host_triggers.empty() && host_triggers.front() <= first_event + 4) {
+    if (!host_triggers.empty() && (first_event == UINT64_MAX || host_triggers.front() <= first_event + 4)) {
         for (std::uint64_t word = host_triggers.front(); word <= host_triggers.front() + 6; ++word)
             if (word < first_event)
                 candidates.push_back(word);
-        if (host_triggers.front() + 6 < first_event)
+        if (first_event == UINT64_MAX || host_triggers.front() + 6 < first_event)
             cause = "host";
     }
     if (candidates.empty()) {
         h.log.error("check trace: no trigger after the arm at tap word %llu", static_cast<unsigned long long>(arm_word));
-        return outcome("trace", "");
+        return outcome("");
     }
 
     std::uint32_t post = 3060;
@@ -987,7 +986,7 @@ std::string Server::check_trace(const std::vector<std::string>& args)
     if (newest - at_trigger < static_cast<int>(post))
         h.log.error("check trace: %d entries after the trigger entry were read, TRACE_POST is %u",
                     newest - at_trigger, post);
-    return outcome("trace", format("%d entries equal the tap words, trigger on %s at tap word %llu, arm %lld words "
+    return outcome(format("%d entries equal the tap words, trigger on %s at tap word %llu, arm %lld words "
                                    "from its write, %d entries not written",
                                    newest + 1, cause, static_cast<unsigned long long>(best),
                                    static_cast<long long>(slack), entries - 1 - newest));
@@ -1001,7 +1000,7 @@ std::string Server::check_tcm_status(const std::vector<std::string>& args)
     h.log.mark();
     if (!tcm_read) {
         h.log.error("check tcm-status: TCM_STATUS was not read through the bridge");
-        return outcome("tcm-status", "");
+        return outcome("");
     }
     std::uint32_t read = static_cast<std::uint32_t>(value);
     std::uint32_t want = tcm_at_read;
@@ -1013,7 +1012,7 @@ std::string Server::check_tcm_status(const std::vector<std::string>& args)
     if (read != want && read != later)
         h.log.error("check tcm-status: TCM_STATUS %08x, model %08x at the read and %08x 5 us after it", read, want,
                     later);
-    return outcome("tcm-status", format("TCM_STATUS %08x as the model", read));
+    return outcome(format("TCM_STATUS %08x as the model", read));
 }
 
 // Every lane's UI delay and tap must align it with the others at the sample
@@ -1047,7 +1046,7 @@ std::string Server::check_deskew(const std::vector<std::string>& args)
     }
     if (h.line_down())
         h.log.error("check deskew: the receive line is down");
-    return outcome("deskew", format("every lane %d UI behind the line, %s with delay/tap%s, skew applied %s", aligned,
+    return outcome(format("every lane %d UI behind the line, %s with delay/tap%s, skew applied %s", aligned,
                                     h.rx.in_frame() ? "in frame" : "not in frame", settings.c_str(),
                                     options.skew ? "for the host to train" : "and deskewed by the server"));
 }
@@ -1069,7 +1068,7 @@ std::string Server::check_injection(const std::vector<std::string>& args)
         h.log.error("check injection: INJ_SYMBOLS %llu and INJ_MASKED %llu, model %u and %u",
                     static_cast<unsigned long long>(symbols), static_cast<unsigned long long>(masked), want_symbols,
                     want_masked);
-    return outcome("injection", format("%u symbols in %u masked frames as the model", want_symbols, want_masked));
+    return outcome(format("%u symbols in %u masked frames as the model", want_symbols, want_masked));
 }
 
 // the accounting page alone: injected symbols and BIP-8 bits against their outcomes
@@ -1088,7 +1087,7 @@ std::string Server::check_balance(const std::vector<std::string>& args)
         ++values.accounting[0];
     h.check_accounting_balance(values, "check balance");
     h.check_bip_balance(values, "check balance");
-    return outcome("balance", format("%llu symbols and %llu BIP-8 bits injected, both balanced",
+    return outcome(format("%llu symbols and %llu BIP-8 bits injected, both balanced",
                                      static_cast<unsigned long long>(values.accounting[0]),
                                      static_cast<unsigned long long>(values.bip[0])));
 }
@@ -1125,7 +1124,7 @@ std::string Server::check_tti(const std::vector<std::string>& args)
                 break;
             }
         }
-    return outcome("tti", format("SM and PM TTI as sent %s", sent.config.use_template ? "from the template" : "(zeros)"));
+    return outcome(format("SM and PM TTI as sent %s", sent.config.use_template ? "from the template" : "(zeros)"));
 }
 
 void server(Harness& h, const Options& options)
