@@ -45,7 +45,7 @@ TCM_ETHERNET_SCENARIOS := tcm_clean tcm_masks tcm_not_generated tcm_status tcm_c
 CI_SCENARIOS += $(TCM_SCENARIOS)
 ETHERNET_SCENARIOS += $(TCM_ETHERNET_SCENARIOS)
 
-.PHONY: test fpga tcm training long bad tcm-bad build clean
+.PHONY: test fpga tcm training long bad tcm-bad build clean server-smoke
 
 test: fpga
 
@@ -65,6 +65,10 @@ long: build
 tcm: $(TOP_SIM) $(ETHERNET_SIM)
 	$(PYTHON) run_tests.py --top $(TOP_SIM) $(TCM_SCENARIOS) \
 	    --ethernet $(ETHERNET_SIM) $(addprefix --on-ethernet ,$(TCM_ETHERNET_SCENARIOS))
+
+# the simulation server, with a session, a read and a lost answer
+server-smoke: $(ETHERNET_SIM)
+	$(PYTHON) server_smoke.py --sim $(ETHERNET_SIM)
 
 # the training scenarios alone, which check planted faults of the line receiver
 training: $(TOP_SIM) $(ETHERNET_SIM)

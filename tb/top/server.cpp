@@ -843,8 +843,8 @@ std::string Server::check_counters(const std::vector<std::string>& args)
         h.clear_at(at);
     commands.erase(commands.begin(), commands.begin() + snapshot + 1);
     return outcome(format("exact at row report %llu and injector row %llu",
-                                      static_cast<unsigned long long>(at.rx_rows),
-                                      static_cast<unsigned long long>(at.tx_rows)));
+                          static_cast<unsigned long long>(at.rx_rows),
+                          static_cast<unsigned long long>(at.tx_rows)));
 }
 
 // The ring from its oldest entry on against the tap words recorded since the
@@ -987,9 +987,9 @@ std::string Server::check_trace(const std::vector<std::string>& args)
         h.log.error("check trace: %d entries after the trigger entry were read, TRACE_POST is %u",
                     newest - at_trigger, post);
     return outcome(format("%d entries equal the tap words, trigger on %s at tap word %llu, arm %lld words "
-                                   "from its write, %d entries not written",
-                                   newest + 1, cause, static_cast<unsigned long long>(best),
-                                   static_cast<long long>(slack), entries - 1 - newest));
+                          "from its write, %d entries not written",
+                          newest + 1, cause, static_cast<unsigned long long>(best),
+                          static_cast<long long>(slack), entries - 1 - newest));
 }
 
 std::string Server::check_tcm_status(const std::vector<std::string>& args)
@@ -1047,8 +1047,8 @@ std::string Server::check_deskew(const std::vector<std::string>& args)
     if (h.line_down())
         h.log.error("check deskew: the receive line is down");
     return outcome(format("every lane %d UI behind the line, %s with delay/tap%s, skew applied %s", aligned,
-                                    h.rx.in_frame() ? "in frame" : "not in frame", settings.c_str(),
-                                    options.skew ? "for the host to train" : "and deskewed by the server"));
+                          h.rx.in_frame() ? "in frame" : "not in frame", settings.c_str(),
+                          options.skew ? "for the host to train" : "and deskewed by the server"));
 }
 
 // INJ_SYMBOLS and INJ_MASKED against the frames seen at the pins, which lag
@@ -1088,8 +1088,8 @@ std::string Server::check_balance(const std::vector<std::string>& args)
     h.check_accounting_balance(values, "check balance");
     h.check_bip_balance(values, "check balance");
     return outcome(format("%llu symbols and %llu BIP-8 bits injected, both balanced",
-                                     static_cast<unsigned long long>(values.accounting[0]),
-                                     static_cast<unsigned long long>(values.bip[0])));
+                          static_cast<unsigned long long>(values.accounting[0]),
+                          static_cast<unsigned long long>(values.bip[0])));
 }
 
 // TTI_SM and TTI_PM against the bytes that the transmit model sends, from
