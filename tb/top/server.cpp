@@ -259,6 +259,7 @@ void Server::start()
         h.power_on();
         h.start_line();
         h.run_for(2 * us);
+        h.run_until([this] { return !h.mac_in_reset() && !h.phy_held(); }, 200 * us, "the PHY to leave reset");
     } else {
         bring_up(h, true);
     }

@@ -118,7 +118,7 @@ def smoke(server):
 def measure(server, milliseconds):
     started = time.monotonic()
     before = int(server.expect_ok("time").split()[1])
-    server.expect_ok(f"run {milliseconds * 1000000}")
+    server.expect_ok(f"run {int(milliseconds * 1000000)}")
     after = int(server.expect_ok("time").split()[1])
     seconds = time.monotonic() - started
     return seconds / ((after - before) / 1e6)
