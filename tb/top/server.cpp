@@ -144,11 +144,14 @@ struct TransmitRegisters {
     std::uint32_t seed = 1;
 };
 
-// a CORE_CTRL write at the bridge's register port
+// a CORE_CTRL write at the bridge's register port, and once its copy has
+// been checked, the clear boundary that the check used
 struct Command {
     std::uint64_t clock = 0;
     std::uint32_t value = 0;
     StreamPosition position;
+    bool checked = false;
+    ClearBase base;
 };
 
 struct Arrival {
@@ -597,7 +600,11 @@ void Server::access(bool write, std::uint32_t address, std::uint32_t data)
         std::uint32_t post = data & 0x1fff;
         trace_posts.emplace_back(h.rx.word_total(), std::min<std::uint32_t>(post, ring_entries - 1));
     } else if (address == core_ctrl_address && (data & 3)) {
-        commands.push_back({h.rx.clock(), data & 3, h.rx.position()});
+        Command command;
+        command.clock = h.rx.clock();
+        command.value = data & 3;
+        command.position = h.rx.position();
+        commands.push_back(command);
         if (commands.size() > 256)
             commands.pop_front();
     } else if (address == oof_threshold_address && (data & 0xf)) {
@@ -827,9 +834,14 @@ std::string Server::check_counters(const std::vector<std::string>& args)
             }
         return outcome("cleared copy reads 0");
     }
-    const Command& taken = commands[static_cast<size_t>(snapshot)];
-    for (int i = snapshot - 1; i >= 0; --i) {
+    // the copy of a snapshot already checked is compared again from the same boundary
+    Command& taken = commands[static_cast<size_t>(snapshot)];
+    if (taken.checked)
+        h.clear_base = taken.base;
+    for (int i = snapshot - 1; i >= 0 && !taken.checked; --i) {
         const Command& clear = commands[static_cast<size_t>(i)];
+        if (clear.checked)
+            break;
         if (clear.value & 2) {
             h.clear_written(clear.clock, std::min(clear.clock + 4096, taken.clock));
             break;
@@ -840,9 +852,11 @@ std::string Server::check_counters(const std::vector<std::string>& args)
     h.request_high = h.rx.position();
     h.check_counters_exact(values, "check counters", true);
     StreamPosition at = h.last_position;
+    taken.base = h.clear_base;
+    taken.checked = true;
     if (taken.value & 2)
         h.clear_at(at);
-    commands.erase(commands.begin(), commands.begin() + snapshot + 1);
+    commands.erase(commands.begin(), commands.begin() + snapshot);
     return outcome(format("exact at row report %llu and injector row %llu",
                           static_cast<unsigned long long>(at.rx_rows),
                           static_cast<unsigned long long>(at.tx_rows)));
