@@ -322,6 +322,9 @@ struct CounterSet {
     std::array<std::array<std::uint64_t, 4>, otn::tcm_levels> tcm{};
     // BIP-8 positions read: matched, mismatched and not-compared bits, mismatched positions
     std::array<std::uint64_t, 4> bip{};
+
+    // TCM_STATUS after the report
+    std::uint32_t tcm_status = 0;
 };
 
 // model counts after an injector row, since the core reset

@@ -522,6 +522,7 @@ void RxCheck::apply_read(RowRead& read, int lanes)
             status_register |= static_cast<std::uint32_t>(status & 7) << (3 * level + 5);
         }
     }
+    totals.tcm_status = status_register;
     if (bip_table.counters().pending != bip_pending(totals, injector))
         log.error("testbench: BIP-8 pending bits %llu in the table, %llu from the counts",
                   static_cast<unsigned long long>(bip_table.counters().pending),
