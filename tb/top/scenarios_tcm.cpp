@@ -1,7 +1,9 @@
 #include "scenarios.h"
 
 #include <algorithm>
+#include <cstdio>
 #include <cstdlib>
+#include <functional>
 #include <map>
 #include <set>
 
@@ -763,6 +765,557 @@ void tcm_select_change(Harness& h, const Options& options)
     note_bip(h, h.last_counters, "at the end");
 }
 
+// TCM_STATUS reads at the core port, each compared with the model after the
+// row reports before the read's clock. A report in that clock itself may fall
+// on either side, as the interfaces manual leaves the order free.
+class StatusReads {
+public:
+    explicit StatusReads(Harness& harness) : h(harness), previous(harness.on_core_clock)
+    {
+        h.on_core_clock = [this](const CoreSample& sample, const RateSample& rates) {
+            if (previous)
+                previous(sample, rates);
+            watch(sample);
+        };
+    }
+    ~StatusReads() { h.on_core_clock = previous; }
+
+    struct Read {
+        std::string when;
+        std::uint64_t clock = 0;
+        std::uint64_t reports = 0;
+        bool report_in_clock = false;
+        std::uint32_t value = 0;
+        // clocks after the nearest report that changed the model's TCM_STATUS, within one clock
+        int edge = no_edge;
+        std::uint32_t model = 0;
+    };
+    static constexpr int no_edge = 99;
+
+    // a read now, compared at once
+    Read compare(const char* when)
+    {
+        read(when);
+        evaluate();
+        return done.back();
+    }
+
+    // a read now, compared by the next evaluate
+    void read(const char* when)
+    {
+        seen = false;
+        std::uint32_t value = h.registers().read(tcm_status_address);
+        if (!seen) {
+            h.log.error("%s: the read of TCM_STATUS never reached the core port", when);
+            return;
+        }
+        Read entry;
+        entry.when = when;
+        entry.clock = read_clock;
+        entry.reports = read_reports;
+        entry.report_in_clock = report_in_clock;
+        entry.value = value;
+        latency = read_clock - h.issue_clock;
+        waiting.push_back(entry);
+    }
+
+    void evaluate()
+    {
+        if (waiting.empty())
+            return;
+        std::uint64_t last = waiting.back().reports + 1;
+        h.run_until([this, last] { return h.rx.settled({last, 0}); }, 100 * fs_per_us,
+                    "the model to reach the row of a TCM_STATUS read");
+        for (Read& entry : waiting) {
+            const CounterSet* after = h.rx.counters_at(entry.reports);
+            const CounterSet* before = entry.report_in_clock ? h.rx.counters_at(entry.reports - 1) : after;
+            if (!after || !before) {
+                h.log.error("%s: TCM_STATUS read at row report %llu, outside the model's history", entry.when.c_str(),
+                            static_cast<unsigned long long>(entry.reports));
+                continue;
+            }
+            std::uint32_t want_after = after->tcm_status;
+            std::uint32_t want_before = before->tcm_status;
+            if (h.rx.wrong_once.take("status-at-row")) {
+                want_after ^= 1u << 25;
+                want_before ^= 1u << 25;
+            }
+            entry.model = want_before;
+            if (entry.value != want_after && entry.value != want_before)
+                h.log.error("%s: TCM_STATUS %08x read in the clock after row report %llu, model %08x%s", entry.when.c_str(),
+                            entry.value, static_cast<unsigned long long>(entry.reports - entry.report_in_clock),
+                            want_before,
+                            want_before != want_after ? (" or " + hex(want_after) + " with the report of that clock").c_str()
+                                                      : "");
+            for (std::uint64_t k = entry.reports ? entry.reports - 1 : 0; k <= entry.reports + 1; ++k) {
+                auto found = report_clocks.find(k);
+                const CounterSet* with = h.rx.counters_at(k);
+                const CounterSet* without = k ? h.rx.counters_at(k - 1) : nullptr;
+                if (found == report_clocks.end() || !with || !without || with->tcm_status == without->tcm_status)
+                    continue;
+                long long edge = static_cast<long long>(entry.clock) - static_cast<long long>(found->second);
+                if (edge >= -1 && edge <= 1)
+                    entry.edge = static_cast<int>(edge);
+            }
+            values.insert(entry.value);
+            done.push_back(entry);
+        }
+        waiting.clear();
+    }
+
+    // the clock of the next last-row report at the decoder bank output, known
+    // 3 clocks ahead: it follows the input valid of word 510 of the next frame
+    std::uint64_t predicted = 0;
+    std::uint64_t latency = 0;
+    std::vector<Read> done;
+    std::set<std::uint32_t> values;
+
+private:
+    static std::string hex(std::uint32_t value)
+    {
+        char text[16];
+        std::snprintf(text, sizeof text, "%08x", value);
+        return text;
+    }
+
+    void watch(const CoreSample& sample)
+    {
+        std::uint64_t now = h.core_clocks();
+        if (sample.rep_valid) {
+            report_clocks[h.rx.position().rx_rows] = now;
+            while (report_clocks.size() > 8192)
+                report_clocks.erase(report_clocks.begin());
+        }
+        if (sample.core_reg_valid && !sample.core_reg_write && sample.core_reg_addr == tcm_status_address) {
+            seen = true;
+            read_clock = now;
+            read_reports = h.rx.position().rx_rows;
+            report_in_clock = sample.rep_valid;
+        }
+        if (sample.decoder_input_frame_start)
+            input_words = 0;
+        else if (input_words >= 0 && sample.decoder_input_valid && ++input_words == 510)
+            predicted = now + 3;
+    }
+
+    Harness& h;
+    std::function<void(const CoreSample&, const RateSample&)> previous;
+    bool seen = false;
+    std::uint64_t read_clock = 0;
+    std::uint64_t read_reports = 0;
+    bool report_in_clock = false;
+    int input_words = -1;
+    std::map<std::uint64_t, std::uint64_t> report_clocks;
+    std::vector<Read> waiting;
+};
+
+using Overhead = std::vector<std::array<otn::u8, otn::overhead_bytes>>;
+
+// TCM_STATUS that template frame m gives with a pattern: STAT of TCM1 to TCM3
+// spell m, so that every frame of a pattern differs, and STAT of TCM4 names
+// the pattern
+std::uint32_t pattern_status(int m, int pattern)
+{
+    int stat[otn::tcm_levels] = {m & 7, (m >> 3) & 7, m >> 6 | (pattern == 0 ? 4 : 0), pattern & 7, (5 * m + pattern) & 7,
+                                 7 - (m & 7)};
+    std::uint32_t value = 0;
+    for (int level = 1; level <= otn::tcm_levels; ++level) {
+        value |= static_cast<std::uint32_t>(((m >> level) ^ pattern ^ level) & 1) << (level - 1);
+        value |= static_cast<std::uint32_t>(stat[level - 1]) << (3 * level + 5);
+    }
+    return value;
+}
+
+// the status bytes of template frame m: BEI/BIAE over all 16 values, and BDI and STAT as pattern_status gives them
+void set_status(std::array<otn::u8, otn::overhead_bytes>& frame, int m, int pattern)
+{
+    std::uint32_t status = pattern_status(m, pattern);
+    for (int level = 1; level <= otn::tcm_levels; ++level) {
+        int value = (m + 5 * level + 3 * pattern) & 15;
+        int bdi = (status >> (level - 1)) & 1;
+        int stat = (status >> (3 * level + 5)) & 7;
+        frame[overhead_byte(tcm_status_offset(level))] = static_cast<otn::u8>(value << 4 | bdi << 3 | stat);
+    }
+}
+
+// status patterns, and a BIP-8 byte for a level that is not generated
+Overhead status_template(int pattern)
+{
+    Overhead overhead(256);
+    for (int m = 0; m < 256; ++m) {
+        set_status(overhead[m], m, pattern);
+        for (int level = 1; level <= otn::tcm_levels; ++level)
+            overhead[m][overhead_byte(bip_byte_offset(level + 1))] = static_cast<otn::u8>(m ^ 0x35 * level);
+    }
+    return overhead;
+}
+
+// Template words 5 to 10 of a frame hold the fields of TCM6 to TCM1. The
+// frames rewritten lie at least two frames ahead of the one on tx_data, so
+// no frame is sent while its words are written.
+void rewrite_status(Harness& h, Overhead& overhead, int pattern, int count)
+{
+    int first = static_cast<int>(h.rx.tx_words() / otn::frame_words) + 2;
+    for (int i = 0; i < count; ++i) {
+        int m = (first + i) & 255;
+        set_status(overhead[m], m, pattern);
+        std::vector<std::uint32_t> words;
+        for (int w = 5; w <= 10; ++w) {
+            std::uint32_t value = 0;
+            for (int b = 0; b < 4; ++b)
+                value = value << 8 | overhead[m][4 * w + b];
+            words.push_back(value);
+        }
+        std::array<otn::u8, otn::overhead_bytes> frame = overhead[m];
+        h.tx.change("OH_TEMPLATE frame " + std::to_string(m),
+                    [m, frame](otn::TxGenerator& g) { g.overhead_template[m] = frame; });
+        h.registers().write_burst(0x04000 + 16 * static_cast<std::uint32_t>(m) + 5, words);
+    }
+}
+
+// TCM_STATUS across a cable pull: held with the line down and while the
+// receiver finds the frame again, then renewed by the first frame counted
+void tcm_status_pull(Harness& h, const Options& options)
+{
+    prepare(h, options);
+    slow_wander(h);
+    bring_up(h, true);
+    Overhead overhead = status_template(0);
+    use_template(h, overhead);
+    generate_and_monitor(h, distinct_masks);
+    h.run_frames(3);
+    StatusReads reads(h);
+    for (int i = 0; i < 6; ++i) {
+        reads.compare("in traffic");
+        h.run_frames(0.37);
+    }
+    h.check_counters_running("before the pull");
+
+    // the decoders drain 13.6 us after LOS, then nothing more is counted
+    h.pull_cable();
+    h.run_for(30 * fs_per_us);
+    std::uint32_t held = h.rx.current().tcm_status;
+    StatusReads::Read first = reads.compare("with the cable pulled");
+    h.check_counters_running("with the cable pulled");
+    h.run_for(20 * fs_per_us);
+    StatusReads::Read second = reads.compare("with the cable pulled");
+    holds(h, first.value == held && second.value == held && held != 0, "status-pulled",
+          "TCM_STATUS holds the last frame counted before the pull while the cable is out");
+
+    h.restore_cable();
+    h.run_until([&h] { return !h.line_down(); }, 150 * fs_per_us, "LOS to clear after the clock returns");
+    std::uint64_t losses = h.rx.lof_tags();
+    int held_reads = 0;
+    int renewed_reads = 0;
+    bool in_frame_seen = false;
+    Time limit = h.now() + static_cast<Time>(14 * frame_fs);
+    while (h.now() < limit && renewed_reads < 8) {
+        StatusReads::Read read = reads.compare(h.rx.in_frame() ? "in frame again" : "line up again");
+        in_frame_seen |= h.rx.in_frame();
+        if (read.value == held && read.model == held)
+            ++held_reads;
+        else if (read.model != held)
+            ++renewed_reads;
+        h.run_for(3 * fs_per_us);
+    }
+    h.log.note("after the pull: %d reads of the held TCM_STATUS %08x, %d of frames counted since", held_reads, held,
+               renewed_reads);
+    holds(h, in_frame_seen && held_reads >= 2, "status-held",
+          "TCM_STATUS held at the value before the pull after the line came up again");
+    holds(h, renewed_reads >= 8, "status-renewed", "TCM_STATUS renewed by the frames counted after re-acquisition");
+    require(h, h.rx.lof_tags() == losses, "frame lost again after re-acquisition");
+
+    h.check_counters_running("in frame again");
+    h.run_frames(3);
+    h.check_counters_quiet("at the end", true);
+    h.log.note("%zu TCM_STATUS reads compared, %zu values", reads.done.size(), reads.values.size());
+    holds(h, reads.values.size() >= 8, "status-reads", "8 or more TCM_STATUS values read and compared");
+    require(h, h.core_resets == 0, "the core was reset during the pull");
+}
+
+// Reads of TCM_STATUS placed in the clock before a last-row report, in its
+// clock and in the clock after it, until each has met a report that changed
+// the model's TCM_STATUS
+void edge_reads(Harness& h, StatusReads& reads, const char* when, std::set<int>& edges)
+{
+    for (int attempt = 0; attempt < 12; ++attempt) {
+        int edge = !edges.count(-1) ? -1 : !edges.count(0) ? 0 : !edges.count(1) ? 1 : 2;
+        if (edge == 2)
+            break;
+        std::uint64_t after = h.core_clocks();
+        std::uint64_t latency = reads.latency;
+        h.router.when([&h, &reads, after, edge, latency] {
+            return reads.predicted > after &&
+                   static_cast<long long>(h.core_clocks() + latency) == static_cast<long long>(reads.predicted) + edge;
+        }, false, tcm_status_address, 0);
+        StatusReads::Read read = reads.compare(when);
+        if (read.edge != StatusReads::no_edge)
+            edges.insert(read.edge);
+        h.run_frames(0.3);
+    }
+}
+
+// reads one after another for about a frame
+void sweep_reads(Harness& h, StatusReads& reads, const char* when)
+{
+    Time end = h.now() + static_cast<Time>(frame_fs);
+    while (h.now() < end)
+        reads.read(when);
+    reads.evaluate();
+}
+
+// RX_TCM_SELECT, TX_TCM_SELECT and the template's status bytes changed in
+// traffic, with TCM_STATUS read around the last-row reports and the counters
+// compared at every snapshot
+void tcm_live_changes(Harness& h, const Options& options)
+{
+    prepare(h, options);
+    require(h, h.router_build(), "tcm_live_changes places its reads at the router port");
+    bring_up(h, true);
+    Overhead overhead = status_template(0);
+    use_template(h, overhead);
+    generate_and_monitor(h, distinct_masks);
+    h.run_frames(3);
+    StatusReads reads(h);
+    reads.compare("router latency");
+    h.log.note("TCM_STATUS read reaches the core port %llu clocks after the router request",
+               static_cast<unsigned long long>(reads.latency));
+
+    struct Step {
+        const char* name;
+        int rx_select;
+        int tx_select;
+        int pattern;
+    };
+    const Step steps[] = {
+        {"RX_TCM_SELECT 0x15", 0x15, -1, -1},
+        {"TX_TCM_SELECT 0x2a", -1, 0x2a, -1},
+        {"status bytes of pattern 1", -1, -1, 1},
+        {"RX_TCM_SELECT 0x3e, TX_TCM_SELECT 0x0f, pattern 2", 0x3e, 0x0f, 2},
+        {"RX_TCM_SELECT 0x3f, TX_TCM_SELECT 0x3f, pattern 0", 0x3f, 0x3f, 0},
+    };
+    std::set<int> edges;
+    std::map<std::uint32_t, int> rewritten;
+    int rewrite_frames = 12;
+    for (const Step& step : steps) {
+        h.run_frames(0.29);
+        if (step.rx_select >= 0)
+            h.registers().write(rx_tcm_select_address, static_cast<std::uint32_t>(step.rx_select));
+        if (step.tx_select >= 0)
+            write_tx_select(h, static_cast<std::uint8_t>(step.tx_select));
+        if (step.pattern >= 0) {
+            int first = static_cast<int>(h.rx.tx_words() / otn::frame_words) + 2;
+            rewrite_status(h, overhead, step.pattern, rewrite_frames);
+            if (step.pattern != 0)
+                for (int i = 0; i < rewrite_frames; ++i)
+                    rewritten[pattern_status((first + i) & 255, step.pattern)] = step.pattern;
+        }
+        // rewritten frames reach the analyzer about four frames after the write
+        h.run_frames(step.pattern >= 0 ? 3.3 : 1.1);
+        edge_reads(h, reads, step.name, edges);
+        sweep_reads(h, reads, step.name);
+        h.check_counters_running(step.name);
+    }
+    reads.evaluate();
+
+    std::map<int, int> by_pattern;
+    for (std::uint32_t value : reads.values)
+        if (rewritten.count(value))
+            ++by_pattern[rewritten[value]];
+    std::map<int, int> by_edge;
+    for (const StatusReads::Read& read : reads.done)
+        ++by_edge[read.edge];
+    h.log.note("%zu TCM_STATUS reads compared, %zu values, %d of template frames rewritten with pattern 1 and %d with "
+               "pattern 2, %d reads in the clock before a change, %d in its clock, %d in the clock after",
+               reads.done.size(), reads.values.size(), by_pattern[1], by_pattern[2], by_edge[-1], by_edge[0],
+               by_edge[1]);
+    holds(h, edges.count(-1) && edges.count(0) && edges.count(1), "status-edges",
+          "TCM_STATUS read in the clock before, in and after a last-row report that changed it");
+    holds(h, by_pattern[1] > 0 && by_pattern[2] > 0, "status-rewritten",
+          "TCM_STATUS of template frames rewritten in traffic read back, with either pattern");
+    holds(h, reads.done.size() >= 400, "live-reads", "400 or more TCM_STATUS reads compared in traffic");
+
+    write_masks(h, Masks{});
+    h.run_frames(6);
+    h.check_counters_quiet("at the end", true);
+    note_bip(h, h.last_counters, "at the end");
+}
+
+// the codeword of each TCM BIP-8 byte, and the byte's place in it
+struct BipTarget {
+    int level;
+    int row;
+    int lane;
+    int symbol;
+};
+
+std::array<BipTarget, otn::tcm_levels> bip_targets()
+{
+    std::array<BipTarget, otn::tcm_levels> targets{};
+    for (int level = 1; level <= otn::tcm_levels; ++level) {
+        int offset = bip_byte_offset(level + 1);
+        int column = offset % otn::row_bytes;
+        targets[level - 1] = {level, offset / otn::row_bytes, column % otn::word_bytes, column / otn::word_bytes};
+    }
+    return targets;
+}
+
+// symbols of a mask: the BIP-8 byte, then payload words in the BIP-8 area or
+// parity words outside it
+struct MaskPlan {
+    otn::Frame mask{};
+    std::array<int, otn::tcm_levels> symbols{};
+    std::uint64_t total = 0;
+};
+
+MaskPlan plan_mask(const std::array<BipTarget, otn::tcm_levels>& targets, const Masks& bip_bytes, bool beyond)
+{
+    MaskPlan plan;
+    for (const BipTarget& target : targets) {
+        int count = beyond ? 8 + target.level : 2 + target.level;
+        std::vector<int> words = {target.symbol};
+        for (int k = 1; k < count; ++k)
+            words.push_back(beyond || k % 2 ? otn::rs_k + k - 1 : 13 * k + target.level);
+        for (size_t k = 0; k < words.size(); ++k) {
+            otn::u8 value = k == 0 ? bip_bytes[target.level + 1] : static_cast<otn::u8>(0x11 * ((k + target.level) % 15 + 1));
+            plan.mask[(target.row * otn::row_words + words[k]) * otn::word_bytes + target.lane] = value;
+        }
+        plan.symbols[target.level - 1] = count;
+        plan.total += static_cast<std::uint64_t>(count);
+    }
+    return plan;
+}
+
+// the codeword of the mask at a target, as the decoder sees it on a codeword that was sent clean
+otn::Codeword target_error(const MaskPlan& plan, const BipTarget& target)
+{
+    otn::Codeword error{};
+    for (int s = 0; s < otn::rs_n; ++s)
+        error[s] = plan.mask[(target.row * otn::row_words + s) * otn::word_bytes + target.lane];
+    return error;
+}
+
+// mask A within the correction capability at the six TCM BIP-8 bytes, mask B beyond it
+void tcm_injector_masks(Harness& h, const Options& options)
+{
+    prepare(h, options);
+    std::array<BipTarget, otn::tcm_levels> targets = bip_targets();
+
+    // row 2 columns 6, 9, 12 and row 3 columns 2, 5, 8 for TCM6 to TCM1
+    const int columns[otn::tcm_levels] = {8, 5, 2, 12, 9, 6};
+    bool moved = h.rx.wrong_once.take("target-positions");
+    for (const BipTarget& target : targets) {
+        int row = target.level <= 3 ? 3 : 2;
+        int column = columns[target.level - 1] + (moved ? 1 : 0);
+        if (target.row + 1 != row || target.symbol != 0 || target.lane + 1 != column)
+            h.log.error("TCM%d BIP-8 aimed at row %d column %d of word %d, the specification gives row %d column %d",
+                        target.level, target.row + 1, target.lane + 1, target.symbol, row, column);
+    }
+
+    const Masks injected = {0, 0, 0x81, 0x42, 0x24, 0x18, 0xc3, 0x3c};
+    MaskPlan within = plan_mask(targets, injected, false);
+    MaskPlan beyond = plan_mask(targets, injected, true);
+    int decoded_as_planned = 0;
+    for (const BipTarget& target : targets) {
+        otn::DecodeResult a = otn::rs_decode(target_error(within, target));
+        otn::DecodeResult b = otn::rs_decode(target_error(beyond, target));
+        decoded_as_planned += !a.uncorrectable && a.corrected == within.symbols[target.level - 1] &&
+                              a.word == otn::Codeword{};
+        decoded_as_planned += b.uncorrectable;
+    }
+    holds(h, decoded_as_planned == 2 * otn::tcm_levels, "model-decodes",
+          "the model corrects mask A at every target and finds mask B uncorrectable at every one");
+
+    bring_up(h, true);
+    generate_and_monitor(h, distinct_masks);
+    h.registers().write_burst(0x10000, mask_words(within.mask));
+    h.registers().write_burst(0x11000, mask_words(beyond.mask));
+    h.run_frames(3);
+
+    int all_bits = mask_bits(distinct_masks, 0x3f);
+    for (int phase = 0; phase < 2; ++phase) {
+        bool b = phase == 1;
+        const MaskPlan& plan = b ? beyond : within;
+        const char* name = b ? "mask B beyond the correction capability" : "mask A within the correction capability";
+        Counters48 before;
+        h.snapshot_and_clear(before, (std::string("before ") + name).c_str());
+
+        otn::InjectConfig config;
+        config.mode = otn::InjectMode::once;
+        config.use_mask_b = b;
+        otn::Frame mask = plan.mask;
+        h.write_tx(inj_ctrl_address, b ? 0x11 : 0x01, b ? "INJ_CTRL once, mask B" : "INJ_CTRL once, mask A",
+                   [config, mask, b](otn::TxGenerator& g) {
+                       (b ? g.injector.mask_b : g.injector.mask_a) = mask;
+                       g.injector.arm(config);
+                   });
+        h.run_frames(6);
+        Counters48 after;
+        h.snapshot(after, true);
+        h.check_counters_exact(after, name, true);
+
+        // frames compared since the clear, from the SM mask of one bit
+        std::uint64_t frames = after.lane[16][13];
+        holds(h, frames >= 4 && after.lane[16][14] == 2 * frames, "frames-compared",
+              std::string(name) + ": four or more frames compared on SM and PM");
+        const auto& a = after.accounting;
+        std::string what(name);
+        if (!b) {
+            expect_count(h, a[0], plan.total, "inject-corrected", what + ": symbols injected");
+            expect_count(h, a[1], plan.total, "inject-corrected", what + ": matched symbols");
+            expect_count(h, a[2] + a[3] + a[5] + a[8], 0, "inject-corrected",
+                         what + ": uncorrectable and mismatched symbols and codewords");
+            expect_count(h, after.lane[16][0], plan.total, "inject-corrected", what + ": corrected symbols");
+            for (const BipTarget& target : targets)
+                expect_count(h, after.lane[target.lane][0], static_cast<std::uint64_t>(plan.symbols[target.level - 1]),
+                             "inject-corrected", what + ": corrected symbols of lane " + std::to_string(target.lane));
+            for (int level = 1; level <= otn::tcm_levels; ++level) {
+                std::uint64_t bits = static_cast<std::uint64_t>(__builtin_popcount(distinct_masks[level + 1]));
+                expect_count(h, after.tcm[level - 1][0], frames * bits, "tcm-unchanged",
+                             what + ": TCM" + std::to_string(level) + " BIP-8 errors");
+                expect_count(h, after.tcm[level - 1][1], frames, "tcm-unchanged",
+                             what + ": TCM" + std::to_string(level) + " errored frames");
+            }
+            expect_count(h, after.bip[1], frames * static_cast<std::uint64_t>(all_bits), "tcm-unchanged",
+                         what + ": matched BIP-8 bits");
+            expect_count(h, after.bip[2] + after.bip[5], 0, "tcm-unchanged", what + ": BIP-8 mismatches");
+        } else {
+            expect_count(h, a[0], plan.total, "inject-uncorrectable", what + ": symbols injected");
+            expect_count(h, a[2], plan.total, "inject-uncorrectable", what + ": expected-uncorrectable symbols");
+            expect_count(h, a[8], otn::tcm_levels, "inject-uncorrectable", what + ": expected-uncorrectable codewords");
+            expect_count(h, a[1] + a[3] + a[5], 0, "inject-uncorrectable",
+                         what + ": matched and mismatched symbols and mismatched codewords");
+            expect_count(h, after.lane[16][0], 0, "inject-uncorrectable", what + ": corrected symbols");
+            expect_count(h, after.lane[16][3], otn::tcm_levels, "inject-uncorrectable", what + ": uncorrectable codewords");
+            for (const BipTarget& target : targets)
+                expect_count(h, after.lane[target.lane][3], 1, "inject-uncorrectable",
+                             what + ": uncorrectable codewords of lane " + std::to_string(target.lane));
+
+            // the hit frame carries the BIP-8 byte with both masks, and its difference is their XOR
+            std::uint64_t mismatched_bits = 0;
+            for (int level = 1; level <= otn::tcm_levels; ++level) {
+                otn::u8 sent = distinct_masks[level + 1];
+                std::uint64_t bits = static_cast<std::uint64_t>(__builtin_popcount(sent));
+                std::uint64_t hit = static_cast<std::uint64_t>(__builtin_popcount(sent ^ injected[level + 1]));
+                expect_count(h, after.tcm[level - 1][0], (frames - 1) * bits + hit, "tcm-mismatch",
+                             what + ": TCM" + std::to_string(level) + " BIP-8 errors");
+                expect_count(h, after.tcm[level - 1][1], frames, "tcm-mismatch",
+                             what + ": TCM" + std::to_string(level) + " errored frames");
+                mismatched_bits += bits;
+            }
+            expect_count(h, after.bip[5], otn::tcm_levels, "tcm-mismatch", what + ": mismatched BIP-8 positions");
+            expect_count(h, after.bip[2], mismatched_bits, "tcm-mismatch", what + ": mismatched BIP-8 bits");
+            expect_count(h, after.bip[1], frames * static_cast<std::uint64_t>(all_bits) - mismatched_bits, "tcm-mismatch",
+                         what + ": matched BIP-8 bits");
+        }
+        note_bip(h, after, name);
+    }
+
+    write_masks(h, Masks{});
+    h.run_frames(6);
+    h.check_counters_quiet("at the end", true);
+}
+
 ScenarioRegistration clean("tcm_clean", tcm_clean);
 ScenarioRegistration masks("tcm_masks", tcm_masks);
 ScenarioRegistration not_generated("tcm_not_generated", tcm_not_generated);
@@ -773,5 +1326,8 @@ ScenarioRegistration clear("tcm_clear", tcm_clear);
 ScenarioRegistration snapshot_rows("tcm_snapshot_rows", tcm_snapshot_rows);
 ScenarioRegistration miscorrection("tcm_miscorrection", tcm_miscorrection);
 ScenarioRegistration select_change("tcm_select_change", tcm_select_change);
+ScenarioRegistration status_pull("tcm_status_pull", tcm_status_pull);
+ScenarioRegistration live_changes("tcm_live_changes", tcm_live_changes);
+ScenarioRegistration injector_masks("tcm_injector_masks", tcm_injector_masks);
 
 }
