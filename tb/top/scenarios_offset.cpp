@@ -280,6 +280,22 @@ void finish(Harness& h, OffsetRun& run, std::uint32_t dropped_at_start)
     run.holds(h.core_resets == 0, "no core reset");
 }
 
+// random injection of the soak, 4 symbols a codeword
+void random_injection(Harness& h, bool on)
+{
+    std::uint32_t rate = static_cast<std::uint32_t>(4.0 / 255.0 / 255.0 * 4294967296.0);
+    otn::InjectConfig config;
+    config.random_enable = on;
+    config.random_threshold = rate;
+    config.random_seed = 91;
+    if (on) {
+        h.registers().write(inj_rate_address, rate);
+        h.registers().write(inj_seed_address, config.random_seed);
+    }
+    h.write_tx(inj_ctrl_address, on ? 0x100 : 0, on ? "INJ_CTRL random" : "INJ_CTRL off",
+               [config](otn::TxGenerator& g) { g.injector.arm(config); });
+}
+
 void steady_offset(Harness& h, const Options& options, double frames, int snapshots)
 {
     bool bad = options.bad_expectation;
@@ -287,15 +303,7 @@ void steady_offset(Harness& h, const Options& options, double frames, int snapsh
     double lead = 0.0002 * (2.0 * frames + 60.0) + 0.05;
     bring_up_at(h, 200.0, lead);
 
-    // random injection of the soak, 4 symbols a codeword
-    std::uint32_t rate = static_cast<std::uint32_t>(4.0 / 255.0 / 255.0 * 4294967296.0);
-    otn::InjectConfig config;
-    config.random_enable = true;
-    config.random_threshold = rate;
-    config.random_seed = 91;
-    h.registers().write(inj_rate_address, rate);
-    h.registers().write(inj_seed_address, config.random_seed);
-    h.write_tx(inj_ctrl_address, 0x100, "INJ_CTRL random", [config](otn::TxGenerator& g) { g.injector.arm(config); });
+    random_injection(h, true);
 
     OffsetRun run(h, bad);
     h.run_frames(1);
@@ -310,8 +318,7 @@ void steady_offset(Harness& h, const Options& options, double frames, int snapsh
         }
         run.check_rates(run.end(), 8.0);
     }
-    otn::InjectConfig off;
-    h.write_tx(inj_ctrl_address, 0, "INJ_CTRL off", [off](otn::TxGenerator& g) { g.injector.arm(off); });
+    random_injection(h, false);
     h.run_frames(6);
 
     run.holds(h.rx.lof_tags() == 0, "no frame lost at 200 ppm either way");
@@ -333,6 +340,70 @@ void offset_200ppm(Harness& h, const Options& options)
 void offset_200ppm_long(Harness& h, const Options& options)
 {
     steady_offset(h, options, options.frames > 0 ? options.frames : 1000, 10);
+}
+
+// A cable pull with the far end 200 ppm fast, then one 200 ppm slow. The far
+// end comes back at its offset with its lead, and the receiver finds the
+// frame again without a reset.
+void offset_cable_pull(Harness& h, const Options& options)
+{
+    bool bad = options.bad_expectation;
+    double frames = options.frames > 0 ? options.frames : 12;
+    slow_wander(h);
+    bring_up_at(h, 200.0, 0.0002 * (4.0 * frames + 60.0) + 0.05);
+    random_injection(h, true);
+
+    OffsetRun run(h, bad);
+    h.run_frames(1);
+    std::uint32_t dropped_at_start = run.last.rx_dropped_words;
+    std::uint32_t los_at_start = h.registers().read(los_count_address);
+
+    int pulls = 0;
+    for (double ppm : {200.0, -200.0}) {
+        std::string name = ppm > 0 ? "200 ppm fast" : "200 ppm slow";
+        run.begin(name + ", before the pull", ppm);
+        h.run_frames(4);
+        h.check_counters_running((name + ", before the pull").c_str());
+        run.check_rates(run.end(), 8.0);
+
+        std::uint64_t losses = h.rx.lof_tags();
+        h.pull_cable();
+        ++pulls;
+        h.run_for(8 * fs_per_us);
+        run.holds(h.line_down(), (name + ": line down with the cable pulled").c_str());
+        h.check_counters_running((name + ", cable pulled").c_str());
+
+        h.restore_cable();
+        Time restored = h.now();
+        h.run_until([&h] { return !h.line_down(); }, 150 * fs_per_us, "LOS to clear after the clock returns");
+        Time line_up = h.now();
+        h.wait_in_frame(12);
+        h.log.note("%s: line up %.1f us and in frame at the tap %.1f us after the clock returned", name.c_str(),
+                   static_cast<double>(line_up - restored) / 1e9, static_cast<double>(h.now() - restored) / 1e9);
+        run.holds(h.rx.lof_tags() == losses + 1, (name + ": one frame loss for the pull").c_str());
+        run.holds(h.registers().read(los_count_address) == los_at_start + static_cast<std::uint32_t>(pulls),
+                  (name + ": one LOS for the pull").c_str());
+
+        // the counters exact once the frame is found again, and the rate back at the offset
+        run.begin(name + ", after re-acquisition", ppm);
+        h.run_frames(2);
+        h.check_counters_running((name + ", in frame again").c_str());
+        h.run_frames(frames - 2);
+        h.check_counters_running((name + ", after re-acquisition").c_str());
+        const Phase& again = run.end();
+        run.check_rates(again, 8.0);
+        run.holds(h.rx.lof_tags() == losses + 1, (name + ": no frame lost after re-acquisition").c_str());
+    }
+    random_injection(h, false);
+    h.run_frames(6);
+
+    std::uint32_t status = h.registers().read(line_status_address);
+    run.holds(!(status & 0x10), "no receive FIFO overflow in LINE_STATUS");
+    run.holds(h.registers().read(overflow_count_address) == 0, "RX_OVERFLOW 0");
+    finish(h, run, dropped_at_start);
+    run.holds(run.order.locks == 1 + static_cast<std::uint64_t>(pulls), "the word order found again after each pull");
+    h.log.note("far-end buffer %d to %d UI", h.line.fill_low(), h.line.fill_high());
+    h.check_counters_quiet("at the end", true);
 }
 
 // just inside the margin that the specification gives, 6.67 %
@@ -462,5 +533,6 @@ ScenarioRegistration registration_200ppm("offset_200ppm", offset_200ppm);
 ScenarioRegistration registration_200ppm_long("offset_200ppm_long", offset_200ppm_long);
 ScenarioRegistration registration_fast_limit("offset_fast_limit", offset_fast_limit);
 ScenarioRegistration registration_beyond_margin("offset_beyond_margin", offset_beyond_margin);
+ScenarioRegistration registration_cable_pull("offset_cable_pull", offset_cable_pull);
 
 }
