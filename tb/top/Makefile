@@ -36,12 +36,13 @@ ETHERNET_SCENARIOS := ethernet_registers bridge_reset clean_loop drift_stalls co
     dr1_cable_pull dr4_drain lane_training host_reset_los injection_accounting oof_threshold \
     bip_mask overhead_template burst_accounting register_map shell_core_reset_host reset_button \
     rgmii_rx_reset mac_clock_reset mdio_registers tti_capture clear_in_injection bridge_replay bridge_fifo_full \
-    offset_200ppm offset_fast_limit offset_beyond_margin payload_errors mfas_errors tti_bad_mfas
+    offset_200ppm offset_fast_limit offset_beyond_margin offset_cable_pull payload_errors mfas_errors tti_bad_mfas
 LONG_SCENARIOS := soak lof_alarm rates offset_200ppm_long
 
 # tandem-connection BIP-8, at the router port where a request must fall on a given clock
-TCM_SCENARIOS := tcm_counted_reset tcm_snapshot_rows tcm_select_change
-TCM_ETHERNET_SCENARIOS := tcm_clean tcm_masks tcm_not_generated tcm_status tcm_cable_pull tcm_clear tcm_miscorrection
+TCM_SCENARIOS := tcm_counted_reset tcm_snapshot_rows tcm_select_change tcm_live_changes
+TCM_ETHERNET_SCENARIOS := tcm_clean tcm_masks tcm_not_generated tcm_status tcm_cable_pull tcm_clear tcm_miscorrection \
+    tcm_status_pull tcm_injector_masks
 CI_SCENARIOS += $(TCM_SCENARIOS)
 ETHERNET_SCENARIOS += $(TCM_ETHERNET_SCENARIOS)
 
@@ -83,7 +84,7 @@ bad: build tcm-bad
 	$(PYTHON) run_tests.py --top $(TOP_SIM) --tx $(TX_SIM) --ecp5 $(ECP5_SIM) --expect-fail \
 	    --bad-expectation clean_loop training_one_pass \
 	    --ethernet $(ETHERNET_SIM) --on-ethernet clear_in_injection --on-ethernet offset_beyond_margin \
-	    --on-ethernet tcm_masks
+	    --on-ethernet offset_cable_pull --on-ethernet tcm_masks
 	@status=0; checks="$(WRONG_CHECKS)"; IFS=';'; for entry in $$checks; do \
 	    IFS=, read -r build scenario check <<< "$$entry"; \
 	    TB_WRONG_CHECK="$$check" $(PYTHON) run_tests.py --top $(BUILD)/$${build// /}/tb_top_sim --expect-fail \
@@ -105,7 +106,14 @@ TCM_WRONG_CHECKS := tcm_clean:model-positions tcm_clean:register-read tcm_clean:
     tcm_clear:bip-pending-limit tcm_snapshot_rows:boundary-rows \
     tcm_miscorrection:model-miscorrection tcm_miscorrection:miscorrected-codeword tcm_miscorrection:bip-mismatch \
     tcm_select_change:select-writes tcm_select_change:select-edge tcm_select_change:select-at-word-0 \
-    tcm_select_change:tx-write-edge tcm_select_change:tx-edge-hit
+    tcm_select_change:tx-write-edge tcm_select_change:tx-edge-hit \
+    tcm_status_pull:status-at-row tcm_status_pull:status-pulled tcm_status_pull:status-held \
+    tcm_status_pull:status-renewed tcm_status_pull:status-reads tcm_status_pull:tcm-status \
+    tcm_live_changes:status-at-row tcm_live_changes:status-edges tcm_live_changes:status-rewritten \
+    tcm_live_changes:live-reads tcm_live_changes:tcm-counters \
+    tcm_injector_masks:target-positions tcm_injector_masks:model-decodes tcm_injector_masks:frames-compared \
+    tcm_injector_masks:inject-corrected tcm_injector_masks:tcm-unchanged tcm_injector_masks:inject-uncorrectable \
+    tcm_injector_masks:tcm-mismatch tcm_injector_masks:bip-accounting
 
 tcm-bad: $(TOP_SIM) $(ETHERNET_SIM)
 	@status=0; for pair in $(TCM_WRONG_CHECKS); do \
