@@ -795,9 +795,10 @@ public:
     // a read now, compared at once
     Read compare(const char* when)
     {
+        std::size_t before = done.size();
         read(when);
         evaluate();
-        return done.back();
+        return done.size() > before ? done.back() : Read();
     }
 
     // a read now, compared by the next evaluate
