@@ -175,7 +175,7 @@ public:
 private:
     void start();
     bool open_socket();
-    void serve();
+    bool serve();
     std::string handle(const std::string& line, bool& done);
     std::string finish();
     std::string stamp() const { return std::to_string(h.now() / ns); }
@@ -308,18 +308,26 @@ void Server::run()
     std::printf("server ready %s\n", options.socket.c_str());
     std::fflush(stdout);
 
-    client = accept(listener, nullptr, nullptr);
-    if (client < 0)
-        h.log.error("accept on %s failed: %s", options.socket.c_str(), std::strerror(errno));
-    else
-        serve();
-    if (client >= 0)
+    // clients are served in turn and the simulation stands still between them;
+    // only quit ends the run
+    for (bool quit = false; !quit;) {
+        client = accept(listener, nullptr, nullptr);
+        if (client < 0 && errno == EINTR)
+            continue;
+        if (client < 0) {
+            h.log.error("accept on %s failed: %s", options.socket.c_str(), std::strerror(errno));
+            finish();
+            break;
+        }
+        quit = serve();
         close(client);
+        client = -1;
+    }
     close(listener);
     unlink(options.socket.c_str());
 }
 
-void Server::serve()
+bool Server::serve()
 {
     std::string pending;
     char buffer[65536];
@@ -329,8 +337,7 @@ void Server::serve()
             continue;
         if (got <= 0) {
             h.log.note("client left without quit after %llu commands", static_cast<unsigned long long>(commands_served));
-            finish();
-            return;
+            return false;
         }
         pending.append(buffer, static_cast<size_t>(got));
         size_t end;
@@ -347,16 +354,14 @@ void Server::serve()
                 if (put < 0 && errno == EINTR)
                     continue;
                 if (put <= 0) {
-                    if (!done) {
+                    if (!done)
                         h.log.note("client gone: %s", std::strerror(errno));
-                        finish();
-                    }
-                    return;
+                    return done;
                 }
                 sent += static_cast<size_t>(put);
             }
             if (done)
-                return;
+                return true;
         }
     }
 }
