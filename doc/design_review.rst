@@ -397,3 +397,94 @@ to 15 and BIAE, the word-0 sampling of the masks and selects, the transmit
 line and core resets, the counter memory that must deepen (24 counters
 against 19 free slots), the counter steps within a row's 255 clocks, the
 address space and the EBR count.
+
+Host program
+------------
+
+The host program of release 1.2 was reviewed from the plan, the host
+protocol and the register tables before it was written, in the same way,
+which gave HP-1 to HP-5. The fixes are part of the program and of its user
+guide, and each is covered by an end-to-end test against the simulated top
+level or by a check in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HP-1
+     - Two programs work on one prototype. B opens a session and writes
+       ``CORE_CTRL`` = 0x3 (snapshot and clear) as sequence 8, and the
+       response is lost. A's poll of ``TRACE_STATUS`` replaces the cached
+       sequence, so B's resend of 8 no longer matches the cache, executes
+       again and clears about 55 frames of counts, and B reports success.
+       B's open can likewise clear the cache while A retries a trace arm,
+       which then runs twice.
+     - major
+     - The program holds an exclusive lock named by the interface and the
+       bridge address for its whole run and refuses a second instance with
+       exit code 5. The user guide states one host per prototype. Two hosts
+       on different PCs cannot be excluded and stay a known issue.
+     - host end-to-end test ``e2e_second_instance``: a second instance on
+       the same interface and address is refused while the first runs.
+   * - HP-2
+     - One access rule for every register. ``write RESET_CTRL 1`` reads
+       back 0 after the 16-clock reset, so a good reset is reported as a
+       failure. A field write to clear ``ALARM_LATCH`` bit 0 reads 0x7 and
+       writes 0x7, which clears LOF seen and line down seen too. Setting
+       ``INJ_CTRL`` bit 8 with mode 1 on writes 0x101 and arms the
+       sequencer again, so one more frame gets mask A.
+     - major
+     - Every field of the register table has a class: plain, read-only,
+       live, write-1-to-clear or action. Only plain fields are merged and
+       read back. Write-1-to-clear bits are written alone, and action
+       registers whole or one action field at a time, with no read-back.
+     - host end-to-end tests ``e2e_alarm_latch_field`` (a field write
+       leaves the other latched bits set), ``e2e_reset_and_trace_arm``
+       (both report success) and ``e2e_inj_ctrl_field`` (exactly the
+       frames asked for are injected).
+   * - HP-3
+     - A far end is misrouted. TTI B is accepted and then A again, which
+       sets ``TTI_CHANGE`` bit 0. The read sequence of the interface
+       document begins by clearing ``TTI_CHANGE``, so the command reports
+       A as unchanged, and the only record of the misconnection is lost.
+     - minor
+     - ``TTI_CHANGE`` is read and reported first. Only the bits of the
+       traces being read are then cleared, and the consistent-copy sequence
+       follows.
+     - host end-to-end test ``e2e_tti_change_reported``: a change before
+       the command is reported.
+   * - HP-4
+     - ``write BRIDGE_MAC_LO 0x4F545535`` is answered from the new
+       address, but the read-back goes to the old one and is dropped, as are
+       its resends and the final open, so a write that took effect is
+       reported as a failure. After a bridge reset the address returns to
+       the default, the host gets no answer at all instead of CLOSED, and
+       the recovery of host rule 5 never runs.
+     - minor
+     - The address changes only by one two-word burst, and the session
+       moves to the new address when its DONE arrives. A board that stops
+       answering is tried with a session open at the default address.
+     - host end-to-end tests ``e2e_bridge_address`` (an address change
+       followed by reads) and ``e2e_bridge_reset_after_address``.
+   * - HP-5
+     - The reset-value scenario reads through an open session and with the
+       line in frame, so ``BRIDGE_STATUS`` (session bit),
+       ``BRIDGE_FRAMES``, ``CORE_STATUS`` (0xE1, not 0x12),
+       ``LINE_STATUS``, ``FRAME_COUNT``, ``TX_FRAME_COUNT`` and ``RX_MFAS``
+       never read their reset values. A check against the interface
+       document alone cannot see the bridge and MDIO registers, which only
+       the host protocol lists, nor the counters, which are given by
+       formula.
+     - minor
+     - The register table marks live registers. Storage registers are
+       compared with their reset values and live ones with the state
+       expected after bring-up. The CI check reads every register table of
+       the specification and the counter formulas.
+     - host end-to-end test ``e2e_registers`` (the register scenario) and
+       ``scripts/check_regmap.py`` in CI, each of which must fail on a
+       wrong table entry.

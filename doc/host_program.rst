@@ -1,0 +1,615 @@
+Host program
+============
+
+``otnctl`` is the lab program of the prototype. It reaches every register
+through the Ethernet bridge, following the host rules of the host protocol,
+and carries out the sequences that the specification and the interface
+document prescribe: counter snapshots, lane training, trail trace reads,
+injection and tandem-connection set-up, MDIO access and the trace. It is a
+Python 3 package that uses the standard library alone, so it runs on any
+Linux PC with Python 3.9 or later and nothing installed.
+
+The program is built in layers. A transport moves whole Ethernet frames and
+supplies the clock on which every timeout is measured. The session layer
+implements host rules 1 to 6. The register layer reads and writes registers
+and fields by name from the register table ``host/otnctl/regmap.json``,
+which is the program's only copy of the register map. The procedure layer
+carries out the sequences, and the command prints their results.
+
+Set-up
+------
+
+The program runs from the repository and needs no installation:
+
+::
+
+   host/bin/otnctl --interface eth1 status
+   PYTHONPATH=host python3 -m otnctl --interface eth1 status
+
+``host/bin/otnctl`` finds the package beside itself, also through a
+symbolic link, so a link in a directory on ``PATH`` is enough.
+
+The raw transport opens an ``AF_PACKET`` socket on the named interface for
+the EtherType 0x88B5 and needs the capability ``CAP_NET_RAW``. Either run
+the program as root, or give the capability to a copy of the interpreter
+that only the lab account runs, so that other scripts do not inherit it:
+
+::
+
+   cp "$(readlink -f /usr/bin/python3)" /usr/local/bin/python3-otn
+   setcap cap_net_raw=ep /usr/local/bin/python3-otn
+   python3-otn host/bin/otnctl --interface eth1 status
+
+The interface is cabled to the prototype's PHY, directly or through a
+switch that does not reorder frames, and must be up. It needs no IP
+address. The host's own MAC address is that of the interface. The
+prototype answers at 02:00:4F:54:55:34 after power-on and after every
+bridge reset.
+
+PHY straps
+~~~~~~~~~~
+
+The PHY on the prototype must come up in RGMII-ID mode with its internal
+receive clock delay on and its transmit clock delay off. The FPGA adds no
+delay on receive, so the PHY must place RXC in the middle of each nibble,
+and it sends TXC already shifted by 90 degrees, so a PHY delay on transmit
+would move the edge out of the nibble (Pin and bank plan, "RGMII receive
+budget" and "RGMII transmit budget"). Both delays must be set by the PHY's
+straps. MDIO is reached only through the bridge, and the bridge is reached
+only once the RGMII link works, so a PHY that powers up in another mode
+cannot be corrected with ``otnctl mdio``.
+
+Command line
+------------
+
+::
+
+   otnctl [--interface IF | --sim SOCKET] [--bridge MAC] [--timeout S] [--json]
+          COMMAND [arguments]
+
+================== ==============================================================
+Option             Meaning
+================== ==============================================================
+``--interface IF`` raw transport on interface IF (or ``OTNCTL_INTERFACE``)
+``--sim SOCKET``   simulation transport on the server socket (or ``OTNCTL_SIM``)
+``--bridge MAC``   bridge address, default 02:00:4f:54:55:34 (colons, dashes or
+                   none)
+``--timeout S``    response timeout of one attempt in transport seconds, default
+                   0.005 for the raw transport and 0.0002 for the simulation
+``--json``         print one JSON object instead of text
+================== ==============================================================
+
+Each request is sent up to eight times before the program gives up.
+Numbers are decimal, or hexadecimal with ``0x``.
+
+The program holds a lock for its whole run (see "One host"), opens a
+session before its first register access and ends without any request
+outstanding.
+
+Exit codes
+~~~~~~~~~~
+
+==== =====================================================================
+Code Meaning
+==== =====================================================================
+0    success
+1    a check or procedure result is bad: training failed, a register read
+     back wrong, a counter balance does not hold, the identity is wrong,
+     a hardware wait ran out of time
+2    usage error: bad option or argument, unknown register or field, a
+     field write that the register's class refuses, an unreadable pattern
+     file or an output file that cannot be written
+3    no response: a request was sent eight times without a matching
+     answer, or the answer was malformed
+4    CLOSED: the bridge was reset while a request was outstanding, which
+     therefore executed once or not at all
+5    another instance holds the lock
+6    the transport cannot be opened (permission, interface, socket), or it
+     failed during the run
+==== =====================================================================
+
+An interrupt (Ctrl-C) ends the program with 130, as a shell reports the
+signal, and the request outstanding at that moment executed once or not at
+all.
+
+Output
+~~~~~~
+
+Every command prints plain text on standard output and errors on standard
+error. With ``--json`` it prints exactly one JSON object on standard
+output, also on an error:
+
+============ =============================================================
+Key          Contents
+============ =============================================================
+``command``  the command and its operation, such as ``"trace download"``
+``ok``       true with exit code 0
+``exit``     the exit code
+``result``   the procedure's result, present whenever the command ran
+``error``    ``kind`` (usage, locked, lock, transport, procedure,
+             readback, closed, no-response, check, interrupted) and
+             ``message``
+``session``  bridge address, epoch of the last response and of the open,
+             epoch changes, opens, resends, replays, CLOSED answers and
+             late copies discarded
+============ =============================================================
+
+Register values are numbers. Counters are 48-bit numbers and are named by
+the counter table, for example ``total.corrected_symbols``,
+``lane3.uncorrectable_codewords``, ``accounting.pending_symbols``,
+``bip_accounting.injected_bits`` and ``tcm2.remote_bei``.
+
+Commands
+--------
+
+status
+~~~~~~
+
+::
+
+   otnctl -i eth1 status
+
+Reads the identity (``ID``, "OTU4"), ``LINE_CTRL``, ``LINE_STATUS``,
+``CORE_STATUS``, ``ALARM_LATCH``, ``RESET_CTRL``, ``TX_CTRL``, the bridge's
+epoch and session bit, and the frame counts (``BRIDGE_FRAMES``,
+``BRIDGE_DROPS``, ``FRAME_COUNT``, ``TX_FRAME_COUNT``, ``OOF_COUNT``,
+``LOS_COUNT``, ``RX_OVERFLOW``), with the bits that are set named. The
+registers are read in five bursts. A wrong identity gives exit code 1.
+
+alarms
+~~~~~~
+
+::
+
+   otnctl -i eth1 alarms
+   otnctl -i eth1 alarms --clear
+   otnctl -i eth1 alarms --clear lof_seen
+
+Prints ``ALARM_LATCH``. ``--clear`` clears the bits that the read found
+set, or the named fields, each by a write of its own bit alone, and reads
+the register again. A bit set by an event after the read is never cleared.
+``line_down_seen`` cannot be cleared while the line is down.
+
+counters
+~~~~~~~~
+
+::
+
+   otnctl -i eth1 counters
+   otnctl -i eth1 counters --clear --lanes
+   otnctl -i eth1 counters clear
+
+``counters`` writes ``CORE_CTRL`` bit 0 (with bit 1 for ``--clear``, so
+that the clear falls on the snapshot's boundary), waits until
+``CORE_STATUS`` bit 4 falls and reads the three counter windows
+(0x02000 to 0x0221F, 0x02400 to 0x0243F and 0x02600 to 0x0265F) in one
+burst request each, split at 256 words. It prints the snapshot position
+(``SNAP_RX_ROWS`` and ``SNAP_TX_ROWS``) and every counter of the total,
+the tandem-connection levels and the accounting by name with its 48-bit
+value, and with ``--lanes`` the counters of each lane. The checks below
+follow, and one that fails gives exit code 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Source (Interfaces and registers)
+   * - injected symbols = matched + expected uncorrectable + mismatched +
+       not accounted + pending
+     - "Injection accounting"
+   * - pending symbols at most 65,280
+     - "Injection accounting"
+   * - injected BIP-8 bits = matched + mismatched + not compared + pending
+     - "BIP-8 accounting"
+   * - pending BIP-8 bits at most 256
+     - "BIP-8 accounting"
+   * - every total equals the sum of its 16 lanes
+     - "Analyzer counters"
+
+``counters clear`` writes bit 1 alone, waits for bit 4 and checks that
+every counter word reads 0 except the snapshot position, which a clear
+keeps. A clear alone latches no position, so a test that must place a clear
+in the stream uses ``counters --clear``. In JSON the result also holds
+``words``, the 704 words as read, windows in the order above.
+
+inject
+~~~~~~
+
+::
+
+   otnctl -i eth1 inject --pattern symbols:4 --frames 100
+   otnctl -i eth1 inject --use b --file b=burst.txt --every 8
+   otnctl -i eth1 inject --random --rate 1e-4 --seed 7
+   otnctl -i eth1 inject --off
+   otnctl -i eth1 inject status
+
+Loads masks, writes the settings and then writes ``INJ_CTRL`` whole, which
+arms the sequencer with all of them (a write of the other injector
+registers alone changes nothing). The command then waits until
+``INJ_STATUS`` bit 0 falls, which marks the first frame that the mode
+counts, unless ``--no-wait`` is given. Without a set-up option, and with
+``inject status``, the command prints the injector registers.
+
+========================== ================================================
+Option                     Effect
+========================== ================================================
+``--once``                 mode 1, mask the next frame
+``--every N``              mode 2, the next frame and every Nth after it
+``--frames M``             mode 3, M frames in a row from the next one
+``--off``                  mode 0 with random errors off
+``--use a|b``              mask applied (``INJ_CTRL`` bit 4), default a
+``--file [a=|b=]PATH``     load a mask from a pattern file
+``--pattern [a=|b=]SPEC``  load a generated pattern
+``--random``               random errors on (bit 8), with mode 0 unless a mode
+                           option is given
+``--rate P``               random symbol error rate, written as ``INJ_RATE`` =
+                           P x 2\ :sup:`32` / 255
+``--threshold T``          ``INJ_RATE`` as written
+``--seed S``               ``INJ_SEED``
+========================== ================================================
+
+A pattern goes to the mask named by its prefix, or to the mask of
+``--use``. Patterns and files given for one mask are XORed together on a
+mask of zeros, and the whole mask (4,080 words) is written and read back,
+because the mask is undefined after power-up and is applied to every word
+of a frame. Load a mask before the first injection that uses it. Without a
+mode option and without ``--random``, the command loads the masks and the
+settings and leaves ``INJ_CTRL`` alone.
+
+A pattern file holds one entry a line, and anything after ``#`` is a
+comment.
+
+================================ ====================================================
+Line                             Meaning
+================================ ====================================================
+``mask a`` or ``mask b``         later lines go to that mask
+``WORD BYTE VALUE``              byte BYTE (0 to 15, the decoder lane) of frame word
+                                 WORD (0 to 1,019) is VALUE (8 bits)
+``WORD HEX``                     the whole frame word, 32 hex digits, byte 0 first
+================================ ====================================================
+
+A byte or word given twice keeps its last value. Frame word *w* of row *r*
+is word 255\ *r* + *w*, and byte 0 is the first byte on the line, as in
+the interface document's "Frame position". A whole frame is 1,020 lines of
+the second kind. The generated patterns are:
+
+============================== =====================================================
+Pattern                        Bytes set (V XORed in)
+============================== =====================================================
+``symbols:K[:V]``              symbols 1 to K of every codeword of every row, V 0x01
+``codeword:ROW:LANE:K[:V]``    symbols 1 to K of one codeword, V 0x01
+``burst:WORD:BYTE:LENGTH[:V]`` LENGTH bytes in line order from byte BYTE of WORD,
+                               V 0xFF
+``byte:WORD:BYTE:V``           one byte
+``fas[:V]``                    the six FAS bytes of frame word 0, V 0xFF
+============================== =====================================================
+
+Symbol 0 of each codeword is left alone by ``symbols`` and ``codeword``, so
+that the FAS is hit only on purpose. A ``burst`` longer than 16 bytes
+crosses codewords.
+
+bip
+~~~
+
+::
+
+   otnctl -i eth1 bip --sm 0x01 --pm 0x80 --frames 10 --wait
+   otnctl -i eth1 bip --sm 0 --pm 0 --continuous
+   otnctl -i eth1 bip status
+
+Sets ``TX_BIP_MASK`` and a counted run. With ``--frames N`` the program
+sets ``TX_BIP_CTRL`` bit 0 before it changes a mask, so that no frame
+outside the run carries it, and writes ``TX_BIP_FRAMES`` last, which starts
+the run. ``--wait`` returns once ``TX_BIP_LEFT`` reaches 0. With
+``--continuous`` bit 0 is cleared after the masks, and every frame carries
+them. The run and ``TX_BIP_CTRL`` serve the SM, PM and tandem-connection
+masks together. Without a set-up option, and with ``bip status``, the
+command prints the masks and the run.
+
+tcm
+~~~
+
+::
+
+   otnctl -i eth1 tcm set --generate 1,3 --monitor all --mask 3=0x01 --frames 20
+   otnctl -i eth1 tcm status
+   otnctl -i eth1 tcm status --last
+
+``tcm set`` writes ``RX_TCM_SELECT`` (``--monitor``), ``TX_TCM_SELECT``
+(``--generate``), the level masks in ``TX_TCM_MASK_LOW`` and
+``TX_TCM_MASK_HIGH`` (levels not named keep their masks) and a run as for
+``bip``. Levels are a comma list of 1 to 6, ``all`` or ``none``.
+
+``tcm status``, or ``tcm`` without a set-up option, takes a snapshot and
+prints ``TCM_STATUS`` decoded (BDI and
+STAT of each level), whether each level is monitored and generated, its
+mask, and its four counters with the snapshot position. ``--last`` reads
+the counters of the last snapshot instead.
+
+train
+~~~~~
+
+::
+
+   otnctl -i eth1 train
+   otnctl -i eth1 train --taps keep
+   otnctl -i eth1 train --sweep 24:80:2
+
+Carries out the training procedure of the pin and bank plan ("Training"):
+
+1. ``LINE_CTRL`` bit 2 on (the far end sends PRBS-7), then for every
+   setting the receive line is held (bit 0), ``RX_LANE_DELAY`` written,
+   the hold released with bit 3 on, and the results read once
+   ``LINE_STATUS`` bit 1 is clear and 10 us have passed.
+2. With ``--taps sweep`` (default) every tap of ``--sweep``
+   (default 0:127:4) is tried on all lanes at once, and each lane's tap is
+   set in the middle of its longest run of taps with the checker locked
+   and no bit errors. ``--taps keep`` keeps the taps now in
+   ``RX_LANE_DELAY`` and ``--taps N`` sets N on every lane.
+3. With the taps set and no UI delay, the twelve ``TRAIN_RESULT`` are read
+   in one burst from lane 0, whose read takes the copy that the other
+   lanes return. If bit 19 is set, lane *l* gets the UI delay of the
+   largest skew minus its own.
+4. After the next release every lane must read lag 0 and skew 0 with bits
+   19, 21 and 31 set and no errors.
+5. Bits 2 and 3 are cleared and the program waits for ``CORE_STATUS``
+   bit 0 (in frame), unless ``--no-frame-check`` is given.
+
+The program prints each lane's lock, errors, lag, skew, tap and UI delay
+and the outcome. When no skew is found it names the cause as the pin plan
+judges it: a spread beyond 7 UI (bit 20), lanes not locked, lanes with
+errors, lanes more than 7 UI from lane 0, or lane 0 itself. A failure gives
+exit code 1 and leaves bits 2 and 3 clear. ``--no-pattern`` leaves bit 2
+alone when the far end is another board that sends the pattern itself.
+
+tti
+~~~
+
+::
+
+   otnctl -i eth1 tti
+   otnctl -i eth1 tti --trace pm
+   otnctl -i eth1 tti set --sapi NODE-A --dapi NODE-B --operator "lab 3"
+   otnctl -i eth1 tti set --trace sm --hex 00414243...
+
+``tti`` reads ``TTI_CHANGE`` and reports it before anything else, so a
+change that happened before the command is never cleared unreported. It
+then clears only the bits of the traces being read, reads their 16 words,
+and reads ``TTI_CHANGE`` again. A trace whose bit is set again was replaced
+during the read and is read once more, up to four times. Each trace is
+printed with its ``TTI_STATUS`` bits (stable, accepted, count), the SAPI
+(bytes 1 to 15), DAPI (17 to 31) and operator-specific text (32 to 63),
+with characters outside printable ASCII shown as dots and trailing zeros
+dropped, and all 64 bytes in hex. The change bit of a trace that is not
+read is left set.
+
+``tti set`` writes the transmit TTI into the overhead template, byte *k*
+into the 4 template frames with MFAS mod 64 = *k* (bits 7:0 of word
+16\ *m* + 1 for SM, bits 23:16 of word 16\ *m* + 10 for PM). Bytes 0 and 16
+(SAPI[0] and DAPI[0]) are 0 and the texts are padded with zeros, or
+``--hex`` gives all 64 bytes. With the template on (``TX_CTRL`` bit 2) the
+template is read, changed and written back. With it off, the whole
+template is written with zeros beside the TTI bytes and then turned on,
+because its contents are undefined after power-up.
+
+mdio
+~~~~
+
+::
+
+   otnctl -i eth1 mdio read 1 2
+   otnctl -i eth1 mdio write 1 0 0x1140
+
+A clause 22 access: one write of ``MDIO_COMMAND``, then ``MDIO_STATUS``
+until bit 31 (busy) is clear. PHY and register addresses are 0 to 31, and
+a value is 16 bits.
+
+read and write
+~~~~~~~~~~~~~~
+
+::
+
+   otnctl -i eth1 read CORE_STATUS
+   otnctl -i eth1 read CORE_STATUS.in_frame
+   otnctl -i eth1 read TRAIN_RESULT[4]
+   otnctl -i eth1 read OH_POST 16
+   otnctl -i eth1 read 0x02400 26
+   otnctl -i eth1 write OOF_THRESHOLD 8
+   otnctl -i eth1 write ALARM_LATCH.lof_seen 1
+   otnctl -i eth1 write RESET_CTRL 1
+
+A target is a register name, ``NAME[index]`` for an element of an array,
+either with ``.field``, or an address. ``read NAME COUNT`` reads COUNT
+elements of an array from the index, and ``read ADDRESS COUNT`` reads COUNT
+consecutive words of any kind, counter words included, each printed with
+its name and fields. Note that a read of ``TRAIN_RESULT`` lane 0 takes a
+new copy of the training results.
+
+Writes follow the class of each field in the register table:
+
+================= ===============================================================
+Class             Write
+================= ===============================================================
+plain             read, merged with the other plain fields, written and read
+                  back, and a read-back that differs in a plain bit gives exit
+                  code 1
+w1c               the field's bits alone, all ones, nothing else set
+action            a whole write is not read back, and a field write writes that
+                  field with the other action fields 0 and the plain fields
+                  merged, so the whole register is written to set several
+                  action fields at once
+read-only, live   refused (exit code 2)
+================= ===============================================================
+
+A write of ``RESET_CTRL`` or ``TRACE_CTRL`` therefore succeeds when the
+bridge acknowledges it, although bits of both read back 0. Writes of
+``RX_LANE_DELAY`` are refused unless ``LINE_CTRL`` bit 0 holds the
+receive line, and ``BRIDGE_MAC_HI`` and ``BRIDGE_MAC_LO`` are written only
+by ``bridge-address``.
+
+trace
+~~~~~
+
+::
+
+   otnctl -i eth1 trace arm --on lof,uncorrectable --post 3060
+   otnctl -i eth1 trace wait --timeout 10
+   otnctl -i eth1 trace download capture.txt
+   otnctl -i eth1 trace trigger
+   otnctl -i eth1 trace stop
+   otnctl -i eth1 trace status
+
+``trace arm`` writes ``TRACE_POST`` if ``--post`` is given, then one
+``TRACE_CTRL`` word with the arm bit and the trigger mask (``lof`` bit 1,
+``uncorrectable`` bit 2; ``host`` alone arms with both off, for a capture
+that only ``trace trigger`` ends). ``trace trigger`` and ``trace stop``
+write bit 3 or bit 4 together with the trigger mask read from
+``TRACE_CTRL``, because every write loads the mask. ``trace wait`` polls
+``TRACE_STATUS`` until bit 2 (stopped, the last bank written) is set, and
+fails with exit code 1 on its time-out or when the trace is not armed.
+``trace status`` prints the state, causes, trigger entry, next entry and
+frame starts.
+
+``trace download FILE`` waits up to ``--timeout`` (default 1 s) for bit 2,
+then reads ``TRACE_WRITE``, ``TRACE_TRIGGER`` and ``TRACE_FRAME`` and the
+ring from the oldest entry: ``TRACE_WRITE`` if the ring has wrapped, and
+entry 0 with only the entries written otherwise. It saves the raw ring in
+FILE and the decoded frames in ``FILE.frames`` (or ``--frames PATH``). A
+full ring is 49,152 words, about 12 ms on the board.
+
+The raw file starts with one comment line and then holds one line an
+entry, oldest first, each the entry's 8 words in hex as the register map
+lays them out (words 0 to 3 the data bits 127:0, word 4 the corrected flags
+in bits 15:0, words 5 to 7 zero):
+
+::
+
+   # otnctl trace ring: oldest entry 1100, 6144 entries, trigger entry 4000, cause loss_of_frame
+   f6f6f628 28282201 00000000 00000000 00000000 00000000 00000000 00000000
+
+The frame file starts with three comment lines (the header of the raw file,
+the frame starts of ``TRACE_FRAME`` and the column names) and then holds one
+line an entry, with a comment line ``# frame N`` ahead of each frame start:
+
+================ ==============================================================
+Column           Contents
+================ ==============================================================
+position         0 for the oldest entry
+entry            ring entry, 0 to 6,143
+frame            frames counted from the first frame start in the file, from 0
+row, word        position in that frame, row 0 to 3 and word 0 to 254
+data             the 128 data bits, 32 hex digits, byte 0 first
+corrected        the 16 corrected flags, 4 hex digits, bit *j* for byte *j*
+mark             ``frame-start`` and ``trigger`` where they apply
+================ ==============================================================
+
+Frame, row and word read ``-`` before the first frame start and more than
+one frame after the last one, where the file cannot place the entry.
+
+bridge-address
+~~~~~~~~~~~~~~
+
+::
+
+   otnctl -i eth1 bridge-address 02:00:4f:54:55:35
+   otnctl -i eth1 --bridge 02:00:4f:54:55:35 status
+
+Changes the bridge's MAC address with one write burst of
+``BRIDGE_MAC_HI`` and ``BRIDGE_MAC_LO``. The bridge answers it from the new
+address, and the session moves there when that answer arrives, then reads
+both registers back. Later commands must give ``--bridge``. A group
+address is refused. A board that stops answering at the address in use is
+tried with a session open at the default address, because a bridge reset
+restores it, and such a request is reported as CLOSED (exit code 4).
+
+reset
+~~~~~
+
+::
+
+   otnctl -i eth1 reset core
+   otnctl -i eth1 reset bridge --reopen
+
+``RESET_CTRL`` is written whole and the reset is reported as a success
+when the write is acknowledged. ``reset core`` also waits until bit 0
+reads 0, the 16 clocks of the reset. The bridge resets 65,536 clocks after
+it has answered, which closes the session, restores the default address and
+resets the PHY. With ``--reopen`` the program waits 2 ms and opens a new
+session at the default address, retrying for up to 5 s while the PHY
+comes back, and prints the new epoch.
+
+Host rules
+----------
+
+The session layer follows the host rules of the host protocol:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Behaviour
+     - Host rule
+   * - A session open with a fresh tag (time and process number) before the
+       first access, resent until its DONE arrives.
+     - 1
+   * - One request outstanding, the next sequence number modulo
+       2\ :sup:`16`, the same frame resent after each timeout.
+     - 2
+   * - A response is taken only with the request's opcode and sequence
+       number (and tag for an open). Other responses are discarded as late
+       copies.
+     - 3
+   * - DONE and REPLAY complete a request. An epoch change is recorded and
+       shown under ``session``.
+     - 4
+   * - CLOSED ends the command with exit code 4, "executed once or not at
+       all", and the session opens again before any access.
+     - 5
+   * - After eight attempts the command ends with exit code 3, and the
+       session opens again before any access.
+     - 6
+
+The timeout of one attempt must exceed the service time of the longest
+request, about 61 us for a 256-word burst with both frames, so the raw
+default of 5 ms never resends a request that is still being served.
+
+One host
+--------
+
+The bridge keeps one response cache. Two programs that work on one
+prototype at once can each have a resent request executed twice, so a
+prototype has exactly one host. The program takes an exclusive lock
+(``flock``) on ``otnctl-NAME-MAC.lock`` for its whole run, where NAME is
+the interface name or the resolved socket path with other characters than
+letters, digits, dot, dash and underscore replaced, and MAC the bridge
+address in 12 hex digits. The file is in ``/run/lock``, which every user of
+the PC shares, or in ``$XDG_RUNTIME_DIR`` or ``/tmp`` when that is missing.
+A second instance on the same interface and bridge address ends at once
+with exit code 5 and names the process that holds the lock.
+
+The lock covers one PC. Two hosts on different PCs cannot be excluded this
+way, and neither can two programs that name one board by two addresses
+(before and after ``bridge-address``), so only one PC may be cabled to a
+prototype's port at a time.
+
+Simulation transport
+--------------------
+
+``--sim SOCKET`` connects to the top-level testbench built as a server
+(``build/tb_top/ethernet/tb_top_sim server --socket PATH``), whose RGMII
+PHY model exchanges the program's frames with the real RTL, with the line
+looped back as in every scenario. Timeouts and waits are measured in
+simulated time, which the server reports, because the simulation runs
+thousands of times slower than the board. The simulation advances only
+while the program waits for a frame or pauses, so a wait in a procedure
+runs the simulation for that long. The server serves one client and ends
+when it disconnects, so each ``otnctl`` command runs against a new
+simulation, and a sequence of steps in one simulation is written as a
+Python script that calls the procedure layer (``otnctl.procedures``)
+with one session.
+
+With ``--skew`` the server starts with skewed lanes and no deskew, so
+``train`` must run first. Each setting that ``train`` tries costs a
+restart of the receive line, so in simulation ``--taps keep`` or a short
+``--sweep`` saves most of its time.
