@@ -129,7 +129,7 @@ resets: $(BUILD)/synth/$(TOP).json
 faults:
 	$(PYTHON) scripts/plant_faults.py run
 
-# smoke test of the synthesized netlist, outside CI
+# scenarios on the synthesized netlist, outside CI
 
 $(BUILD)/netlist/$(TOP).v: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(BUILD)/netlist
@@ -174,7 +174,7 @@ coverage:
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed report"; \
 	if [ -n "$$failed" ]; then echo "coverage: failed in$$failed"; exit 1; fi
 
-# every CI stage, the long runs, the netlist smoke test, coverage and four seeds,
+# every CI stage, the long runs, the netlist scenarios, coverage and four seeds,
 # from a clean checkout; the record is build/release/summary.md
 release:
 	scripts/release.sh

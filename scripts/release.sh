@@ -1,6 +1,6 @@
 #!/bin/bash
 # release run from a clean checkout: every CI stage, the long runs, the netlist
-# smoke test, coverage and four place-and-route seeds; the record goes to
+# scenarios, coverage and four place-and-route seeds; the record goes to
 # build/release/summary.md
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -28,8 +28,12 @@ stage synth make --no-print-directory synth
 ( stage pnr-seeds make --no-print-directory pnr-seeds ) &
 seeds=$!
 
-# stages with build folders of their own run beside the CI stages
-( for name in netlist coverage unit-stat; do
+# stages with build folders of their own run beside the CI stages, the
+# netlist scenarios in a chain of their own, since their build alone takes
+# about 13 minutes
+( stage netlist make --no-print-directory netlist ) &
+netlist=$!
+( for name in coverage unit-stat; do
       stage "$name" make --no-print-directory "$name"
   done ) &
 side=$!
@@ -40,6 +44,7 @@ for name in $(make --no-print-directory -s ci-stages); do
 done
 stage long make --no-print-directory long
 
+wait $netlist
 wait $side
 wait $seeds
 python3 scripts/release_summary.py "$out"

@@ -25,8 +25,8 @@ endif
 TOP_TB := $(ROOT)/tb/top
 MODEL := $(ROOT)/model/otn_model.cpp
 HARNESS := $(addprefix $(TOP_TB)/,harness.cpp procedures.cpp line.cpp tx_check.cpp rx_check.cpp ethernet.cpp phy.cpp \
-    log.cpp dpi.cpp scenarios.cpp) smoke.cpp
-HEADERS := $(TOP_TB)/harness.h $(TOP_TB)/scenarios.h $(ROOT)/model/otn_model.h
+    log.cpp dpi.cpp scenarios.cpp) netlist.cpp smoke.cpp scenarios_netlist.cpp
+HEADERS := $(TOP_TB)/harness.h $(TOP_TB)/scenarios.h $(ROOT)/model/otn_model.h netlist.h
 
 OPT ?= -O2
 VERILATOR_FLAGS := --cc --exe --build -j 3 -Wno-fatal -Wno-lint -Wno-style -DOTN_TB_HARNESS \
@@ -38,18 +38,22 @@ RTL_SIM := $(BUILD)/rtl/tb_top_sim
 
 .PHONY: test bad build clean
 
-# the scenario on the RTL, where the tap scoreboard checks its expected
-# values, then on the netlist
+# every scenario on the RTL, where the tap scoreboard checks the model of the
+# windows, then on the netlist, each a process of its own
+SCENARIOS := netlist_smoke netlist_cable_pull netlist_injection netlist_core_reset
+JOBS ?= 4
+RUN := $(PYTHON) $(TOP_TB)/run_tests.py --jobs $(JOBS)
+
 test: build
-	$(PYTHON) $(TOP_TB)/run_tests.py --top $(RTL_SIM) --ethernet $(RTL_SIM) --on-ethernet netlist_smoke
-	$(PYTHON) $(TOP_TB)/run_tests.py --top $(NETLIST_SIM) --timeout 3600 --ethernet $(NETLIST_SIM) \
-	    --on-ethernet netlist_smoke
+	$(RUN) --top $(RTL_SIM) --log-dir $(BUILD)/logs/rtl --ethernet $(RTL_SIM) $(addprefix --on-ethernet ,$(SCENARIOS))
+	$(RUN) --top $(NETLIST_SIM) --timeout 3600 --log-dir $(BUILD)/logs/netlist --ethernet $(NETLIST_SIM) \
+	    $(addprefix --on-ethernet ,$(SCENARIOS))
 
 bad: build
-	$(PYTHON) $(TOP_TB)/run_tests.py --top $(RTL_SIM) --expect-fail --bad-expectation \
-	    --ethernet $(RTL_SIM) --on-ethernet netlist_smoke
-	$(PYTHON) $(TOP_TB)/run_tests.py --top $(NETLIST_SIM) --timeout 3600 --expect-fail --bad-expectation \
-	    --ethernet $(NETLIST_SIM) --on-ethernet netlist_smoke
+	$(RUN) --top $(RTL_SIM) --expect-fail --bad-expectation --log-dir $(BUILD)/logs/rtl-bad \
+	    --ethernet $(RTL_SIM) $(addprefix --on-ethernet ,$(SCENARIOS))
+	$(RUN) --top $(NETLIST_SIM) --timeout 3600 --expect-fail --bad-expectation --log-dir $(BUILD)/logs/netlist-bad \
+	    --ethernet $(NETLIST_SIM) $(addprefix --on-ethernet ,$(SCENARIOS))
 
 build: $(RTL_SIM) $(NETLIST_SIM)
 
@@ -69,4 +73,4 @@ $(RTL_SIM): $(TOP_TB)/tb_top.v $(HARNESS) $(HEADERS) $(CORE_RTL) $(SHELL_RTL) $(
 	    || { tail -40 $(dir $@)build.log; exit 1; }
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/rtl
+	rm -rf $(BUILD)/sim $(BUILD)/rtl $(BUILD)/logs

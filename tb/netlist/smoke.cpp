@@ -1,4 +1,4 @@
-#include "scenarios.h"
+#include "netlist.h"
 
 #include <cstdio>
 #include <map>
@@ -6,20 +6,6 @@
 using namespace tb;
 
 namespace {
-
-constexpr std::uint32_t lane_delay_address = 0x020;
-constexpr std::uint32_t frame_count_address = 0x01005;
-constexpr std::uint32_t rx_mfas_address = 0x01006;
-constexpr std::uint32_t overhead_address = 0x01100;
-
-constexpr std::uint32_t status_in_frame = 0x1;
-constexpr std::uint32_t status_oof = 0x2;
-constexpr std::uint32_t status_line_down = 0x8;
-
-const char* counter_names[16] = {"corrected symbols", "corrected ones", "corrected zeros", "uncorrectable",
-                                 "0 corrected", "1 corrected", "2 corrected", "3 corrected",
-                                 "4 corrected", "5 corrected", "6 corrected", "7 corrected",
-                                 "8 corrected", "SM BIP-8 errors", "PM BIP-8 errors", "frames"};
 
 // the receiver can align only on frames whose FAS reaches it intact, so the
 // FAS of every frame outside the window is inverted on the line. with an OOF
@@ -34,75 +20,6 @@ struct Window {
     std::uint64_t first_spoiled = 0;
     std::map<std::uint64_t, otn::RxFrame> decoded;
 };
-
-void spoil_fas(Harness& h, std::uint64_t frame_serial)
-{
-    for (int lane = 0; lane < 6; ++lane)
-        place_symbol(h, frame_serial, 0, lane, 0, 0xff);
-}
-
-// a frame as the far end sent it, line errors included, through the model receiver
-bool decode_sent(Harness& h, std::uint64_t number, otn::RxFrame& frame)
-{
-    const SentFrame* sent = h.tx.sent(number);
-    if (!sent || !sent->intact)
-        return false;
-    otn::Frame bytes{};
-    for (int i = 0; i < otn::frame_bytes; ++i) {
-        unsigned value = 0;
-        for (int b = 0; b < 8; ++b) {
-            int bit;
-            if (!h.line.sent_bit(sent->serial_start + 8ull * static_cast<std::uint64_t>(i) + b, bit))
-                return false;
-            value = value << 1 | static_cast<unsigned>(bit);
-        }
-        bytes[i] = static_cast<otn::u8>(value);
-    }
-    frame = otn::rx_decode(bytes);
-    return true;
-}
-
-std::uint32_t wait_status(Harness& h, std::uint32_t mask, std::uint32_t value, double frames, const char* what)
-{
-    Time end = h.now() + static_cast<Time>(frames * frame_fs);
-    for (;;) {
-        std::uint32_t status = h.registers().read(core_status_address);
-        if ((status & mask) == value)
-            return status;
-        if (h.now() >= end) {
-            h.log.error("CORE_STATUS is %02x after %.1f frames of waiting for %s", status, frames, what);
-            return status;
-        }
-        h.run_for(2 * fs_per_us);
-    }
-}
-
-// deskew as a host does it, with the line state read from CORE_STATUS
-void deskew(Harness& h, int wrong)
-{
-    h.hold_rx_reset(true);
-    for (int lane = 0; lane < lanes; ++lane)
-        h.registers().write(lane_delay_address + lane,
-                            static_cast<std::uint32_t>(h.planned_delay[lane] | h.planned_tap[lane] << 8));
-    for (int lane = 0; lane < lanes; ++lane) {
-        std::uint32_t want = static_cast<std::uint32_t>(h.planned_delay[lane] | h.planned_tap[lane] << 8);
-        if (lane == 0)
-            want ^= static_cast<std::uint32_t>(wrong);
-        std::uint32_t value = h.registers().read(lane_delay_address + lane);
-        if (value != want)
-            h.log.error("RX_LANE_DELAY %d reads %08x after a write of %08x", lane, value, want);
-    }
-    h.run_for(2 * fs_per_us);
-    h.hold_rx_reset(false);
-
-    wait_status(h, status_line_down, 0, 11, "the receive line to come up");
-    for (int lane = 0; lane < lanes; ++lane) {
-        int want = h.planned_tap[lane] + (lane == 1 ? wrong : 0);
-        if (h.reported_tap[lane] != want)
-            h.log.error("DELAYF of lane %d is at tap %d, RX_LANE_DELAY asks for %d", lane, h.reported_tap[lane], want);
-    }
-    h.guard_hits_at_deskew = h.line.metastable();
-}
 
 std::uint64_t model_counter(const CounterSet& set, int lane, int counter)
 {
