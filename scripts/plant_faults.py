@@ -5,12 +5,19 @@
                                                add one row for a line of FILE, or for a
                                                line added to FILE since the git revision REV
   plant_faults.py run [ID ...]                 plant every live row (or those given)
+  plant_faults.py equiv ID [ID ...]            check a Verilog row against the unplanted
+                                               module with yosys
 
 A row whose fault was proved equivalent stays in the table with status
-"equivalent" and is not planted.
+"equivalent", and a row that its check misses stays with status "missed".
+Neither is planted unless named. FAULT_JOBS sets how many faults run side by
+side (3).
 """
+import collections
 import concurrent.futures
 import difflib
+import glob
+import json
 import os
 import random
 import re
@@ -110,6 +117,83 @@ RTL_OPERATORS = ["invert_condition", "swap_and_or", "swap_plus_minus", "constant
 LPF_OPERATORS = ["lpf_site", "lpf_frequency", "lpf_io_type"]
 
 
+# Declarations, constant definitions and instance parameters, where
+# constant_plus_one widens a vector, renumbers a state or grows a memory and too
+# often leaves the logic as it was. The expression that initializes a net is
+# logic.
+VERILOG_DECLARATION = re.compile(r"^\s*(reg|wire|logic|input|output|inout|integer|genvar|localparam|parameter|"
+                                 r"function|task)\b")
+NET_DECLARATION = re.compile(r"^\s*(reg|wire|logic)\b")
+INSTANCE_PARAMETERS = re.compile(r"^\s*\w+\s*#\s*\(")
+BARE_CONSTANT = re.compile(r"(?<![\w'.])(\d+)(?![\w'.])")
+
+
+def verilog_code(lines):
+    # each line without its comments
+    code = []
+    in_comment = False
+    for line in lines:
+        text = ""
+        while line:
+            if in_comment:
+                if "*/" not in line:
+                    break
+                line = line.split("*/", 1)[1]
+                in_comment = False
+            elif "/*" in line.split("//", 1)[0]:
+                head, line = line.split("/*", 1)
+                text += head + " "
+                in_comment = True
+            else:
+                text += line.split("//", 1)[0]
+                break
+        code.append(text)
+    return code
+
+
+def verilog_declarations(lines):
+    # indices of the lines where constant_plus_one would change a declaration
+    inside = set()
+    kind = None
+    depth = 0
+    initialized = False
+    for index, text in enumerate(verilog_code(lines)):
+        if kind is None:
+            if re.match(r"^\s*module\b", text):
+                kind = "header"
+            elif INSTANCE_PARAMETERS.match(text):
+                kind = "instance"
+            elif NET_DECLARATION.match(text):
+                kind = "net"
+            elif VERILOG_DECLARATION.match(text):
+                kind = "declaration"
+            else:
+                continue
+            depth, initialized = 0, False
+        constant = BARE_CONSTANT.search(text)
+        ended = False
+        for position, char in enumerate(text):
+            if char in "([{":
+                depth += 1
+            elif char in ")]}":
+                depth -= 1
+                if kind == "instance" and depth == 0:
+                    ended = True
+                    break
+            elif (char == "=" and depth == 0 and kind == "net" and not initialized
+                  and text[position - 1:position] not in ("=", "<", ">", "!")
+                  and text[position + 1:position + 2] != "="):
+                initialized = constant is None or constant.start() > position
+            elif char == ";" and depth == 0:
+                ended = True
+                break
+        if constant and not initialized:
+            inside.add(index)
+        if ended:
+            kind = None
+    return inside
+
+
 def read_table():
     if not os.path.isfile(TABLE):
         return []
@@ -166,11 +250,15 @@ def draw(path, check, seed, since=None):
     if not order:
         sys.exit("plant_faults: %s has no line added since %s" % (path, since))
     generator.shuffle(order)
+    declarations = verilog_declarations(lines) if path.endswith(".v") else set()
+    # a row names its line by the text, so a line found twice cannot be a row
+    counts = collections.Counter(l.strip() for l in lines)
     for index in order:
         text = lines[index].strip()
-        if not text or text.startswith(("//", "#")) or (path, text) in taken:
+        if not text or text.startswith(("//", "#")) or (path, text) in taken or counts[text] > 1:
             continue
-        names = [n for n in operators if OPERATORS[n](lines[index]) is not None]
+        names = [n for n in operators if OPERATORS[n](lines[index]) is not None
+                 and not (n == "constant_plus_one" and index in declarations)]
         if not names:
             continue
         name = generator.choice(names)
@@ -183,17 +271,21 @@ def draw(path, check, seed, since=None):
     sys.exit("plant_faults: no line of %s takes an operator" % path)
 
 
-def plant(row, root):
-    copy = os.path.join("build", "faults", row["id"])
+def plant(row, root, whole=True):
+    copy = os.path.join("build", "faults", row["id"] if whole else row["id"] + ".equiv")
     shutil.rmtree(copy, ignore_errors=True)
-    ignore = shutil.ignore_patterns("build", ".git")
-    shutil.copytree(root, copy, ignore=ignore, symlinks=True)
-    os.makedirs(os.path.join(copy, "build"), exist_ok=True)
-    # the synthesis result is content-hashed, so the copy reuses it unless
-    # the planted fault changed one of its inputs
-    for stage in ("synth", "stamps"):
-        if os.path.isdir(os.path.join("build", stage)):
-            shutil.copytree(os.path.join("build", stage), os.path.join(copy, "build", stage))
+    if whole:
+        ignore = shutil.ignore_patterns("build", ".git")
+        shutil.copytree(root, copy, ignore=ignore, symlinks=True)
+        os.makedirs(os.path.join(copy, "build"), exist_ok=True)
+        # the synthesis result is content-hashed, so the copy reuses it unless
+        # the planted fault changed one of its inputs
+        for stage in ("synth", "stamps"):
+            if os.path.isdir(os.path.join("build", stage)):
+                shutil.copytree(os.path.join("build", stage), os.path.join(copy, "build", stage))
+    elif os.path.isfile(os.path.join(root, row["file"])):
+        os.makedirs(os.path.dirname(os.path.join(copy, row["file"])), exist_ok=True)
+        shutil.copy(os.path.join(root, row["file"]), os.path.join(copy, row["file"]))
     target = os.path.join(copy, row["file"])
     if not os.path.isfile(target):
         return copy, "the file %s no longer exists" % row["file"]
@@ -213,12 +305,14 @@ def run(selected):
     rows = read_table()
     if not rows:
         sys.exit("plant_faults: %s has no rows" % TABLE)
+    planted = ("live",)
     if selected:
         rows = [r for r in rows if r["id"] in selected]
+        planted = ("live", "missed")
     for row in rows:
-        if row["status"] != "live":
+        if row["status"] not in planted:
             print("%s: listed as %s, not planted" % (row["id"], row["status"]))
-    rows = [r for r in rows if r["status"] == "live"]
+    rows = [r for r in rows if r["status"] in planted]
     if len(rows) < 3 and not selected:
         sys.exit("plant_faults: fewer than three live faults in %s" % TABLE)
 
@@ -244,7 +338,7 @@ def run(selected):
         return "%s caught by %s (%s in %s)" % (row["id"], row["check"], row["operator"], row["file"]), True
 
     caught = missed = 0
-    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=int(os.environ.get("FAULT_JOBS", "3"))) as pool:
         for message, ok in pool.map(check, rows):
             print(message)
             if ok:
@@ -255,9 +349,135 @@ def run(selected):
     return 0 if missed == 0 else 1
 
 
+EQUIV_READ = """read_verilog -lib +/ecp5/cells_bb.v
+{libraries}
+read_verilog {gold}
+rename {module} gold
+read_verilog {gate}
+rename {module} gate
+hierarchy -check
+proc
+memory -nomap
+memory_map
+opt_clean
+write_json {json}
+"""
+
+# Each flop starts from its reset value, so that opt ties a bit that every
+# assignment leaves at its reset value, and its asynchronous reset is taken as
+# a synchronous one with the same value, which keeps the flop under its own
+# name. The submodules stay black boxes that equiv_make shares between the two
+# sides, with free outputs in the induction. One step of induction over the
+# flops matched by name, bit by bit after splitnets, shows that an edge of any
+# clock keeps every matched flop equal.
+EQUIV_PROVE = """read_json {json}
+opt -fine -keepdc
+splitnets
+opt_clean
+equiv_make gold gate equiv
+hierarchy -top equiv
+equiv_simple -seq 1
+equiv_induct -seq 1 -ignore-unknown-cells
+equiv_status -assert
+"""
+
+
+def reset_values(module):
+    # the reset value of each named flop bit, the base of the induction
+    names = {}
+    for name, net in module["netnames"].items():
+        if not net["hide_name"]:
+            for position, bit in enumerate(net["bits"]):
+                names.setdefault(bit, (name, position))
+    values = {}
+    for cell in module["cells"].values():
+        if cell["type"] in ("$adff", "$adffe"):
+            for bit, value in zip(cell["connections"]["Q"], reversed(cell["parameters"]["ARST_VALUE"])):
+                if bit in names:
+                    values[names[bit]] = value
+    return values
+
+
+def reset_as_init(design):
+    gold, gate = (reset_values(design["modules"][n]) for n in ("gold", "gate"))
+    differing = sorted("%s[%d]" % key for key in set(gold) & set(gate) if gold[key] != gate[key])
+    for name in ("gold", "gate"):
+        module = design["modules"][name]
+        for cell in module["cells"].values():
+            if cell["type"] not in ("$adff", "$adffe"):
+                continue
+            value = cell["parameters"]["ARST_VALUE"]
+            bits = cell["connections"]["Q"]
+            if len(value) != len(bits) or set(value) - set("01"):
+                sys.exit("plant_faults: reset value %r of %d bits" % (value, len(bits)))
+            module["netnames"]["$reset_init$%d" % len(module["netnames"])] = {
+                "hide_name": 1, "bits": bits, "attributes": {"init": value}}
+            cell["type"] = cell["type"].replace("$adff", "$sdff")
+            for suffix in ("_VALUE", "_POLARITY"):
+                cell["parameters"]["SRST" + suffix] = cell["parameters"].pop("ARST" + suffix)
+            cell["connections"]["SRST"] = cell["connections"].pop("ARST")
+            cell["port_directions"]["SRST"] = cell["port_directions"].pop("ARST")
+    return differing
+
+
+def equivalence(row):
+    if not row["file"].endswith(".v"):
+        return "%s: not a Verilog row" % row["id"], False
+    copy, problem = plant(row, ".", whole=False)
+    if problem:
+        return "%s: cannot plant (%s)" % (row["id"], problem), False
+    module = re.search(r"(?m)^module\s+(\w+)", open(row["file"]).read()).group(1)
+    libraries = sorted(f for f in glob.glob("rtl/core/*.v") + glob.glob("rtl/shell/*.v")
+                       + glob.glob("rtl/cells/fpga/*.v") if f != row["file"])
+    paths = {"gold": row["file"], "gate": os.path.join(copy, row["file"]),
+             "json": os.path.join(copy, "merged.json"), "module": module,
+             "libraries": "\n".join("read_verilog -lib " + f for f in libraries)}
+    log = os.path.join("build", "faults", row["id"] + ".equiv.log")
+    environment = dict(os.environ, TMPDIR=os.environ.get("TMPDIR", "/tmp"))
+    with open(log, "w") as handle:
+        script = os.path.join(copy, "read.ys")
+        open(script, "w").write(EQUIV_READ.format(**paths))
+        if subprocess.call(["yosys", "-q", "-s", script], stdout=handle, stderr=subprocess.STDOUT,
+                           env=environment):
+            return "%s: yosys could not read the two modules, see %s" % (row["id"], log), False
+        design = json.load(open(paths["json"]))
+        differing = reset_as_init(design)
+        if differing:
+            return "%s NOT EQUIVALENT: reset value of %s differs" % (row["id"], ", ".join(differing)), False
+        json.dump(design, open(paths["json"], "w"))
+        script = os.path.join(copy, "prove.ys")
+        open(script, "w").write(EQUIV_PROVE.format(**paths))
+        status = subprocess.call(["yosys", "-s", script], stdout=handle, stderr=subprocess.STDOUT, env=environment)
+    summary = re.findall(r"Of those cells (\d+) are proven and (\d+) are unproven", open(log).read())
+    if not summary:
+        return "%s: no equivalence status in %s" % (row["id"], log), False
+    proven, unproven = summary[-1]
+    if status != 0 or unproven != "0":
+        return ("%s NOT SHOWN EQUIVALENT: %s of %d matched signals unproven, see %s"
+                % (row["id"], unproven, int(proven) + int(unproven), log)), False
+    return "%s equivalent: %s matched signals proven equal" % (row["id"], proven), True
+
+
+def equiv(selected):
+    rows = [r for r in read_table() if r["id"] in selected]
+    if len(rows) != len(set(selected)):
+        sys.exit("plant_faults: no row " + " ".join(sorted(set(selected) - {r["id"] for r in rows})))
+    shown = 0
+    for row in rows:
+        message, ok = equivalence(row)
+        print(message)
+        shown += ok
+    print("equivalence: %d of %d rows shown equivalent" % (shown, len(rows)))
+    return 0 if shown == len(rows) else 1
+
+
 def main():
-    if len(sys.argv) < 2 or sys.argv[1] not in ("draw", "run"):
+    if len(sys.argv) < 2 or sys.argv[1] not in ("draw", "run", "equiv"):
         sys.exit(__doc__)
+    if sys.argv[1] == "equiv":
+        if len(sys.argv) < 3:
+            sys.exit(__doc__)
+        return equiv(sys.argv[2:])
     if sys.argv[1] == "draw":
         args = sys.argv[2:]
         seed = 1
