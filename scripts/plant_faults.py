@@ -17,6 +17,7 @@ import collections
 import concurrent.futures
 import difflib
 import glob
+import io
 import json
 import os
 import random
@@ -24,6 +25,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tokenize
 
 TABLE = "tests/faults.tsv"
 COLUMNS = ["id", "file", "operator", "check", "status", "line"]
@@ -38,18 +40,35 @@ CHECKS = {
     "tb-training": ["make", "--no-print-directory", "-C", "tb/top", "training"],
     "tb-tcm": ["make", "--no-print-directory", "-C", "tb/top", "tcm"],
     "bridge-tb": ["make", "--no-print-directory", "bridge-tb"],
+    # an import that fails is a copy that does not build, not a catch
+    "host-test": ["sh", "-c", "python3 -c 'import otnctl.session, otnctl.registers' && "
+                  "python3 -m unittest discover -s host/tests -t host -v"],
 }
+
+# the raw transport test needs a network namespace and is no check of these layers
+CHECK_ENVIRONMENT = {
+    "host-test": {"PYTHONPATH": "host", "OTN_RAW_TEST": "skip"},
+}
+CHECK_TIMEOUT = {"host-test": 600}
+
+def unit_test_failed(text):
+    # the host tests report a module that cannot be imported as a failure of each test
+    if "cannot be imported" in text or "unittest.loader._FailedTest" in text:
+        return False
+    return re.search(r"(?m)^(FAIL|ERROR): test\w* \(tests\.", text) is not None
+
 
 # a planted fault counts as caught only when a test itself reports the failure
 CAUGHT = {
-    "decoder-tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
-    "tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
-    "model-test": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
-    "tti-tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
-    "tb-training": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
-    "tb-tcm": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
-    "bridge-tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$"),
-    "pins": re.compile(r"(?m)^check_pins: .*(FAIL|mismatch|error)", re.I),
+    "decoder-tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$").search,
+    "tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$").search,
+    "model-test": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$").search,
+    "tti-tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$").search,
+    "tb-training": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$").search,
+    "tb-tcm": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$").search,
+    "bridge-tb": re.compile(r"(?m)^\d+ passed, [1-9]\d* failed$").search,
+    "pins": re.compile(r"(?m)^check_pins: .*(FAIL|mismatch|error)", re.I).search,
+    "host-test": unit_test_failed,
 }
 
 
@@ -115,6 +134,93 @@ OPERATORS = {
 }
 RTL_OPERATORS = ["invert_condition", "swap_and_or", "swap_plus_minus", "constant_plus_one"]
 LPF_OPERATORS = ["lpf_site", "lpf_frequency", "lpf_io_type"]
+
+
+# The Python operators see a line as code, with its strings, docstrings and
+# comments blanked, and change the line at the same place.
+def python_code(lines):
+    blanked = [list(line) for line in lines]
+    fstring_start = getattr(tokenize, "FSTRING_START", None)
+    fstring_end = getattr(tokenize, "FSTRING_END", None)
+    fstrings = 0
+    for token in tokenize.generate_tokens(io.StringIO("\n".join(lines) + "\n").readline):
+        if token.type == fstring_start:
+            fstrings += 1
+        hidden = fstrings > 0 or token.type in (tokenize.STRING, tokenize.COMMENT)
+        if token.type == fstring_end:
+            fstrings -= 1
+        if not hidden:
+            continue
+        (row, column), (end_row, end_column) = token.start, token.end
+        for number in range(row, min(end_row, len(lines)) + 1):
+            first = column if number == row else 0
+            last = end_column if number == end_row else len(lines[number - 1])
+            for position in range(first, last):
+                blanked[number - 1][position] = "\x01"
+    return ["".join(characters) for characters in blanked]
+
+
+def python_definitions(lines):
+    # lines of imports, def and class headers, decorators, module-level
+    # assignments and upper-case constants, where constant_plus_one is not drawn
+    inside = set()
+    statement = []
+    depth = 0
+    target = None
+    for token in tokenize.generate_tokens(io.StringIO("\n".join(lines) + "\n").readline):
+        if token.type in (tokenize.NL, tokenize.COMMENT, tokenize.INDENT, tokenize.DEDENT):
+            continue
+        if token.type not in (tokenize.NEWLINE, tokenize.ENDMARKER):
+            if token.type == tokenize.OP and token.string in "([{":
+                depth += 1
+            elif token.type == tokenize.OP and token.string in ")]}":
+                depth -= 1
+            elif token.type == tokenize.OP and token.string == "=" and depth == 0 and target is None:
+                target = "".join(t.string for t in statement)
+            statement.append(token)
+            continue
+        if statement:
+            first = statement[0]
+            keyword = first.string in ("import", "from", "def", "class", "async", "@", "global", "nonlocal")
+            module_level = target is not None and first.start[1] == 0
+            constant = target is not None and re.fullmatch(r"[A-Z][A-Z0-9_]*(:.*)?", target) is not None
+            if keyword or module_level or constant:
+                inside.update(range(first.start[0] - 1, statement[-1].end[0]))
+        statement = []
+        depth = 0
+        target = None
+    return inside
+
+
+def python_operator(name, line, code):
+    if name == "invert_condition":
+        match = re.match(r"^(\s*)(if|elif|while)\s+(.*?)\s*:[\s\x01]*$", code)
+        if not match:
+            return None
+        start, end = match.span(3)
+        return line[:start] + "not (" + line[start:end] + ")" + line[end:]
+    pairs = {"swap_and_or": ((" and ", " or "), (" or ", " and "), (" & ", " | "), (" | ", " & ")),
+             "swap_plus_minus": ((" + ", " - "), (" - ", " + "))}
+    if name in pairs:
+        for old, new in pairs[name]:
+            if old in code:
+                start = code.index(old)
+                return line[:start] + new + line[start + len(old):]
+        return None
+    if name == "constant_plus_one":
+        match = BARE_CONSTANT.search(code)
+        if not match:
+            return None
+        return line[:match.start(1)] + str(int(match.group(1)) + 1) + line[match.end(1):]
+    return None
+
+
+def mutate(path, lines, index, name, code=None):
+    # the line with the operator applied, or None where it does not apply
+    if path.endswith(".py"):
+        code = code if code is not None else python_code(lines)
+        return python_operator(name, lines[index], code[index])
+    return OPERATORS[name](lines[index])
 
 
 # Declarations, constant definitions and instance parameters, where
@@ -250,14 +356,20 @@ def draw(path, check, seed, since=None):
     if not order:
         sys.exit("plant_faults: %s has no line added since %s" % (path, since))
     generator.shuffle(order)
-    declarations = verilog_declarations(lines) if path.endswith(".v") else set()
+    declarations = set()
+    code = None
+    if path.endswith(".v"):
+        declarations = verilog_declarations(lines)
+    elif path.endswith(".py"):
+        declarations = python_definitions(lines)
+        code = python_code(lines)
     # a row names its line by the text, so a line found twice cannot be a row
     counts = collections.Counter(l.strip() for l in lines)
     for index in order:
         text = lines[index].strip()
         if not text or text.startswith(("//", "#")) or (path, text) in taken or counts[text] > 1:
             continue
-        names = [n for n in operators if OPERATORS[n](lines[index]) is not None
+        names = [n for n in operators if mutate(path, lines, index, n, code) is not None
                  and not (n == "constant_plus_one" and index in declarations)]
         if not names:
             continue
@@ -293,7 +405,7 @@ def plant(row, root, whole=True):
     index = find_line(lines, row["line"])
     if index is None:
         return copy, "the line is gone from %s" % row["file"]
-    changed = OPERATORS[row["operator"]](lines[index])
+    changed = mutate(row["file"], lines, index, row["operator"])
     if changed is None or changed == lines[index]:
         return copy, "operator %s no longer applies" % row["operator"]
     lines[index] = changed
@@ -322,13 +434,18 @@ def run(selected):
         if problem:
             return "%s: cannot plant (%s)" % (row["id"], problem), False
         log = os.path.join("build", "faults", row["id"] + ".log")
+        limit = CHECK_TIMEOUT.get(row["check"], 3600)
         with open(log, "w") as handle:
             # a testbench stops starting scenarios after its first failure
-            status = subprocess.call(CHECKS[row["check"]], cwd=copy, stdout=handle,
-                                     stderr=subprocess.STDOUT, timeout=3600,
-                                     env=dict(os.environ, TB_FAIL_FAST="1"))
+            try:
+                status = subprocess.call(CHECKS[row["check"]], cwd=copy, stdout=handle,
+                                         stderr=subprocess.STDOUT, timeout=limit,
+                                         env=dict(os.environ, TB_FAIL_FAST="1",
+                                                  **CHECK_ENVIRONMENT.get(row["check"], {})))
+            except subprocess.TimeoutExpired:
+                return "%s: the check ran over %d s, see %s" % (row["id"], limit, log), False
         text = open(log).read()
-        if status != 0 and not CAUGHT[row["check"]].search(text):
+        if status != 0 and not CAUGHT[row["check"]](text):
             return ("%s: the check broke without a test failing (does the copy build?), see %s"
                     % (row["id"], log)), False
         if status == 0:

@@ -24,6 +24,12 @@ Rows are otherwise only added, and their numbers are never reused.
 | `constant_plus_one` | the first bare decimal number is raised by one |
 | `lpf_site`, `lpf_frequency`, `lpf_io_type` | a pin site, a clock frequency or an I/O standard in the LPF |
 
+In the host program's Python files the same four operators are used.
+`invert_condition` turns the condition of an `if`, `elif` or `while` line
+that ends in its colon into `not (...)`, and `swap_and_or` swaps the first
+` and `, ` or `, ` & ` or ` | `. The operators see a line with its strings,
+docstrings and comments blanked, so they never change text.
+
 `plant_faults.py draw FILE CHECK --seed N` shuffles the lines of the file
 with the seed and takes the first line that an operator applies to, with the
 operator chosen by the same generator. `constant_plus_one` is not drawn on a
@@ -35,7 +41,10 @@ and a bit more of any of these is rarely seen by the logic. All seven
 equivalent rows below are of that kind. The initializing expression of a net
 declaration (`wire x = ...`) is logic and can be drawn. A line that occurs
 twice in its file is never drawn, because a row names its line by its text
-and the plant would take the first copy.
+and the plant would take the first copy. In Python, `constant_plus_one` is
+not drawn on imports, `def` and `class` headers (with their default
+arguments), decorators, module-level assignments or assignments to an
+upper-case name.
 
 ## Equivalence check
 
@@ -106,3 +115,31 @@ top-level set catches it (`make -C tb/top fpga` in the planted copy,
 `mac_clock_reset` fails with "BRIDGE_FRAMES 4294967293 after the mac_clk
 reset (4294967269 before), the count since the reset expected"), but that is
 not the row's check.
+
+## Rows in the host program
+
+The `host-test` check imports `otnctl.session` and `otnctl.registers` and
+then runs the host unit tests (`PYTHONPATH=host python3 -m unittest discover
+-s host/tests -t host -v`, with `OTN_RAW_TEST=skip`, because the raw
+transport test needs a network namespace and checks neither layer). A fault
+is caught when a test reports a failure or an error. An import that fails,
+either in the first step or as the unit tests' "cannot be imported"
+failure, makes the copy one that does not build. This was seen on a scratch
+row that left `session.py` with a syntax error (reported as not building)
+beside a row that a test caught. The rows were drawn with
+`python3 scripts/plant_faults.py draw FILE host-test --seed N` and run with
+`python3 scripts/plant_faults.py run F27 F28 F29 F30 F31` (1.5 s) at the
+commit that adds them.
+
+| Row | File | Seed | Line | Operator | Result |
+|---|---|---|---|---|---|
+| F27 | `session.py` | 1 | `self.replays = 0` | `constant_plus_one` | caught |
+| F28 | `session.py` | 2 | `if received is None:` | `invert_condition` | caught |
+| F29 | `session.py` | 3 | `deadline = self.transport.now() + self.timeout` | `swap_plus_minus` | caught |
+| F30 | `registers.py` | 1 | `merged[window.first + offset] = words[position]` | `swap_plus_minus` | missed, listed as `missed` |
+| F31 | `registers.py` | 2 | `self.width = self.msb - self.lsb + 1` | `constant_plus_one` | caught |
+
+F30 places every counter word after the first of its window at a wrong
+address when the counter windows are given as one joined list, which is how
+`otnctl counters` reads them. No unit test decodes the counter windows, so
+the fault passes.
