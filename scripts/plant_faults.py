@@ -51,6 +51,7 @@ CHECK_ENVIRONMENT = {
 }
 CHECK_TIMEOUT = {"host-test": 600}
 
+
 def unit_test_failed(text):
     # the host tests report a module that cannot be imported as a failure of each test
     if "cannot be imported" in text or "unittest.loader._FailedTest" in text:

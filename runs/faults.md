@@ -14,6 +14,19 @@ Rows are otherwise only added, and their numbers are never reused.
 | `equivalent` | the fault leaves the module's behaviour unchanged | no |
 | `missed` | the check passes with the fault, a known gap in the check | no, only when named |
 
+`make faults` at commit 1083e45, run one fault at a time on three cores
+(`FAULT_JOBS=1 TB_JOBS=3 taskset -c 6-8 make faults`), took 54 min and
+ended with
+
+    planted faults: 20 caught, 0 missed
+
+| Rows | Count |
+|---|---|
+| live, caught (F2 to F5, F7 to F9, F14, F16, F18 to F24, F27 to F29, F31) | 20 |
+| live in the constraints (F4) and in the host program (F27 to F29, F31) | 1 and 4 |
+| equivalent (F1, F6, F11, F12, F13, F15, F17) | 7 |
+| missed (F26, F30) | 2 |
+
 ## Operators
 
 | Operator | Change |
@@ -128,8 +141,8 @@ failure, makes the copy one that does not build. This was seen on a scratch
 row that left `session.py` with a syntax error (reported as not building)
 beside a row that a test caught. The rows were drawn with
 `python3 scripts/plant_faults.py draw FILE host-test --seed N` and run with
-`python3 scripts/plant_faults.py run F27 F28 F29 F30 F31` (1.5 s) at the
-commit that adds them.
+`python3 scripts/plant_faults.py run F27 F28 F29 F30 F31` (1.5 s) at commit
+1083e45.
 
 | Row | File | Seed | Line | Operator | Result |
 |---|---|---|---|---|---|
