@@ -171,3 +171,41 @@ class BlockTest(RegisterCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class CounterMapTest(FakeTestCase):
+    # the formulas of "Analyzer counters", "Tandem-connection counters", "Injection
+    # accounting" and "BIP-8 accounting", typed from the interface document
+    def setUp(self):
+        if IMPORT_ERROR is not None:
+            self.fail("otnctl.registers cannot be imported: %r" % IMPORT_ERROR)
+        self.counters = registers_module.RegisterMap.load().counters
+
+    def test_counter_windows_decoded_by_address(self):
+        windows = [(0x02000, 544), (0x02400, 64), (0x02600, 96)]
+        words = [address for first, count in windows for address in range(first, first + count)]
+
+        def expected(address):
+            return address | ((address + 1) & 0xFFFF) << 32
+
+        values = self.counters.values(words)
+        wanted = {
+            "total.corrected_symbols": expected(0x02000 + 32 * 16 + 2 * 0),
+            "lane3.uncorrectable_codewords": expected(0x02000 + 32 * 3 + 2 * 3),
+            "lane15.codewords_with_8_corrected": expected(0x02000 + 32 * 15 + 2 * 12),
+            "total.frames": expected(0x02000 + 32 * 16 + 2 * 15),
+            "tcm2.remote_bei": expected(0x02600 + 16 * 1 + 2 * 2),
+            "tcm6.biae_frames": expected(0x02600 + 16 * 5 + 2 * 3),
+            "accounting.pending_symbols": expected(0x02400 + 2 * 6),
+            "accounting.mfas_errors": expected(0x02400 + 2 * 11),
+            "bip_accounting.injected_bits": expected(0x02420 + 2 * 0),
+            "bip_accounting.mismatched_positions": expected(0x02420 + 2 * 5),
+        }
+        self.assertTrue(set(wanted) <= set(values), "counter names missing: %s"
+                        % sorted(set(wanted) - set(values)))
+        got = {name: values[name] for name in wanted}
+        self.check(got, wanted, "counters decoded from the three windows")
+
+        by_window = {window.name: words[sum(w.words for w in self.counters.windows[:index]):][:window.words]
+                     for index, window in enumerate(self.counters.windows)}
+        self.assertEqual({name: self.counters.values(by_window)[name] for name in wanted}, wanted)

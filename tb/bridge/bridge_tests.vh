@@ -179,6 +179,14 @@
         expect_response(OP_READ, 16'd109, DONE, "good frame after the dropped ones");
         check(response_word(0) == 10, "BRIDGE_DROPS counts the parser drops");
 
+        // two reads of BRIDGE_FRAMES one answered request apart
+        request(OP_READ, 16'd110, 16'd1, 32'h00043);
+        expect_response(OP_READ, 16'd110, DONE, "first BRIDGE_FRAMES read");
+        before = response_word(0);
+        request(OP_READ, 16'd111, 16'd1, 32'h00043);
+        expect_response(OP_READ, 16'd111, DONE, "second BRIDGE_FRAMES read");
+        check(before > 0 && response_word(0) == before + 1, "BRIDGE_FRAMES counts each answered request once");
+
         // a restarted program reuses the cached sequence number
         write_one(16'd200, 20'h01005, 32'h1);
         expect_response(OP_WRITE, 16'd200, DONE, "write of the first program");

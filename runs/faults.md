@@ -25,7 +25,13 @@ ended with
 | live, caught (F2 to F5, F7 to F9, F14, F16, F18 to F24, F27 to F29, F31) | 20 |
 | live in the constraints (F4) and in the host program (F27 to F29, F31) | 1 and 4 |
 | equivalent (F1, F6, F11, F12, F13, F15, F17) | 7 |
-| missed (F26, F30) | 2 |
+| missed at 1083e45 (F26, F30), live since their checks gained a test | 2 |
+
+F26 and F30 were missed when they were drawn. The bridge testbench then
+gained two reads of `BRIDGE_FRAMES` one answered request apart, and the host
+unit tests a decode of the three counter windows against the formulas of
+the interface document. Both rows are live since, and `python3
+scripts/plant_faults.py run F26 F30` catches both (see below).
 
 ## Operators
 
@@ -129,6 +135,11 @@ top-level set catches it (`make -C tb/top fpga` in the planted copy,
 reset (4294967269 before), the count since the reset expected"), but that is
 not the row's check.
 
+The bridge testbench now reads `BRIDGE_FRAMES` twice, one answered request
+apart, and requires the second value to be the first plus one. With that
+test F26 is caught by `bridge-tb` (`python3 scripts/plant_faults.py run
+F26`), and its status is `live`.
+
 ## Rows in the host program
 
 The `host-test` check imports `otnctl.session` and `otnctl.registers` and
@@ -155,4 +166,8 @@ beside a row that a test caught. The rows were drawn with
 F30 places every counter word after the first of its window at a wrong
 address when the counter windows are given as one joined list, which is how
 `otnctl counters` reads them. No unit test decodes the counter windows, so
-the fault passes.
+the fault passes. The unit test `CounterMapTest` now decodes words that
+carry their own address and compares ten counters, of every group and
+window, with the formulas typed from the interface document. With it F30 is
+caught by `host-test` (`python3 scripts/plant_faults.py run F30`), and its
+status is `live`.
