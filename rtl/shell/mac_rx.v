@@ -83,8 +83,19 @@ module mac_rx (
     reg  [11:0] frame_start;
     reg  [10:0] frame_bytes;
 
-    // frame_bytes + 4 in a frame and 3 in its preamble, counted in its own
-    // register so that the room compare has no adder in front of it
+    // write_state decodes kept in flops, loaded with the state
+    reg         framing;
+    reg         length_low;
+
+    // checks of the byte count, set as the count steps
+    reg         frame_short;
+    reg         frame_full;
+
+    // frame_start + 2 + frame_bytes, the address of the next byte and the
+    // next frame_start at the commit
+    reg  [11:0] write_pointer;
+
+    // frame_bytes + 3, the room of the byte now arriving
     reg  [11:0] space_needed;
     reg  [31:0] crc;
     reg         frame_bad;
@@ -105,41 +116,36 @@ module mac_rx (
     // yosys maps the subtract from a constant as a ripple chain of LUTs
     wire [11:0] unused_offset = released_rx - frame_start;
 
+    // In a frame the room is judged for the byte after the one arriving, and
+    // in the SFD clock for the first byte, so the need counts one more in a
+    // frame. The need is loaded with 3 outside a frame and not at the SFD,
+    // which keeps the SFD compare off its enable.
     always @(posedge rgmii_rxc or negedge rx_rst_n)
         if (!rx_rst_n) begin
             free_space <= 12'd0;
             room <= 1'b0;
         end else begin
             free_space <= {~unused_offset[11], unused_offset[10:0]};
-            room <= space_needed <= free_space;
+            room <= framing ? (space_needed < free_space) : (space_needed <= free_space);
         end
 
-    reg         ram_write;
-    reg  [10:0] ram_write_address;
-    reg  [7:0]  ram_write_data;
+    wire byte_taken = framing && rx_dv && !rx_er && !frame_full && room;
+    wire frame_good = !frame_bad && !frame_short && crc == CRC_RESIDUE;
 
     always @(posedge rgmii_rxc or negedge rx_rst_n)
         if (!rx_rst_n) begin
             write_state <= W_IDLE;
+            framing <= 1'b0;
+            length_low <= 1'b0;
             late_pairing <= 1'b0;
-            frame_bytes <= 11'd0;
-            space_needed <= 12'd4;
-            crc <= 32'hFFFFFFFF;
-            frame_bad <= 1'b0;
-            ram_write <= 1'b0;
-            ram_write_address <= 11'd0;
-            ram_write_data <= 8'd0;
         end else begin
-            ram_write <= 1'b0;
+            length_low <= 1'b0;
 
             case (write_state)
-                // the room of the first byte is compared in the SFD clock, so its
-                // need is set here and not left over from the frame before
                 W_IDLE:
                     if (rise[4]) begin
                         write_state <= W_PREAMBLE;
                         late_pairing <= 1'b0;
-                        space_needed <= 12'd3;
                     end
 
                 W_PREAMBLE:
@@ -148,40 +154,22 @@ module mac_rx (
                     else if (byte_early == 8'hD5 || byte_late == 8'hD5) begin
                         late_pairing <= byte_early != 8'hD5;
                         write_state <= W_FRAME;
-                        frame_bytes <= 11'd0;
-                        space_needed <= 12'd4;
-                        crc <= 32'hFFFFFFFF;
-                        frame_bad <= 1'b0;
+                        framing <= 1'b1;
                     end else if (byte_early != 8'h55 && byte_late != 8'h55)
                         write_state <= W_DISCARD;
 
                 W_FRAME:
-                    if (rx_dv) begin
-                        if (rx_er || frame_bytes == MAX_FRAME || !room)
-                            frame_bad <= 1'b1;
-                        else begin
-                            ram_write <= 1'b1;
-                            ram_write_address <= frame_start[10:0] + 11'd2 + frame_bytes;
-                            ram_write_data <= rx_byte;
-                            frame_bytes <= frame_bytes + 11'd1;
-                            space_needed <= space_needed + 12'd1;
-                            crc <= crc_next;
-                        end
-                    end else if (frame_bad || frame_bytes < MIN_FRAME || crc != CRC_RESIDUE)
-                        write_state <= W_IDLE;
-                    else begin
-                        write_state <= W_LENGTH;
-                        ram_write <= 1'b1;
-                        ram_write_address <= frame_start[10:0];
-                        ram_write_data <= {5'd0, frame_bytes[10:8]};
+                    if (!rx_dv) begin
+                        framing <= 1'b0;
+                        if (frame_good) begin
+                            write_state <= W_LENGTH;
+                            length_low <= 1'b1;
+                        end else
+                            write_state <= W_IDLE;
                     end
 
-                W_LENGTH: begin
+                W_LENGTH:
                     write_state <= W_COMMIT;
-                    ram_write <= 1'b1;
-                    ram_write_address <= frame_start[10:0] + 11'd1;
-                    ram_write_data <= frame_bytes[7:0];
-                end
 
                 W_COMMIT:
                     write_state <= W_IDLE;
@@ -192,11 +180,71 @@ module mac_rx (
             endcase
         end
 
+    // counts and checks of the frame, started over in every preamble clock
+    // rather than at the SFD
+    always @(posedge rgmii_rxc or negedge rx_rst_n)
+        if (!rx_rst_n) begin
+            frame_bytes <= 11'd0;
+            frame_short <= 1'b1;
+            frame_full <= 1'b0;
+            write_pointer <= 12'd0;
+            crc <= 32'hFFFFFFFF;
+            frame_bad <= 1'b0;
+        end else if (write_state == W_PREAMBLE) begin
+            frame_bytes <= 11'd0;
+            frame_short <= 1'b1;
+            frame_full <= 1'b0;
+            write_pointer <= frame_start + 12'd2;
+            crc <= 32'hFFFFFFFF;
+            frame_bad <= 1'b0;
+        end else if (framing && rx_dv) begin
+            if (byte_taken) begin
+                frame_bytes <= frame_bytes + 11'd1;
+                if (frame_bytes == MIN_FRAME - 11'd1)
+                    frame_short <= 1'b0;
+                frame_full <= frame_bytes == MAX_FRAME - 11'd1;
+                write_pointer <= write_pointer + 12'd1;
+                crc <= crc_next;
+            end else
+                frame_bad <= 1'b1;
+        end
+
+    always @(posedge rgmii_rxc or negedge rx_rst_n)
+        if (!rx_rst_n)
+            space_needed <= 12'd3;
+        else if (!framing)
+            space_needed <= 12'd3;
+        else if (byte_taken)
+            space_needed <= space_needed + 12'd1;
+
+    // The address and data are loaded whether or not the write goes ahead,
+    // so that their enables wait for no frame check. Only ram_write decides.
+    reg         ram_write;
+    reg  [10:0] ram_write_address;
+    reg  [7:0]  ram_write_data;
+
+    always @(posedge rgmii_rxc or negedge rx_rst_n)
+        if (!rx_rst_n) begin
+            ram_write <= 1'b0;
+            ram_write_address <= 11'd0;
+            ram_write_data <= 8'd0;
+        end else begin
+            ram_write <= byte_taken || (framing && !rx_dv && frame_good) || length_low;
+
+            if (framing) begin
+                ram_write_address <= rx_dv ? write_pointer[10:0] : frame_start[10:0];
+                ram_write_data <= rx_dv ? rx_byte : {5'd0, frame_bytes[10:8]};
+            end else if (length_low) begin
+                ram_write_address <= frame_start[10:0] + 11'd1;
+                ram_write_data <= frame_bytes[7:0];
+            end
+        end
+
     always @(posedge rgmii_rxc or negedge pointer_rst_n)
         if (!pointer_rst_n)
             frame_start <= 12'd0;
         else if (write_state == W_COMMIT)
-            frame_start <= frame_start + 12'd2 + {1'b0, frame_bytes};
+            frame_start <= write_pointer;
 
     // pointers cross in gray code
     function [11:0] to_gray;
