@@ -144,7 +144,10 @@ Met:
   coverage over the top-level set and the unit testbenches merged, every
   exclusion listed with its reason (`runs/coverage.md`).
 - **Units.** Every unit met its out-of-context target, a third above its
-  clock, when it was last run (`runs/*-ooc.md`). The line fabric meets
+  clock, when it was last run (`runs/*-ooc.md`). After the tandem-connection
+  change the analyzer reaches 106.95 and 109.37 MHz on seeds 1 and 2, and
+  the transmit core 97.61 to 110.90 MHz on seeds 1 to 4, against 80 MHz
+  (commit 7bae39d). The line fabric meets
   200 MHz with the current RTL when ABC9 runs without `&mfs` (known issue
   15), and the bridge after the MAC rewrite reaches 175.1 to 181.2 MHz
   against 166.7 (`runs/shell-ooc.md`, `runs/bridge-ooc.md`).

@@ -203,3 +203,32 @@ from the accounting's taken lane through the sequencer into the histogram
 update (9.87 ns, 2.88 ns of it logic), logic that this change does not
 touch, so the loss is placement spread. Both seeds stay above 80 MHz.
 
+
+## After the tandem-connection change
+
+The analyzer now carries the TCM counters and the BIP-8 accounting, and its
+accounting table keeps the pending marks in a ninth bit of each word.
+`fpga/ooc/rxcore/run.sh rx_analyzer 1` and `fpga/ooc/rxcore/run.sh
+rx_analyzer 2` were run at commit 7bae39d, whose RTL is that of release 1.1
+(f2bdd12), two seeds side by side beside other runs. The earlier figures are
+those of the snapshot position stamp above. Slack is the setup slack at
+80 MHz, 12.5 ns less the period of the achieved figure; for the earlier runs
+it is worked out from the rounded figure.
+
+| `rx_analyzer`, seed | LUT4 before, after | FF before, after | EBR before, after | Fmax before (MHz) | Fmax after (MHz) | slack after (ns) |
+|---|---|---|---|---|---|---|
+| 1 | 3,491, 3,610 | 1,617, 1,594 | 5, 6 | 101.3 (2.63 ns) | 106.95 | 3.150 |
+| 2 | 3,491, 3,610 | 1,617, 1,594 | 5, 6 | 100.8 (2.58 ns) | 109.37 | 3.357 |
+
+LUT4 is the `TRELLIS_COMB` count of the nextpnr report (2,866 LUT4 and
+291 CCU2C in the Yosys statistics). The sixth EBR widens the counter memory
+for the TCM counters. The flop count is 23 lower although TCM logic was
+added, because the accounting table's pending marks, flops before, are now
+the ninth bit of each table word. The worst path of both seeds is inside the report
+latch and sequencer (`rx_analyzer.v` lines 411 to 469), from a held lane
+report through the lane multiplexer into the error histogram update
+(line 466), 9.35 ns on seed 1 with 6.65 ns of it routing. It is logic that
+the change did not touch, and both seeds keep more than 3 ns at 80 MHz.
+
+Not covered: `rx_registers` and `rx_trail_trace` were not rerun, and the
+analyzer was not placed inside `otn_core` here. The full runs time it there.

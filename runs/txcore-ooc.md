@@ -59,3 +59,29 @@ between `core_clk` and the gated branch are timed only in the full run.
 ## Not covered
 
 Out of context no I/O is placed and the register and stream ports have no timing of their own, so paths to and from the rest of `otn_core` are timed only in the full run. nextpnr reported no hold figures for this run. The check in `run.sh` fails on a missing report or a missed target. Both cases were tried, with a nextpnr stand-in that exits at once and with a report whose target was raised to 150 MHz.
+
+## After the tandem-connection change
+
+The transmit core now generates BIP-8 at all six TCM levels with per-level
+masks and counted runs, and holds a frame's applied masks for the injector's
+report. `fpga/ooc/txcore/run.sh 1 2 3 4` was run at commit 7bae39d, whose RTL
+is that of release 1.1 (f2bdd12), two seeds at a time beside other runs, with
+the gate built as a wire as in run 6.
+
+| Seed | Fmax run 6, 8ab5d9a (MHz) | Fmax 7bae39d (MHz) | Slack at 80 MHz (ns) |
+|---|---|---|---|
+| 1 | 102.6 | 105.55 | 3.026 |
+| 2 | 104.6 | 103.21 | 2.811 |
+| 3 | not run | 97.61 | 2.255 |
+| 4 | not run | 110.90 | 3.483 |
+
+The unit takes 9,193 `TRELLIS_COMB` (8,175 LUT4 and 414 CCU2C in the Yosys
+statistics), 4,785 FF and 24 EBRs, against 9,063, 4,491 and 24 in the first
+result above (run 6 did not record them). Every seed meets 80 MHz. The worst
+path (seed 3, 10.24 ns, 2.81 ns of it logic) starts at the word index of the
+encoded stream (`otn_tx_core.v` lines 169 to 185) and runs through the
+injector's frame-start decode and the phase compare into its sequencer
+registers (`tx_injector.v` lines 170 to 203), the same kind of path as in the
+first result. On seed 2 it starts instead at a mask EBR output and ends in
+the injector's symbol count, and on seed 4 it is the host read of a mask EBR
+(4.26 and 4.10 ns clock to output).
