@@ -238,10 +238,10 @@ Placement
 ---------
 
 .. image:: ../runs/pnr-full-placement.png
-   :alt: placement of seed 2 of the release run
+   :alt: placement of seed 2 at commit d1707b4
 
-The picture is seed 2, the committed seed, of the release run at commit
-c73decb (``runs/release-1.0.md``), drawn by ``scripts/placement_png.py``
+The picture is seed 2, the committed seed, of ``make pnr-seeds`` at commit
+d1707b4 (``runs/mac-rx-margin.md``), drawn by ``scripts/placement_png.py``
 from the post-route placement with 4 pixels a tile. The colours are red for
 the decoder lanes, green for the transmit core, yellow for the aligner, blue
 for the analyzer, orange for the trace, purple for the line receiver, cyan

@@ -79,7 +79,10 @@ Met:
   ahead. The MAC and bridge are held in a region beside bank 1
   (`runs/mac-closure.md`, `doc/floorplan.rst`). nextpnr reports no hold
   violation, every seed's nextpnr exits 0, and `ecppack` writes the
-  bitstream of every seed.
+  bitstream of every seed. After the release the write side of `mac_rx`
+  was restructured (commit d1707b4, `runs/mac-rx-margin.md`): every clock
+  then kept 0.590 ns or more on all four seeds, `rgmii_rxc` 185.01 to
+  202.35 MHz.
 - **Crossings.** The crossing check finds every crossing between clock
   families in the netlist and fails on one that `fpga/crossings.txt` lacks
   (33 crossings, 555 sinks). After routing every listed sink is found
@@ -159,11 +162,14 @@ Met:
 
 Known issues:
 
-1. **Least margin.** Every clock keeps 0.3 ns or more on all four seeds,
-   but only just: `rgmii_rxc` on the committed seed 2 leaves 0.308 ns, on
-   the write state machine of `mac_rx` (seven LUT levels). Two bindings of
-   the analyzer's EBRs that moved it were tried and dropped
-   (`runs/pnr-full.md`).
+1. **Least margin.** In the release run `rgmii_rxc` on the committed seed
+   2 left 0.308 ns, on the write state machine of `mac_rx`. With its
+   decisions taken from flops loaded a clock ahead (commit d1707b4,
+   `runs/mac-rx-margin.md`) `rgmii_rxc` keeps 2.595 ns or more on all four
+   seeds, and the least margin is `rx_sclk` on seed 3, 0.590 ns, on the
+   training checker of a receive lane, whose logic did not change. The new
+   `rgmii_rxc` paths start at the `IDDRX1F` outputs, which nextpnr models
+   with placeholder delays (issue 2).
 2. nextpnr gives global routes no delay and models IOLOGIC with placeholder
    delays. Clock skew, the insertion delay of the core and receive reset
    globals, the 0.5 ns skew allowance between `core_clk` and the gated

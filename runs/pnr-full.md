@@ -160,11 +160,18 @@ against the 0.5 ns skew allowance.
 ## Placement
 
 `runs/pnr-full-placement.png`, drawn by `scripts/placement_png.py` from the
-post-route dump of the committed seed 2 of the release run at commit c73decb
-(4 pixels a tile): red the decoder lanes, green the transmit core, yellow
-the aligner, blue the analyzer, orange the trace, purple the line receiver,
-cyan the line transmitter, magenta the MAC and bridge, grey the rest. Until
-that run the picture was seed 1 of commit 9c8a3f0.
+post-route dump of the committed seed 2 of `make pnr-seeds` at commit
+d1707b4 (`runs/mac-rx-margin.md`, 4 pixels a tile): red the decoder lanes,
+green the transmit core, yellow the aligner, blue the analyzer, orange the
+trace, purple the line receiver, cyan the line transmitter, magenta the MAC
+and bridge, grey the rest. It was drawn with
+
+    python3 scripts/placement_png.py build/pnr-2/placement.csv runs/pnr-full-placement.png \
+        decoder=core.decoder transmit_core=core.transmit aligner=core.aligner \
+        analyzer=core.analyzer trace=trace line_rx=receive line_tx=transmit bridge=bridge
+
+Before that run the picture was seed 2 of the release 1.0 run at commit
+c73decb, and before that seed 1 of commit 9c8a3f0.
 
 ## Not checked
 
