@@ -278,9 +278,12 @@ class SimTransport(Transport):
         self._expect_ok("send " + bytes(frame).hex())
 
     def receive(self, deadline):
-        remaining_ns = math.ceil(round((deadline - self.now()) * 1e9, 3))
-        if remaining_ns <= 0:
+        if self.now() >= deadline:
             return None
+
+        # a deadline a rounding error past the server's time still needs the clock to move,
+        # or a caller that waits for the deadline never gets there
+        remaining_ns = max(1, math.ceil(round((deadline - self.now()) * 1e9, 3)))
         line = "recv %d" % remaining_ns
         reply = self._command(line)
         words = reply.split()
