@@ -4,13 +4,14 @@ import subprocess
 import sys
 import time
 
-import otnctl.registers
 from support import (FRAME, IDENTITY, OTNCTL, REPOSITORY, Fatal, ScriptedTransport, control,
                      program_environment, run_on, wait_on, words_text)
-from otnctl.lock import lock_path
-from otnctl.registers import RegisterMap
-from otnctl.session import Closed
-from otnctl.transport import DEFAULT_BRIDGE_ADDRESS, format_address, parse_address
+
+import otnctl.registers  # noqa: E402
+from otnctl.lock import lock_path  # noqa: E402
+from otnctl.registers import RegisterMap  # noqa: E402
+from otnctl.session import Closed  # noqa: E402
+from otnctl.transport import DEFAULT_BRIDGE_ADDRESS, format_address, parse_address  # noqa: E402
 
 TESTS = []
 BY_NAME = {}
@@ -22,7 +23,7 @@ class Test:
         self.name = function.__name__
         self.ci = ci
         self.estimate = estimate
-        self.timeout = max(600, 4 * estimate)
+        self.timeout = max(600, 8 * estimate)
         self.skew = skew
         self.server_checks = server_checks
         self.summary = (function.__doc__ or "").strip().splitlines()[0]
@@ -175,7 +176,7 @@ NOT_COMPARED = {
 }
 
 
-@test(ci=True, estimate=200)
+@test(ci=True, estimate=95)
 def e2e_registers(ctx):
     """every register of the table through the bridge after the session open"""
     regmap = ctx.regmap
@@ -279,6 +280,9 @@ def e2e_registers(ctx):
                    "RX_MFAS moved by %d while FRAME_COUNT moved by %d"
                    % (moved, last_mfas[0] - one("FRAME_COUNT")))
         lag = (one("TX_FRAME_COUNT") - 1 - one("RX_MFAS")) % 256
+        ctx.log("RX_MFAS 0x%02x, TX_FRAME_COUNT %d, BRIDGE_FRAMES %d then %d"
+                % (one("RX_MFAS"), one("TX_FRAME_COUNT"), one("BRIDGE_FRAMES"),
+                   last["BRIDGE_FRAMES"]))
         ctx.expect(lag <= 3, "RX_MFAS 0x%02x trails TX_FRAME_COUNT %d by %d frames"
                    % (one("RX_MFAS"), one("TX_FRAME_COUNT"), lag))
 
@@ -305,7 +309,7 @@ def e2e_registers(ctx):
 
 # counters
 
-@test(ci=True, estimate=60)
+@test(ci=True, estimate=15)
 def e2e_counters(ctx):
     """counters, snapshot and clear, and a clear alone, against the model"""
     ctx.run(4 * FRAME)
@@ -347,7 +351,7 @@ def e2e_counters(ctx):
 
 # injection
 
-@test(ci=True, estimate=90)
+@test(ci=True, estimate=25)
 def e2e_injection(ctx):
     """mask A pattern for counted frames, accounting exact"""
     frames = 5
@@ -375,7 +379,7 @@ TCM1_STATUS = 0x1D
 TCM3_STATUS = 0xB2
 
 
-@test(ci=True, estimate=90)
+@test(ci=True, estimate=25)
 def e2e_tcm(ctx):
     """TCM levels generated and monitored, a mask in a counted run, counters exact"""
     frames = 20
@@ -553,7 +557,7 @@ def frame_start_fas(ctx, result, words, before=None):
         ctx.expect_equal("FAS at the frame start of entry %d" % entry, head, FAS)
 
 
-@test(ci=False, estimate=150)
+@test(ci=False, estimate=75)
 def e2e_trace_cable_pull(ctx):
     """trace on loss of frame by a cable pull, downloaded and compared with the line"""
     ctx.run(4 * FRAME)
@@ -580,7 +584,7 @@ def e2e_trace_cable_pull(ctx):
     counters(ctx)
 
 
-@test(ci=True, estimate=110)
+@test(ci=True, estimate=65)
 def e2e_trace_uncorrectable(ctx):
     """trace on an uncorrectable codeword from mask A, downloaded and compared"""
     loaded = ctx.cli("inject", "--pattern", "codeword:1:5:12")["result"]
@@ -623,7 +627,7 @@ def e2e_trace_uncorrectable(ctx):
 
 # training
 
-@test(ci=True, estimate=90, skew=True)
+@test(ci=True, estimate=20, skew=True)
 def e2e_training(ctx):
     """lane training over skewed lanes, deskew against the skew applied"""
     before = ctx.cli("status")["result"]
@@ -742,13 +746,13 @@ def bridge_reset(ctx, side):
     counters(ctx)
 
 
-@test(ci=True, estimate=60)
+@test(ci=True, estimate=10)
 def e2e_bridge_reset_mac(ctx):
     """a mac_clk side reset of the bridge mid-session, host rules 4 and 5"""
     bridge_reset(ctx, "mac")
 
 
-@test(ci=False, estimate=60)
+@test(ci=True, estimate=10)
 def e2e_bridge_reset_core(ctx):
     """a core_clk side reset of the bridge mid-session, host rules 4 and 5"""
     bridge_reset(ctx, "core")
@@ -756,7 +760,7 @@ def e2e_bridge_reset_core(ctx):
 
 # lost frames
 
-@test(ci=True, estimate=100)
+@test(ci=True, estimate=30)
 def e2e_lost_frames(ctx):
     """dropped, duplicated and delayed frames: every request executed once"""
     ctx.cli("inject", "--pattern", "symbols:1")
@@ -866,7 +870,7 @@ def lock_held(path):
     return False
 
 
-@test(ci=True, estimate=60)
+@test(ci=True, estimate=20)
 def e2e_second_instance(ctx):
     """a second otnctl on the same socket and bridge address is refused"""
     ctx.cli("trace", "arm", "--on", "host")
@@ -907,7 +911,7 @@ def e2e_second_instance(ctx):
 
 # field writes (HP-2)
 
-@test(ci=False, estimate=150)
+@test(ci=True, estimate=25)
 def e2e_alarm_latch_field(ctx):
     """a field write to ALARM_LATCH leaves the other latched bits set"""
     first = ctx.cli("alarms", "--clear")["result"]
@@ -939,7 +943,7 @@ def e2e_alarm_latch_field(ctx):
     counters(ctx)
 
 
-@test(ci=True, estimate=60)
+@test(ci=True, estimate=10)
 def e2e_reset_and_trace_arm(ctx):
     """a core reset and a trace arm are reported as successes"""
     reset = ctx.cli("reset", "core")
@@ -966,7 +970,7 @@ def e2e_reset_and_trace_arm(ctx):
     counters(ctx)
 
 
-@test(ci=True, estimate=90)
+@test(ci=True, estimate=30)
 def e2e_inj_ctrl_field(ctx):
     """an INJ_CTRL field write injects exactly the frames asked for"""
     frames = 5
@@ -994,7 +998,7 @@ def wait_tti_change(ctx, limit):
                        250e-6, "TTI_CHANGE bit 0 was not set")
 
 
-@test(ci=False, estimate=250)
+@test(ci=True, estimate=75)
 def e2e_tti_change_reported(ctx):
     """a TTI change before the command is reported, then cleared"""
     ctx.cli("tti", "set", "--sapi", "NODE-A", "--dapi", "FAR-A", "--operator", "lab")
@@ -1023,7 +1027,7 @@ def e2e_tti_change_reported(ctx):
 
 # bridge address (HP-4)
 
-@test(ci=True, estimate=80, server_checks=False)
+@test(ci=True, estimate=25, server_checks=False)
 def e2e_bridge_address(ctx):
     """an address change, then reads at the new address, also with its answer lost"""
     moved = ctx.cli("bridge-address", MOVED)["result"]
@@ -1049,7 +1053,7 @@ def e2e_bridge_address(ctx):
     ctx.expect_equal("ID at the default address", read_register(ctx, "ID"), IDENTITY)
 
 
-@test(ci=False, estimate=80, server_checks=False)
+@test(ci=True, estimate=45, server_checks=False)
 def e2e_bridge_reset_after_address(ctx):
     """a bridge reset after an address change, found again at the default address"""
     ctx.cli("bridge-address", MOVED)
@@ -1097,7 +1101,7 @@ def e2e_bridge_reset_after_address(ctx):
 
 # every other command
 
-@test(ci=True, estimate=150)
+@test(ci=True, estimate=60)
 def e2e_commands(ctx):
     """every remaining command with its JSON output and exit code"""
     status = ctx.cli("status")["result"]
