@@ -57,7 +57,7 @@ def child(args):
         result["failures"].append("server: " + traceback.format_exc())
     finally:
         server.kill()
-        support.remove_locks(server.path)
+        support.remove_locks(directory)
     if context is not None:
         result["failures"] = context.failures + result["failures"]
         result["wrong_taken"] = context.wrong_taken
@@ -179,6 +179,7 @@ def parent(args):
         # every test still running goes, with its server
         for run in running:
             run.kill()
+        support.remove_locks(root)
 
     failed = sum(1 for _, passed in outcomes if not passed)
     print("%d passed, %d failed (%s set%s, seed %d, %d jobs, %.0f s)" % (

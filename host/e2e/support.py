@@ -302,10 +302,11 @@ def wait_on(link, read, done, limit, step, what):
         run_on(link, step)
 
 
-def remove_locks(socket_path):
-    """The lock files that otnctl left for this test's socket, once no instance can run."""
-    head = lock_path(os.path.realpath(socket_path), bytes(6)).rsplit("-", 1)[0]
-    for path in glob.glob(head + "-*.lock"):
+def remove_locks(folder):
+    """The lock files that otnctl left for the sockets in a folder of the run, once no
+    instance can run there."""
+    head = lock_path(os.path.join(os.path.realpath(folder), ""), bytes(6)).rsplit("-", 1)[0]
+    for path in glob.glob(head + "_*.lock"):
         try:
             os.remove(path)
         except OSError:
