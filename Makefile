@@ -20,10 +20,10 @@ endif
 
 FPGA_RTL := $(FPGA_CELLS) $(CORE_RTL) $(SHELL_RTL)
 
-.PHONY: FORCE unit-stat test lint host-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb synth pack pins crossings resets faults \
+.PHONY: FORCE unit-stat test lint host-test host-e2e host-e2e-all model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb synth pack pins crossings resets faults \
         icarus icarus-bad netlist netlist-bad model pnr pnr-seeds long coverage release ci-stages ci-chains clean
 
-CI_STAGES := lint host-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb icarus synth pack pins crossings resets faults
+CI_STAGES := lint host-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb host-e2e icarus synth pack pins crossings resets faults
 
 test: $(CI_STAGES)
 	@echo "make test: every stage passed"
@@ -38,7 +38,7 @@ ci-chains:
 	@echo "synth"
 	@echo "synth>pack,pins,crossings,resets"
 	@echo "synth>faults"
-	@echo "tb"
+	@echo "tb,host-e2e"
 	@echo "lint,host-test,model-test,decoder-tb,bridge-tb,trace-tb"
 	@echo "gate-tb,tti-tb,cells-tb,icarus"
 
@@ -60,6 +60,15 @@ host-test:
 	$(PYTHON) host/tests/run_bad.py
 	$(PYTHON) scripts/check_regmap.py
 	$(PYTHON) scripts/check_regmap.py --self-test
+
+# otnctl against the simulated top level, after the top-level build (the CI set;
+# make release runs every test and every test with a wrong expectation)
+
+host-e2e:
+	$(MAKE) -C host/e2e ci
+
+host-e2e-all:
+	$(MAKE) -C host/e2e all bad
 
 # simulation
 

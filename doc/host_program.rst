@@ -321,6 +321,13 @@ tcm
 ``TX_TCM_MASK_HIGH`` (levels not named keep their masks) and a run as for
 ``bip``. Levels are a comma list of 1 to 6, ``all`` or ``none``.
 
+A level that is monitored from the same command that starts its generation
+compares the first frames with a BIP-8 byte that the far end sent before
+the select took effect, and counts BIP-8 errors for them. On a looped line
+the generation is therefore set up first and the monitoring a few frames
+later (two ``tcm set`` commands), or the counters are cleared after the
+set-up.
+
 ``tcm status``, or ``tcm`` without a set-up option, takes a snapshot and
 prints ``TCM_STATUS`` decoded (BDI and
 STAT of each level), whether each level is monitored and generated, its
@@ -521,7 +528,11 @@ address, and the session moves there when that answer arrives, then reads
 both registers back. Later commands must give ``--bridge``. A group
 address is refused. A board that stops answering at the address in use is
 tried with a session open at the default address, because a bridge reset
-restores it, and such a request is reported as CLOSED (exit code 4).
+restores it. A request that was outstanding when the board fell silent is
+then reported as CLOSED (exit code 4). When the first open of a command is
+answered only at the default address, the command runs there and a warning
+on standard error (the key ``warning`` with ``--json``) says so, since
+another board at the default address on the same switch would answer too.
 
 reset
 ~~~~~
@@ -603,11 +614,11 @@ looped back as in every scenario. Timeouts and waits are measured in
 simulated time, which the server reports, because the simulation runs
 thousands of times slower than the board. The simulation advances only
 while the program waits for a frame or pauses, so a wait in a procedure
-runs the simulation for that long. The server serves one client and ends
-when it disconnects, so each ``otnctl`` command runs against a new
-simulation, and a sequence of steps in one simulation is written as a
-Python script that calls the procedure layer (``otnctl.procedures``)
-with one session.
+runs the simulation for that long. The server serves its clients one
+after the other and stands still while none is connected, so a sequence of
+``otnctl`` commands runs against one simulated prototype, and it ends only
+on the command ``quit`` of its own protocol (Top-level testbench,
+"Simulation server").
 
 With ``--skew`` the server starts with skewed lanes and no deskew, so
 ``train`` must run first. Each setting that ``train`` tries costs a

@@ -42,6 +42,7 @@ for name in $(make --no-print-directory -s ci-stages); do
     [ "$name" = synth ] && continue
     stage "$name" make --no-print-directory "$name"
 done
+stage host-e2e-all make --no-print-directory host-e2e-all
 stage long make --no-print-directory long
 
 wait $netlist

@@ -87,7 +87,7 @@ def main():
     for name, status, seconds in stages:
         lines.append("| %s | %s | %d |" % (name, "pass" if status == 0 else "FAIL (exit %d)" % status, seconds))
         passed = passed and status == 0
-    for wanted in ("synth", "pnr-seeds", "netlist", "coverage", "unit-stat", "long"):
+    for wanted in ("synth", "pnr-seeds", "netlist", "coverage", "unit-stat", "host-e2e-all", "long"):
         if wanted not in [name for name, _, _ in stages]:
             lines.append("| %s | NOT RUN | |" % wanted)
             passed = False

@@ -10,7 +10,7 @@ from .lock import InstanceLock, LockHeld
 from .registers import ReadbackError, RegisterMap, Registers
 from .session import BadResponse, Closed, NoResponse, ProtocolError, Session
 from .transport import (DEFAULT_BRIDGE_ADDRESS, RawTransport, SimTransport, TransportError,
-                        parse_address)
+                        format_address, parse_address)
 
 EXIT_OK = 0
 EXIT_CHECK = 1
@@ -798,8 +798,17 @@ def main(argv=None, out=None, err=None):
     name = command_name(args)
 
     def finish(code, result=None, error=None, session=None):
+        # a session that found the bridge only at its default address ran the command there
+        warning = None
+        if (session is not None and session.fallbacks and args.command != "bridge-address"
+                and session.bridge_address != requested_address):
+            warning = ("no answer at %s; the bridge answered at its default address %s, as after "
+                       "a bridge reset, and the command ran there"
+                       % (format_address(requested_address), format_address(session.bridge_address)))
         if args.json:
             document = {"command": name, "ok": code == EXIT_OK, "exit": code}
+            if warning is not None:
+                document["warning"] = warning
             if result is not None:
                 document["result"] = json_safe(result)
             if error is not None:
@@ -812,6 +821,8 @@ def main(argv=None, out=None, err=None):
                 print_result(args, result, out)
             if error is not None:
                 err.write("otnctl: %s\n" % error["message"])
+            if warning is not None:
+                err.write("otnctl: warning: %s\n" % warning)
         return code
 
     try:
@@ -840,6 +851,7 @@ def main(argv=None, out=None, err=None):
         except (TransportError, OSError) as error:
             return finish(EXIT_TRANSPORT, error={"kind": "transport", "message": str(error)})
         session = Session(transport, bridge_address=args.bridge, timeout=args.timeout)
+        requested_address = session.bridge_address
         regs = Registers(session, RegisterMap.load())
         try:
             result = RUNNERS[args.command](regs, args)
