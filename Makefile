@@ -20,10 +20,10 @@ endif
 
 FPGA_RTL := $(FPGA_CELLS) $(CORE_RTL) $(SHELL_RTL)
 
-.PHONY: FORCE unit-stat test lint host-test host-e2e host-e2e-all model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb synth pack pins crossings resets faults \
+.PHONY: FORCE unit-stat test lint host-test host-e2e host-e2e-all model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb synth pack pins crossings resets faults faults-pins faults-sim \
         icarus icarus-bad netlist netlist-bad model pnr pnr-seeds long coverage release ci-stages ci-chains clean
 
-CI_STAGES := lint host-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb host-e2e icarus synth pack pins crossings resets faults
+CI_STAGES := lint host-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb tb host-e2e icarus synth pack pins crossings resets faults-pins faults-sim
 
 test: $(CI_STAGES)
 	@echo "make test: every stage passed"
@@ -36,8 +36,8 @@ ci-stages:
 # a chain named after "synth>" starts once the synthesis stage has ended
 ci-chains:
 	@echo "synth"
-	@echo "synth>pack,pins,crossings,resets"
-	@echo "synth>faults"
+	@echo "synth>pack,pins,crossings,resets,faults-pins"
+	@echo "faults-sim"
 	@echo "tb,host-e2e"
 	@echo "lint,host-test,model-test,decoder-tb,bridge-tb,trace-tb"
 	@echo "gate-tb,tti-tb,cells-tb,icarus"
@@ -147,6 +147,14 @@ resets: $(BUILD)/synth/$(TOP).json
 
 faults:
 	$(PYTHON) scripts/plant_faults.py run
+
+# the same rows in two parts for CI: those of the pin check need the synthesis,
+# the others start at once
+faults-pins: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) scripts/plant_faults.py run --check pins
+
+faults-sim:
+	$(PYTHON) scripts/plant_faults.py run --skip-check pins
 
 # scenarios on the synthesized netlist, outside CI
 

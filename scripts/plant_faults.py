@@ -4,7 +4,9 @@
   plant_faults.py draw FILE CHECK [--seed N] [--since REV]
                                                add one row for a line of FILE, or for a
                                                line added to FILE since the git revision REV
-  plant_faults.py run [ID ...]                 plant every live row (or those given)
+  plant_faults.py run [ID ...] [--check C | --skip-check C]
+                                               plant every live row (or those given),
+                                               only the rows of check C, or all but those
   plant_faults.py equiv ID [ID ...]            check a Verilog row against the unplanted
                                                module with yosys
 
@@ -414,7 +416,7 @@ def plant(row, root, whole=True):
     return copy, None
 
 
-def run(selected):
+def run(selected, only_check=None, skip_check=None):
     rows = read_table()
     if not rows:
         sys.exit("plant_faults: %s has no rows" % TABLE)
@@ -428,6 +430,16 @@ def run(selected):
     rows = [r for r in rows if r["status"] in planted]
     if len(rows) < 3 and not selected:
         sys.exit("plant_faults: fewer than three live faults in %s" % TABLE)
+
+    # CI runs the rows of the pin check after the synthesis and the others from the start
+    if only_check or skip_check:
+        for name in (only_check, skip_check):
+            if name and name not in CHECKS:
+                sys.exit("plant_faults: unknown check " + name)
+        rows = [r for r in rows if (not only_check or r["check"] == only_check)
+                and r["check"] != skip_check]
+        if not rows:
+            sys.exit("plant_faults: no live row with that check")
 
     # each fault runs in a copy of its own, so three checks run side by side
     def check(row):
@@ -611,7 +623,19 @@ def main():
         if len(args) != 2:
             sys.exit(__doc__)
         return draw(args[0], args[1], seed, since)
-    return run(sys.argv[2:])
+    args = sys.argv[2:]
+    only_check = skip_check = None
+    for option in ("--check", "--skip-check"):
+        if option in args:
+            position = args.index(option)
+            if position + 1 >= len(args):
+                sys.exit(__doc__)
+            if option == "--check":
+                only_check = args[position + 1]
+            else:
+                skip_check = args[position + 1]
+            del args[position:position + 2]
+    return run(args, only_check, skip_check)
 
 
 if __name__ == "__main__":
