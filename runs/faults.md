@@ -20,7 +20,15 @@ ended with
 
     planted faults: 20 caught, 0 missed
 
-| Rows | Count |
+The release run of release 1.2 (`make release` at commit cfe93c1, after
+F26 and F30 became live) planted all 22 live rows and ended with
+
+    planted faults: 22 caught, 0 missed
+
+CI runs the same rows in two stages, `faults-pins` (F4, after the
+synthesis) and `faults-sim` (the other 21, from the start of the run).
+
+| Rows at 1083e45 | Count |
 |---|---|
 | live, caught (F2 to F5, F7 to F9, F14, F16, F18 to F24, F27 to F29, F31) | 20 |
 | live in the constraints (F4) and in the host program (F27 to F29, F31) | 1 and 4 |
