@@ -179,9 +179,14 @@ both                as both rows, and the epoch returns to 0
 The epoch is 16 bits. Each side keeps a copy. After a reset of one side
 alone, the side that was not reset increments its copy and hands it to the
 other during the reset handshake, so the epoch rises by one for every such
-reset. After a reset of both sides at once, as at power-on, it is 0. A host
-therefore cannot rely on the epoch alone to see a reset of the whole
-prototype, which is one reason why the ``CLOSED`` refusal exists.
+reset. A reset of one side that begins within the settle time after its
+previous reset (16 of that side's clocks from the release) counts with it as
+one. One that begins less than a clock of the other side after ``hold``
+falls, normally on the 17th clock, can also count with it, because the other
+side counts a reset only once it has sampled ``hold`` low. After a reset of
+both sides at once, as at power-on, it is 0. A host therefore cannot rely on
+the epoch alone to see a reset of the whole prototype, which is one reason
+why the ``CLOSED`` refusal exists.
 
 Clock crossing
 ~~~~~~~~~~~~~~
