@@ -218,8 +218,8 @@ that of the clock after it.
      - Clocks
    * - every write below 0x03000
      - 1
-   * - every read below 0x03000 not listed below, and every unmapped
-       address
+   * - every read below 0x03000 not listed below, and every other
+       unmapped read
      - 2
    * - read of a ``TTI_SM`` or ``TTI_PM`` word
      - 8
@@ -239,18 +239,23 @@ that of the clock after it.
    * - transmit and injector registers (0x03000 to 0x030FF, 0x05000 to
        0x050FF), mask words 1,020 to 1,023
      - 3
+   * - read or write from 0x03100 to 0x03FFF or 0x05100 to 0x05FFF that
+       no register uses
+     - 3
+   * - write of any other unused address at or above 0x03000
+     - 1
    * - template or mask write
      - 4, or 5 when the transmit chain reads that word in the same clock
    * - template or mask read
      - 5
 
-A write is answered in one clock, but a write of a register from 0x01010 on
-takes effect from flops a clock later. A ``TIM_CTRL`` write whose
+A write below 0x03000 is answered in one clock, but a write of a register from
+0x01010 on takes effect from flops a clock later. A ``TIM_CTRL`` write whose
 ``reg_valid`` falls in clock *q* requests its evaluation in clock *q* + 2, a
-``PM_CTRL`` close is taken in clock *q* + 2 unless a record write defers it,
-a ``PM_PERIOD`` write gives the length of every interval that opens at a
-close in clock *q* + 2 or later, and a ``DEG_CTRL`` write is used by the
-evaluation of dDEG at every close in clock *q* + 2 or later.
+``PM_CTRL`` close is taken in clock *q* + 2 unless a record write defers it, a
+``PM_PERIOD`` write gives the length of every interval that opens at a close
+in clock *q* + 2 or later, and a ``DEG_CTRL`` write is used by the evaluation
+of dDEG at every close in clock *q* + 2 or later.
 
 Transmit core
 ~~~~~~~~~~~~~
@@ -752,7 +757,7 @@ c   Counter
 === ==========================================================================
 
 Counters 13 to 15 exist for the total only. Their six words in each of
-lanes 0 to 15 are unmapped, so they read 0 and are answered in 1 clock.
+lanes 0 to 15 are unmapped, so they read 0 and are answered in 2 clocks.
 
 Tandem-connection counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
