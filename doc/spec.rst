@@ -650,11 +650,12 @@ and increments by one a frame. The six FAS bytes and the MFAS are generated.
 With ``TX_CTRL`` bit 2 set, the other overhead bytes of each row come from
 the template frame selected by MFAS. Otherwise they are zero. The payload
 words carry PRBS-31 (x^31 + x^28 + 1, not inverted, seeded with all ones at
-reset) with ``TX_CTRL`` bit 0 set, 128 bits a word, first bit in bit 127. The
-sequence runs only over payload words, so it is continuous from frame to
-frame. The parity words are zero before encoding. ``TX_CTRL``, the BIP
-masks, ``TX_TCM_SELECT`` and the counted run are sampled on word 0 of each
-frame.
+reset) with ``TX_CTRL`` bit 0 set, 128 bits a word, first bit in bit 127.
+The first payload bit after reset is the first bit computed from the seed,
+so the first payload word begins 0000000E 000000FC. The sequence runs only
+over payload words, so it is continuous from frame to frame. The parity
+words are zero before encoding. ``TX_CTRL``, the BIP masks,
+``TX_TCM_SELECT`` and the counted run are sampled on word 0 of each frame.
 
 The BIP-8 of frame *i* is computed over its columns 15 to 3824 after the
 overhead is inserted, and inserted in frame *i* + 2 as the SM and PM BIP-8
