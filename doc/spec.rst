@@ -1061,11 +1061,12 @@ while the trail's own evaluation runs causes one more evaluation after it,
 so dTIM always ends by reflecting the latest mode and accepted TTI. A hold
 that begins during an evaluation voids its result. The request of an
 acceptance is in the clock of the acceptance, and that of a ``TIM_CTRL``
-write 2 clocks after its ``reg_valid``. With no other evaluation pending
-and the capture idle, dTIM shows the result 4 clocks after the request in
-the mode off, 19 with SAPI or DAPI and 35 with both. With all eight
-trails pending and the capture busy, an evaluation still completes within
-320 clocks of its request.
+write 2 clocks after its ``reg_valid``. With no other evaluation pending and
+the capture idle, dTIM changes in clock *r* + 4 in the mode off, *r* + 19
+with SAPI or DAPI and *r* + 35 with both, for a request in clock *r*, so a
+``DEFECTS`` read whose ``reg_valid`` falls in that clock or later sees the
+result. With all eight trails pending and the capture busy, an evaluation
+still completes within 320 clocks of its request.
 
 Performance monitoring interval
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
