@@ -1347,13 +1347,15 @@ shows. Bits 0, 8, 16 and 24 to 31 read 0.
 
 A write of ``DM_CTRL`` with bit 8 set is a start request for the trail in
 bits 2:0, and one with bit 8 clear has no effect. Every start request,
-accepted or refused, clears ``DM_STATUS`` bits 7:1 in clock *q* + 1 and
-sets the bit of its outcome, so the status always belongs to the last
-request. An accepted start sets bit 0, loads bits 10:8 with the trail,
-adds one to bits 31:16 and samples ``DM_TIMEOUT``. A refused start changes
-nothing else: no bit is inverted, and ``DM_DELAY``, ``DM_FRAMES``, bits 0
-and 10:8 and the count keep their values. The refusals are checked in this
-order and only the first that applies is set:
+accepted or refused, clears ``DM_STATUS`` bits 7:1 in clock *q* + 1 and sets
+the bit of its outcome. Bits 6:4 give the outcome of the last start request,
+and bits 3:1 and 7 the ending of a measurement that ended after it, so an
+ending after a refused start sets its bit beside the refusal's. An accepted
+start sets bit 0, loads bits 10:8 with the trail, adds one to bits 31:16 and
+samples ``DM_TIMEOUT``. A refused start changes nothing else: no bit is
+inverted, and ``DM_DELAY``, ``DM_FRAMES``, bits 0 and 10:8 and the count
+keep their values. The refusals are checked in this order and only the first
+that applies is set:
 
 ====== =============================================================================
 Bit    Refusal
