@@ -356,13 +356,13 @@ declares in frame, and the frame that starts with the second match is the
 first one marked in frame. If the second check fails, the search resumes on
 the same word. Every bit of the FAS must match.
 
-In frame, the FAS is checked only at the expected position. Each frame whose
-FAS misses adds one to a miss count and a match clears it. The frame with
-the *N*-th consecutive miss is already out of frame (OOF), its first word
-carries ``lof_tag``, and the search restarts on that word. *N* is
-``OOF_THRESHOLD``, 5 after reset, and the host can load 1 to 15. Loss of
-frame, as the trigger and ``OOF_COUNT`` use it, is this in-frame to OOF
-transition.
+In frame, the FAS is checked only at the expected position. A FAS with any
+of its 48 bits in error is a miss. Each frame whose FAS misses adds one to a
+miss count and a match clears it. The frame with the *N*-th consecutive miss
+is already out of frame (OOF), its first word carries ``lof_tag``, and the
+search restarts on that word. *N* is ``OOF_THRESHOLD``, 5 after reset, and
+the host can load 1 to 15. Loss of frame, as the trigger and ``OOF_COUNT``
+use it, is this in-frame to OOF transition.
 
 The aligner shifts every word so that a frame starts on word 0, byte 0. Its
 output keeps its own row count, and a ``row_start`` appears on every 255th
