@@ -728,12 +728,20 @@ clear resets counter 15 only.
 
 ``OH_PRE`` and ``OH_POST`` read 0 until the first snapshot. A snapshot
 latches both captures in one clock, but ``OH_PRE`` is taken 765 words ahead
-of ``OH_POST`` in the stream. ``OH_POST`` holds the last in-frame frame whose
-last word has left the decoders before the snapshot boundary, and ``OH_PRE``
-the last one whose last word has entered them. ``OH_PRE`` is therefore the
-frame after the ``OH_POST`` frame when the boundary lies more than about 255
-words past the end of the ``OH_POST`` frame, and the two show one frame only
-when the stream has stopped, for example with the receive line held.
+of ``OH_POST`` in the stream. ``OH_POST`` holds the last in-frame frame
+whose last word left the decoders in the boundary clock or earlier, and
+``OH_PRE`` the last one whose last word entered them by then. ``OH_PRE`` is
+therefore the frame after the ``OH_POST`` frame when the boundary lies more
+than about 255 words past the end of the ``OH_POST`` frame, and the same
+frame otherwise.
+
+When ``SNAP_RX_ROWS`` ends on the report of a frame's last row, the frame's
+last word leaves the decoders in the last ``out_valid`` clock before the
+next report, 254 decoder words after that report (clock *r* + 254 for a
+report in clock *r* when a word leaves in every clock). A boundary in that
+clock or later, up to the next report, leaves the frame in ``OH_POST``, and
+an earlier boundary leaves the frame before it. ``OH_PRE`` holds the frame
+in both cases.
 
 Analyzer counters
 ~~~~~~~~~~~~~~~~~
