@@ -1826,7 +1826,8 @@ either outcome is correct and a testbench must accept both.
        level whose bit is cleared has its defects, filters, accepted STAT
        and dDEG runs reset at once and held, and a level whose bit is set
        starts from that state. Either way the level's monitored-throughout
-       bit is 0 in the record of the interval.
+       bit is 0 in the record of the interval. A write that leaves a
+       level's bit as it was changes nothing for that level.
    * - Host clear of ``DEFECT_LATCH`` and a defect present in the same clock
      - The bit stays set.
    * - ``TIM_CTRL`` write and an acceptance of the same trail's trace
