@@ -1694,10 +1694,13 @@ either outcome is correct and a testbench must accept both.
        access or outcome is in flight, so a report of the injector and its
        table update fall on the same side of it.
    * - Injector report and receive read of one accounting entry
-     - They never share a clock. The receive side reads the table only in
-       clocks in which the injector neither reports nor writes, and the
-       outcome follows the order of the clocks. A repeated report of one
-       entry before its read counts the old count as not accounted.
+     - They never share a clock. For a row received in frame, the receive
+       side reads the row's 16 entries in lane order, and after the
+       frame's last row the frame's eight positions in order, one a clock
+       from the clock in which the row's first word is on ``tap_data``,
+       passing over every clock in which the injector reports or writes.
+       The outcome follows the order of the clocks. A repeated report of
+       one entry before its read counts the old count as not accounted.
    * - Snapshot and clear in one write
      - The snapshot latches the counts up to the boundary and the counting
        restarts from 0 at the same boundary, so no report is lost or
