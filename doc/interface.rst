@@ -1883,12 +1883,14 @@ either outcome is correct and a testbench must accept both.
        leaves in clock *q* + 2 or later, so the transmit stamp is never
        earlier than *q* + 2.
    * - Delay start and a ``TX_MAINT`` write
-     - The start is refused when the frame being sent in clock *q* + 1
-       carries a maintenance signal. A ``TX_MAINT`` write that applies to
-       frame *F* or to a later frame before the end aborts the
-       measurement in the clock in which that frame's word 0 leaves the
-       generator. A write that ends the signal lets a start succeed from
-       the first frame sent without it, once the loop has closed again.
+     - The start is refused when the frame being sent in clock *q* + 1,
+       which is the frame whose word 0 leaves the generator in that clock
+       or else the last one to leave before it, carries a maintenance
+       signal. A ``TX_MAINT`` write that applies to frame *F* or to a
+       later frame before the end aborts the measurement in the clock in
+       which that frame's word 0 leaves the generator. A write that ends
+       the signal lets a start succeed from the first frame sent without
+       it, once the loop has closed again.
    * - Delay start in the clock in which a measurement ends
      - The start sees the measurement still running and is refused with
        ``DM_STATUS`` bit 5, and the ending's bit is cleared with bits 7:1.
