@@ -326,6 +326,7 @@ Address Name               Access Reset      Contents
 ======= ================== ====== ========== =============================================
 
 A write to ``BRIDGE_MAC_HI`` or ``BRIDGE_MAC_LO`` takes effect from the next
-frame. Its own response is sent from the new address. ``MDC`` is
+frame. Its own response is sent from the new address. A write of
+``MDIO_COMMAND`` while ``MDIO_STATUS`` bit 31 is set is ignored. ``MDC`` is
 ``mac_clk`` divided by 52 (2.40 MHz), and ``phy_rst_n`` is held low for
 2\ :sup:`21` ``mac_clk`` cycles (16.8 ms) after ``mac_rst_n`` is released.
