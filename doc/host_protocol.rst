@@ -105,6 +105,12 @@ address above 0xFFFFF, or a burst that runs past it parser
 frame too short for the header and its write data   parser
 =================================================== =========
 
+A frame whose SFD is the first byte with ``RX_DV`` is dropped by the MAC
+when ``IDDRX1F`` delivers both nibbles of a byte in one clock, and kept when
+the high nibble comes a clock after the low one, so a host must send at
+least one preamble byte. Any number of preamble bytes from one on is
+accepted.
+
 Bytes after the write data are padding and are ignored.
 
 A frame of *n* bytes, counted from the destination address to the frame
