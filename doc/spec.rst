@@ -397,10 +397,10 @@ aligner's ``frame_start``. The 64 overhead bytes of each frame are captured
 before the decoders (``OH_PRE``) and after them (``OH_POST``). A capture is
 kept only from a frame that was in frame on every word. Both captures are
 latched with the counters by the snapshot command, so each shows the bytes
-of one whole frame. ``OH_POST`` holds the last complete in-frame frame
-before the snapshot's row boundary, and ``OH_PRE`` the last one to have
-entered the decoders by then, which in traffic is often the frame after it
-(*Interfaces and registers*, "Receive registers").
+of one whole frame. ``OH_POST`` holds the last complete in-frame frame to
+have left the decoders by the snapshot's boundary, and ``OH_PRE`` the last
+one to have entered them by then, which in traffic is often the frame after
+it (*Interfaces and registers*, "Receive registers").
 
 Decoder lane
 ~~~~~~~~~~~~
