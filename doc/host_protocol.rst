@@ -105,6 +105,12 @@ address above 0xFFFFF, or a burst that runs past it parser
 frame too short for the header and its write data   parser
 =================================================== =========
 
+A frame whose SFD is the first byte with ``RX_DV`` is dropped by the MAC
+when ``IDDRX1F`` delivers both nibbles of a byte in one clock, and kept when
+the high nibble comes a clock after the low one, so a host must send at
+least one preamble byte. Any number of preamble bytes from one on is
+accepted.
+
 Bytes after the write data are padding and are ignored.
 
 A frame of *n* bytes, counted from the destination address to the frame
@@ -179,9 +185,14 @@ both                as both rows, and the epoch returns to 0
 The epoch is 16 bits. Each side keeps a copy. After a reset of one side
 alone, the side that was not reset increments its copy and hands it to the
 other during the reset handshake, so the epoch rises by one for every such
-reset. After a reset of both sides at once, as at power-on, it is 0. A host
-therefore cannot rely on the epoch alone to see a reset of the whole
-prototype, which is one reason why the ``CLOSED`` refusal exists.
+reset. A reset of one side that begins within the settle time after its
+previous reset (16 of that side's clocks from the release) counts with it as
+one. One that begins less than a clock of the other side after ``hold``
+falls, normally on the 17th clock, can also count with it, because the other
+side counts a reset only once it has sampled ``hold`` low. After a reset of
+both sides at once, as at power-on, it is 0. A host therefore cannot rely on
+the epoch alone to see a reset of the whole prototype, which is one reason
+why the ``CLOSED`` refusal exists.
 
 Clock crossing
 ~~~~~~~~~~~~~~
@@ -321,6 +332,7 @@ Address Name               Access Reset      Contents
 ======= ================== ====== ========== =============================================
 
 A write to ``BRIDGE_MAC_HI`` or ``BRIDGE_MAC_LO`` takes effect from the next
-frame. Its own response is sent from the new address. ``MDC`` is
+frame. Its own response is sent from the new address. A write of
+``MDIO_COMMAND`` while ``MDIO_STATUS`` bit 31 is set is ignored. ``MDC`` is
 ``mac_clk`` divided by 52 (2.40 MHz), and ``phy_rst_n`` is held low for
 2\ :sup:`21` ``mac_clk`` cycles (16.8 ms) after ``mac_rst_n`` is released.

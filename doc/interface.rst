@@ -218,8 +218,8 @@ that of the clock after it.
      - Clocks
    * - every write below 0x03000
      - 1
-   * - every read below 0x03000 not listed below, and every unmapped
-       address
+   * - every read below 0x03000 not listed below, and every other
+       unmapped read
      - 2
    * - read of a ``TTI_SM`` or ``TTI_PM`` word
      - 8
@@ -239,18 +239,23 @@ that of the clock after it.
    * - transmit and injector registers (0x03000 to 0x030FF, 0x05000 to
        0x050FF), mask words 1,020 to 1,023
      - 3
+   * - read or write from 0x03100 to 0x03FFF or 0x05100 to 0x05FFF that
+       no register uses
+     - 3
+   * - write of any other unused address at or above 0x03000
+     - 1
    * - template or mask write
      - 4, or 5 when the transmit chain reads that word in the same clock
    * - template or mask read
      - 5
 
-A write is answered in one clock, but a write of a register from 0x01010 on
-takes effect from flops a clock later. A ``TIM_CTRL`` write whose
+A write below 0x03000 is answered in one clock, but a write of a register from
+0x01010 on takes effect from flops a clock later. A ``TIM_CTRL`` write whose
 ``reg_valid`` falls in clock *q* requests its evaluation in clock *q* + 2, a
-``PM_CTRL`` close is taken in clock *q* + 2 unless a record write defers it,
-a ``PM_PERIOD`` write gives the length of every interval that opens at a
-close in clock *q* + 2 or later, and a ``DEG_CTRL`` write is used by the
-evaluation of dDEG at every close in clock *q* + 2 or later.
+``PM_CTRL`` close is taken in clock *q* + 2 unless a record write defers it, a
+``PM_PERIOD`` write gives the length of every interval that opens at a close
+in clock *q* + 2 or later, and a ``DEG_CTRL`` write is used by the evaluation
+of dDEG at every close in clock *q* + 2 or later.
 
 Transmit core
 ~~~~~~~~~~~~~
@@ -723,12 +728,20 @@ clear resets counter 15 only.
 
 ``OH_PRE`` and ``OH_POST`` read 0 until the first snapshot. A snapshot
 latches both captures in one clock, but ``OH_PRE`` is taken 765 words ahead
-of ``OH_POST`` in the stream. ``OH_POST`` holds the last in-frame frame whose
-last word has left the decoders before the snapshot boundary, and ``OH_PRE``
-the last one whose last word has entered them. ``OH_PRE`` is therefore the
-frame after the ``OH_POST`` frame when the boundary lies more than about 255
-words past the end of the ``OH_POST`` frame, and the two show one frame only
-when the stream has stopped, for example with the receive line held.
+of ``OH_POST`` in the stream. ``OH_POST`` holds the last in-frame frame
+whose last word left the decoders in the boundary clock or earlier, and
+``OH_PRE`` the last one whose last word entered them by then. ``OH_PRE`` is
+therefore the frame after the ``OH_POST`` frame when the boundary lies more
+than about 255 words past the end of the ``OH_POST`` frame, and the same
+frame otherwise.
+
+When ``SNAP_RX_ROWS`` ends on the report of a frame's last row, the frame's
+last word leaves the decoders in the last ``out_valid`` clock before the
+next report, 254 decoder words after that report (clock *r* + 254 for a
+report in clock *r* when a word leaves in every clock). A boundary in that
+clock or later, up to the next report, leaves the frame in ``OH_POST``, and
+an earlier boundary leaves the frame before it. ``OH_PRE`` holds the frame
+in both cases.
 
 Analyzer counters
 ~~~~~~~~~~~~~~~~~
@@ -752,7 +765,7 @@ c   Counter
 === ==========================================================================
 
 Counters 13 to 15 exist for the total only. Their six words in each of
-lanes 0 to 15 are unmapped, so they read 0 and are answered in 1 clock.
+lanes 0 to 15 are unmapped, so they read 0 and are answered in 2 clocks.
 
 Tandem-connection counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1342,13 +1355,15 @@ shows. Bits 0, 8, 16 and 24 to 31 read 0.
 
 A write of ``DM_CTRL`` with bit 8 set is a start request for the trail in
 bits 2:0, and one with bit 8 clear has no effect. Every start request,
-accepted or refused, clears ``DM_STATUS`` bits 7:1 in clock *q* + 1 and
-sets the bit of its outcome, so the status always belongs to the last
-request. An accepted start sets bit 0, loads bits 10:8 with the trail,
-adds one to bits 31:16 and samples ``DM_TIMEOUT``. A refused start changes
-nothing else: no bit is inverted, and ``DM_DELAY``, ``DM_FRAMES``, bits 0
-and 10:8 and the count keep their values. The refusals are checked in this
-order and only the first that applies is set:
+accepted or refused, clears ``DM_STATUS`` bits 7:1 in clock *q* + 1 and sets
+the bit of its outcome. Bits 6:4 give the outcome of the last start request,
+and bits 3:1 and 7 the ending of a measurement that ended after it, so an
+ending after a refused start sets its bit beside the refusal's. An accepted
+start sets bit 0, loads bits 10:8 with the trail, adds one to bits 31:16 and
+samples ``DM_TIMEOUT``. A refused start changes nothing else: no bit is
+inverted, and ``DM_DELAY``, ``DM_FRAMES``, bits 0 and 10:8 and the count
+keep their values. The refusals are checked in this order and only the first
+that applies is set:
 
 ====== =============================================================================
 Bit    Refusal
@@ -1679,10 +1694,13 @@ either outcome is correct and a testbench must accept both.
        access or outcome is in flight, so a report of the injector and its
        table update fall on the same side of it.
    * - Injector report and receive read of one accounting entry
-     - They never share a clock. The receive side reads the table only in
-       clocks in which the injector neither reports nor writes, and the
-       outcome follows the order of the clocks. A repeated report of one
-       entry before its read counts the old count as not accounted.
+     - They never share a clock. For a row received in frame, the receive
+       side reads the row's 16 entries in lane order, and after the
+       frame's last row the frame's eight positions in order, one a clock
+       from the clock in which the row's first word is on ``tap_data``,
+       passing over every clock in which the injector reports or writes.
+       The outcome follows the order of the clocks. A repeated report of
+       one entry before its read counts the old count as not accounted.
    * - Snapshot and clear in one write
      - The snapshot latches the counts up to the boundary and the counting
        restarts from 0 at the same boundary, so no report is lost or
@@ -1811,7 +1829,8 @@ either outcome is correct and a testbench must accept both.
        level whose bit is cleared has its defects, filters, accepted STAT
        and dDEG runs reset at once and held, and a level whose bit is set
        starts from that state. Either way the level's monitored-throughout
-       bit is 0 in the record of the interval.
+       bit is 0 in the record of the interval. A write that leaves a
+       level's bit as it was changes nothing for that level.
    * - Host clear of ``DEFECT_LATCH`` and a defect present in the same clock
      - The bit stays set.
    * - ``TIM_CTRL`` write and an acceptance of the same trail's trace
@@ -1864,12 +1883,14 @@ either outcome is correct and a testbench must accept both.
        leaves in clock *q* + 2 or later, so the transmit stamp is never
        earlier than *q* + 2.
    * - Delay start and a ``TX_MAINT`` write
-     - The start is refused when the frame being sent in clock *q* + 1
-       carries a maintenance signal. A ``TX_MAINT`` write that applies to
-       frame *F* or to a later frame before the end aborts the
-       measurement in the clock in which that frame's word 0 leaves the
-       generator. A write that ends the signal lets a start succeed from
-       the first frame sent without it, once the loop has closed again.
+     - The start is refused when the frame being sent in clock *q* + 1,
+       which is the frame whose word 0 leaves the generator in that clock
+       or else the last one to leave before it, carries a maintenance
+       signal. A ``TX_MAINT`` write that applies to frame *F* or to a
+       later frame before the end aborts the measurement in the clock in
+       which that frame's word 0 leaves the generator. A write that ends
+       the signal lets a start succeed from the first frame sent without
+       it, once the loop has closed again.
    * - Delay start in the clock in which a measurement ends
      - The start sees the measurement still running and is refused with
        ``DM_STATUS`` bit 5, and the ending's bit is cleared with bits 7:1.

@@ -356,13 +356,13 @@ declares in frame, and the frame that starts with the second match is the
 first one marked in frame. If the second check fails, the search resumes on
 the same word. Every bit of the FAS must match.
 
-In frame, the FAS is checked only at the expected position. Each frame whose
-FAS misses adds one to a miss count and a match clears it. The frame with
-the *N*-th consecutive miss is already out of frame (OOF), its first word
-carries ``lof_tag``, and the search restarts on that word. *N* is
-``OOF_THRESHOLD``, 5 after reset, and the host can load 1 to 15. Loss of
-frame, as the trigger and ``OOF_COUNT`` use it, is this in-frame to OOF
-transition.
+In frame, the FAS is checked only at the expected position. A FAS with any
+of its 48 bits in error is a miss. Each frame whose FAS misses adds one to a
+miss count and a match clears it. The frame with the *N*-th consecutive miss
+is already out of frame (OOF), its first word carries ``lof_tag``, and the
+search restarts on that word. *N* is ``OOF_THRESHOLD``, 5 after reset, and
+the host can load 1 to 15. Loss of frame, as the trigger and ``OOF_COUNT``
+use it, is this in-frame to OOF transition.
 
 The aligner shifts every word so that a frame starts on word 0, byte 0. Its
 output keeps its own row count, and a ``row_start`` appears on every 255th
@@ -397,10 +397,10 @@ aligner's ``frame_start``. The 64 overhead bytes of each frame are captured
 before the decoders (``OH_PRE``) and after them (``OH_POST``). A capture is
 kept only from a frame that was in frame on every word. Both captures are
 latched with the counters by the snapshot command, so each shows the bytes
-of one whole frame. ``OH_POST`` holds the last complete in-frame frame
-before the snapshot's row boundary, and ``OH_PRE`` the last one to have
-entered the decoders by then, which in traffic is often the frame after it
-(*Interfaces and registers*, "Receive registers").
+of one whole frame. ``OH_POST`` holds the last complete in-frame frame to
+have left the decoders by the snapshot's boundary, and ``OH_PRE`` the last
+one to have entered them by then, which in traffic is often the frame after
+it (*Interfaces and registers*, "Receive registers").
 
 Decoder lane
 ~~~~~~~~~~~~
@@ -650,11 +650,12 @@ and increments by one a frame. The six FAS bytes and the MFAS are generated.
 With ``TX_CTRL`` bit 2 set, the other overhead bytes of each row come from
 the template frame selected by MFAS. Otherwise they are zero. The payload
 words carry PRBS-31 (x^31 + x^28 + 1, not inverted, seeded with all ones at
-reset) with ``TX_CTRL`` bit 0 set, 128 bits a word, first bit in bit 127. The
-sequence runs only over payload words, so it is continuous from frame to
-frame. The parity words are zero before encoding. ``TX_CTRL``, the BIP
-masks, ``TX_TCM_SELECT`` and the counted run are sampled on word 0 of each
-frame.
+reset) with ``TX_CTRL`` bit 0 set, 128 bits a word, first bit in bit 127.
+The first payload bit after reset is the first bit computed from the seed,
+so the first payload word begins 0000000E 000000FC. The sequence runs only
+over payload words, so it is continuous from frame to frame. The parity
+words are zero before encoding. ``TX_CTRL``, the BIP masks,
+``TX_TCM_SELECT`` and the counted run are sampled on word 0 of each frame.
 
 The BIP-8 of frame *i* is computed over its columns 15 to 3824 after the
 overhead is inserted, and inserted in frame *i* + 2 as the SM and PM BIP-8
@@ -1060,11 +1061,12 @@ while the trail's own evaluation runs causes one more evaluation after it,
 so dTIM always ends by reflecting the latest mode and accepted TTI. A hold
 that begins during an evaluation voids its result. The request of an
 acceptance is in the clock of the acceptance, and that of a ``TIM_CTRL``
-write 2 clocks after its ``reg_valid``. With no other evaluation pending
-and the capture idle, dTIM shows the result 4 clocks after the request in
-the mode off, 19 with SAPI or DAPI and 35 with both. With all eight
-trails pending and the capture busy, an evaluation still completes within
-320 clocks of its request.
+write 2 clocks after its ``reg_valid``. With no other evaluation pending and
+the capture idle, dTIM changes in clock *r* + 4 in the mode off, *r* + 19
+with SAPI or DAPI and *r* + 35 with both, for a request in clock *r*, so a
+``DEFECTS`` read whose ``reg_valid`` falls in that clock or later sees the
+result. With all eight trails pending and the capture busy, an evaluation
+still completes within 320 clocks of its request.
 
 Performance monitoring interval
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
