@@ -29,10 +29,10 @@ CCACHE_BASEDIR := $(shell $(PYTHON) -c \
 endif
 export CCACHE_BASEDIR
 
-.PHONY: FORCE unit-stat test lint host-test host-e2e host-e2e-all model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb tb-build tb synth pack pins crossings resets faults faults-pins faults-sim \
+.PHONY: FORCE unit-stat test lint host-test host-e2e host-e2e-all model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb aligner-tb tb-build tb synth pack pins crossings resets faults faults-pins faults-sim \
         icarus icarus-bad netlist netlist-bad model mac-rx-equiv pnr pnr-seeds long coverage release release-summary-test ci-stages ci-chains clean
 
-CI_STAGES := lint host-test release-summary-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb mac-rx-equiv tb-build tb host-e2e icarus synth pack pins crossings resets faults-pins faults-sim
+CI_STAGES := lint host-test release-summary-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb aligner-tb mac-rx-equiv tb-build tb host-e2e icarus synth pack pins crossings resets faults-pins faults-sim
 
 test: $(CI_STAGES)
 	@echo "make test: every stage passed"
@@ -56,6 +56,7 @@ ci-chains:
 	@echo "gate-tb,cells-tb"
 	@echo "tti-tb"
 	@echo "icarus"
+	@echo "aligner-tb"
 	@echo "pm-tb,mac-rx-equiv,measure-tb"
 
 # lint
@@ -116,6 +117,9 @@ pm-tb:
 
 measure-tb:
 	$(MAKE) -C tb/measure test
+
+aligner-tb:
+	$(MAKE) -C tb/aligner test
 
 # the six top-level simulators side by side, which the top-level runs and the
 # end-to-end tests wait for
