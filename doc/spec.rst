@@ -386,8 +386,10 @@ with ``row_start`` and ``frame_start`` continuing from its own count. Every
 later unit keeps moving, so the decoders drain the 765 words that they hold
 within 13.6 us and the trace completes its post-trigger count. When
 ``rx_line_down`` falls, the aligner searches the received words again and
-re-acquires as above, with no reset. No counter is cleared by a line-down
-event.
+re-acquires as above, with no reset. Words received before the line down
+take no part in that search, so the first candidate is the first FAS that
+arrives whole after ``rx_line_down`` falls. No counter is cleared by a
+line-down event.
 
 Descrambler and overhead extract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -31,6 +31,8 @@ module rx_aligner #(
     integer i;
 
     // input words
+    // a line down shifts in a zero word, which holds no fas, so that no
+    // search window pairs a word from before it with one from after it
     reg         word_valid;
     reg [127:0] word;
     reg [127:0] last_word;
@@ -42,8 +44,8 @@ module rx_aligner #(
             last_word <= 128'd0;
         end else begin
             word_valid <= in_valid && !line_down;
-            if (in_valid && !line_down) begin
-                word <= in_data;
+            if (in_valid || line_down) begin
+                word <= line_down ? 128'd0 : in_data;
                 last_word <= word;
             end
         end
@@ -70,6 +72,7 @@ module rx_aligner #(
         end
     endgenerate
 
+    // words still in the match pipeline when the line goes down are dropped
     reg         match_valid;
     reg [127:0] match;
     reg [127:0] match_word;
@@ -79,7 +82,7 @@ module rx_aligner #(
             match_valid <= 1'b0;
             match <= 128'd0;
         end else begin
-            match_valid <= word_valid;
+            match_valid <= word_valid && !line_down;
             match <= fas_match;
         end
 
@@ -117,7 +120,7 @@ module rx_aligner #(
             group_first <= 32'd0;
             group_check <= 8'd0;
         end else begin
-            group_valid <= match_valid;
+            group_valid <= match_valid && !line_down;
             group_found <= next_found;
             group_first <= next_first;
             group_check <= next_check;
