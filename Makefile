@@ -29,10 +29,10 @@ CCACHE_BASEDIR := $(shell $(PYTHON) -c \
 endif
 export CCACHE_BASEDIR
 
-.PHONY: FORCE unit-stat test lint host-test host-e2e host-e2e-all model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb tb-build tb synth pack pins crossings resets faults faults-pins faults-sim \
+.PHONY: FORCE unit-stat test lint host-test host-e2e host-e2e-all model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb regmap-tb tb-build tb synth pack pins crossings resets faults faults-pins faults-sim \
         icarus icarus-bad netlist netlist-bad model mac-rx-equiv pnr pnr-seeds long coverage release release-summary-test ci-stages ci-chains clean
 
-CI_STAGES := lint host-test release-summary-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb mac-rx-equiv tb-build tb host-e2e icarus synth pack pins crossings resets faults-pins faults-sim
+CI_STAGES := lint host-test release-summary-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb regmap-tb mac-rx-equiv tb-build tb host-e2e icarus synth pack pins crossings resets faults-pins faults-sim
 
 test: $(CI_STAGES)
 	@echo "make test: every stage passed"
@@ -54,7 +54,7 @@ ci-chains:
 	@echo "tb-build>host-e2e"
 	@echo "lint,host-test,release-summary-test,model-test,decoder-tb,bridge-tb,trace-tb"
 	@echo "gate-tb,cells-tb"
-	@echo "tti-tb"
+	@echo "tti-tb,regmap-tb"
 	@echo "icarus"
 	@echo "pm-tb,mac-rx-equiv,measure-tb"
 
@@ -116,6 +116,9 @@ pm-tb:
 
 measure-tb:
 	$(MAKE) -C tb/measure test
+
+regmap-tb:
+	$(MAKE) -C tb/regmap test
 
 # the six top-level simulators side by side, which the top-level runs and the
 # end-to-end tests wait for
