@@ -515,6 +515,7 @@ Range               Owner                 Contents
 0x01300 to 0x0137F  core, receive         expected trail traces
 0x01400 to 0x017FF  core, receive         ring of interval records
 0x01800 to 0x018FF  core, measurement     time base, delay measurement, disruption, APS/PCC receive, event log status, frequency
+0x01C00 to 0x01FFF  core, receive         ring slots 32 to 63 of 32-word interval records (`Widths at another core clock`_)
 0x02000 to 0x0221F  core, analyzer        counters (snapshot)
 0x02400 to 0x0243F  core, analyzer        injection and BIP-8 accounting, payload and multiframe checks, snapshot position (snapshot)
 0x02600 to 0x0265F  core, analyzer        tandem-connection counters (snapshot)
@@ -1216,8 +1217,10 @@ errored blocks of   word 8 + *p*, near end  as the prototype while *B* is    wor
 trail *p*           15:0, far end 31:16     16, else near end in word 8 +    word 16 + *p*,
                                             *p* and far end in word 16 + *p* 18:0
 record              16 words, at 0x01400 +  32 words when *B* > 16, at       32 words, 0x01400
-                    16\ *s* + *w*           0x01400 + 32\ *s* + *w*, words   to 0x01BFF
-                                            24 to 31 read 0
+                    16\ *s* + *w*           0x01400 + 32\ *s* + *w* for      to 0x017FF and
+                                            *s* < 32 and at 0x01C00 + 32(\   0x01C00 to 0x01FFF
+                                            *s* - 32) + *w* for *s* >= 32,
+                                            words 24 to 31 read 0
 record write        clocks *c* + 1 to *c* + *c* + 1 to *c* + 32 when *B* >   *c* + 1 to *c* +
                     16, deferred close in   16, deferred close in *c* + 33   32, *c* + 33
                     *c* + 17

@@ -1218,9 +1218,11 @@ bits(*F*) (19 at 400 MHz):
 * The two errored block counts of a trail no longer fit one word, so a
   record is 32 words. Word 8 + *p* holds the near-end count of trail *p*,
   word 16 + *p* its far-end count, and words 24 to 31 read 0.
-* The ring holds 64 records in a 2,048 x 32 SRAM. ``PM_RECORD`` covers
-  0x01400 to 0x01BFF, and slot *s* word *w* is at 0x01400 + 32\ *s* + *w*.
-  A record is written in clocks *c* + 1 to *c* + 32, ``PM_SECONDS``
+* The ring holds 64 records in a 2,048 x 32 SRAM. Slot *s* word *w* is at
+  0x01400 + 32\ *s* + *w* for slots 0 to 31 and at 0x01C00 + 32(\ *s* -
+  32) + *w* for slots 32 to 63, so ``PM_RECORD`` covers 0x01400 to 0x017FF
+  and 0x01C00 to 0x01FFF and the measurement registers keep 0x01800 to
+  0x018FF. A record is written in clocks *c* + 1 to *c* + 32, ``PM_SECONDS``
   increments in *c* + 32, and a close that falls in the write is taken in
   *c* + 33.
 

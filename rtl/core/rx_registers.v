@@ -189,13 +189,13 @@ module rx_registers #(
     assign exp_wdata = request_wdata;
     assign record_read = read && record_hit;
 
-    // a ring of 32-word records runs on to 0x01BFF
+    // slots 32 to 63 of 32-word records sit at 0x01C00, above the measurement registers
     generate
         if (RECORD_WORDS == 16) begin : g_ring
             assign record_hit = address[17:10] == 8'h05;
             assign record_address = address[9:0];
         end else begin : g_long_ring
-            assign record_hit = address[17:10] == 8'h05 || address[17:10] == 8'h06;
+            assign record_hit = address[17:10] == 8'h05 || address[17:10] == 8'h07;
             assign record_address = {address[11], address[9:0]};
         end
     endgenerate

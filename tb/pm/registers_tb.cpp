@@ -28,6 +28,13 @@ constexpr std::uint32_t pm_period_address = 0x01030;
 constexpr std::uint32_t pm_ctrl_address = 0x01031;
 constexpr std::uint32_t pm_seconds_address = 0x01032;
 constexpr std::uint32_t pm_record_address = 0x01400;
+
+// slots 32 to 63 of 32-word records sit above the measurement registers
+constexpr std::uint32_t record_address(std::uint32_t slot, std::uint32_t word)
+{
+    return (record_words == 32 && slot >= 32 ? 0x01C00 + 32 * (slot - 32) : pm_record_address + record_words * slot) +
+           word;
+}
 constexpr std::uint32_t period_reset = 60000000;
 
 // a PM_CTRL close reaches the period counter 2 clocks after reg_valid
@@ -200,8 +207,8 @@ int main(int argc, char** argv)
                 std::to_string(record_words + 1) + " after a PM_CTRL close with PM_PERIOD 2,000");
 
     // records through the register port: 3 clocks, 4 on the word being written
-    Answer interval = b.request(false, pm_record_address + record_words * 1, 0);
-    Answer stamp = b.request(false, pm_record_address + record_words * 1 + 1, 0);
+    Answer interval = b.request(false, record_address(1, 0), 0);
+    Answer stamp = b.request(false, record_address(1, 1), 0);
     b.check(interval.value == 1 && stamp.value == 0x1234 && interval.latency == 3 && stamp.latency == 3, "record-read",
             "record 1 words 0 and 1 read " + std::to_string(interval.value) + " and " + std::to_string(stamp.value) +
                 " after " + std::to_string(interval.latency) + " clocks");
@@ -209,7 +216,7 @@ int main(int argc, char** argv)
         // record 4 + w closes in clock c + 2,000 (3 + w) and writes its word w
         // in the clock after reg_valid
         std::uint32_t record = 4 + word;
-        Answer on = b.request(false, pm_record_address + record_words * record + word, 0, c + 2000 * (3 + word) + word);
+        Answer on = b.request(false, record_address(record, word), 0, c + 2000 * (3 + word) + word);
         std::uint32_t expected = word == 0 ? record : 0x1234;
         b.check(on.value == expected && on.latency == 4, "record-read",
                 "record " + std::to_string(record) + " word " + std::to_string(word) + " read as it is written reads " +
@@ -217,8 +224,8 @@ int main(int argc, char** argv)
     }
 
     // the last slot of the ring, record 63 closed in clock c + 124,000
-    Answer last = b.request(false, pm_record_address + record_words * 63, 0, c + 2000 * 62 + 100);
-    Answer last_stamp = b.request(false, pm_record_address + record_words * 63 + 1, 0);
+    Answer last = b.request(false, record_address(63, 0), 0, c + 2000 * 62 + 100);
+    Answer last_stamp = b.request(false, record_address(63, 1), 0);
     b.check(last.value == 63 && last_stamp.value == 0x1234, "record-read",
             "record 63 words 0 and 1 read " + std::to_string(last.value) + " and " + std::to_string(last_stamp.value));
 
