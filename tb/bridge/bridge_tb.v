@@ -9,6 +9,7 @@ module bridge_tb;
     localparam SLOW_CYCLES = 60;
     localparam SLOWER_BASE = 20'h05100;
     localparam SLOWER_CYCLES = 3000;
+    localparam HELD_BASE = 20'h05200;
 
     localparam [7:0] OP_READ = 8'h01;
     localparam [7:0] OP_WRITE = 8'h02;
@@ -24,6 +25,9 @@ module bridge_tb;
     localparam [47:0] HOST_ADDRESS = 48'h020000000001;
 
     reg [47:0] station = BRIDGE_ADDRESS;
+
+    // read by the synchronizer model
+    reg late_rise = 1'b0;
 
     integer passed = 0;
     integer failed = 0;
@@ -140,6 +144,10 @@ module bridge_tb;
     integer     transfers = 0;
     integer     k;
 
+    // an access in HELD_BASE waits while answer_held is set
+    reg         answer_held = 1'b0;
+    wire        holding = answer_held && pending_address[19:8] == HELD_BASE[19:8];
+
     initial
         for (k = 0; k < 65536; k = k + 1) begin
             registers[k] = 32'd0;
@@ -164,7 +172,7 @@ module bridge_tb;
                 pending_data <= reg_wdata;
                 latency <= reg_addr[19:8] == SLOWER_BASE[19:8] ? SLOWER_CYCLES
                            : reg_addr[19:8] == SLOW_BASE[19:8] ? SLOW_CYCLES : 1 + (transfers % 3);
-            end else if (owed != 0) begin
+            end else if (owed != 0 && !holding) begin
                 if (latency <= 1) begin
                     owed <= 0;
                     reg_ready <= 1'b1;

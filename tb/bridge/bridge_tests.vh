@@ -28,6 +28,16 @@
         end
     endtask
 
+    task pad;
+        input integer length;
+        begin
+            while (frame_length < length) begin
+                frame[frame_length] = 8'h00;
+                frame_length = frame_length + 1;
+            end
+        end
+    endtask
+
     task wait_transfer;
         begin
             transfers_before = transfers;
@@ -327,6 +337,55 @@
         station = BRIDGE_ADDRESS;
         build(OP_READ, 16'd306, 16'd1, 32'h00041);
         expect_silence("old address no longer answered");
+
+        // A frame released while a long frame arrives moves the released
+        // pointer from 510 to 768 in one clock, with the frame start at 1,280.
+        // Every synchronizer takes a rising input a clock late, so a pointer
+        // crossed bit by bit reads 0 for a clock and the burst loses its room.
+        mac_rst_n = 1'b0;
+        #(20 * MAC_PERIOD);
+        mac_rst_n = 1'b1;
+        late_rise = 1'b1;
+        answer_held = 1'b1;
+        before = responses;
+        build(OP_OPEN, 16'd400, 16'd1, 32'hA);
+        pad(504);
+        send(1'b0, -1);
+        build(OP_READ, 16'd401, 16'd1, {12'd0, HELD_BASE});
+        pad(252);
+        send(1'b0, -1);
+        build(OP_READ, 16'd402, 16'd1, 32'h01003);
+        pad(250);
+        send(1'b0, -1);
+        build(OP_READ, 16'd403, 16'd1, 32'h01004);
+        pad(250);
+        send(1'b0, -1);
+        check(dut.receive.released == 12'd510 && dut.receive.frame_start == 12'd1280,
+              "four frames in, released at 510 and frame start at 1,280");
+
+        for (i = 0; i < 256; i = i + 1)
+            words[i] = 32'hF1F00000 + i;
+        build(OP_WRITE_BURST, 16'd404, 16'd256, 32'h06000);
+        fork
+            send(1'b0, -1);
+            begin
+                wait (line_busy && line_position == 8 + 900);
+                answer_held = 1'b0;
+            end
+        join
+        for (i = 0; i < 4000 && responses != before + 5; i = i + 1)
+            #100000;
+        late_rise = 1'b0;
+        answered = responses == before + 5;
+        expect_response(OP_WRITE_BURST, 16'd404, DONE, "burst of 1,054 bytes arriving during a release is answered");
+        all_equal = 1;
+        for (i = 0; i < 256; i = i + 1)
+            if (registers[16'h6000 + i] != 32'hF1F00000 + i || writes[16'h6000 + i] != 1)
+                all_equal = 0;
+        check(all_equal, "that burst lands once");
+        request(OP_READ_BURST, 16'd405, 16'd2, 32'h00043);
+        expect_response(OP_READ_BURST, 16'd405, DONE, "BRIDGE_FRAMES and BRIDGE_DROPS after the burst");
+        check(response_word(0) == 5 && response_word(1) == 0, "five frames answered and none dropped since the mac reset");
 
         check(port_errors == 0, "register port protocol held throughout");
         check(bad_responses == 0, "every response had preamble, SFD, size and FCS right");
