@@ -115,7 +115,10 @@ releases a frame when it has answered or dropped it, so the frame being
 served still counts. A frame that does not fit is dropped whole, and the
 next frame is judged on the free space alone. Drops by the MAC are not
 counted. Space that the parser releases while a frame arrives counts only
-for the later bytes of that frame, from a few clocks after the release.
+for the later bytes of that frame, from at most 16 clocks after the release,
+because the released pointer reaches ``rgmii_rxc`` by a handshake (see
+`Receive and transmit`_). The free space that the MAC judges is therefore
+never more than the free space defined here.
 
 Host rules
 ~~~~~~~~~~
@@ -256,8 +259,17 @@ the low nibble from the rising edge. It accepts Q1 paired with either
 neighbouring Q0, choosing the pairing on the SFD, because D5 reads 5D under
 the other one. Frames are checked on the fly and written into a 2,048-byte
 packet FIFO (one EBR) behind a two-byte length, and only whole good frames
-are committed. The committed and released pointers cross in Gray code, and
-both sides of the FIFO are reset by ``mac_rst_n``. The transmit MAC sends 7
+are committed. The committed and released pointers move by a whole frame in
+one clock, so each crosses as a held binary value and never bit by bit. The
+sending side loads the pointer into a holding register and toggles a
+request. The far side loads all 12 bits in the clock after the request
+leaves its two-flop synchronizer, when they have been stable for two of its
+clocks, and returns the toggle as an acknowledge. The holding register takes
+a new value only after that acknowledge, and a pointer that moves during a
+handshake crosses in the next one. The routes of the toggles into their first
+flops are bounded at 8 ns on the routed design, and those of the held
+pointers at 16 ns (two periods of the receiving clock). Both sides of the
+FIFO are reset by ``mac_rst_n``. The transmit MAC sends 7
 preamble bytes, the SFD, the padded frame and the frame check sequence from
 ``ODDRX1F`` cells on ``mac_clk``, with ``rgmii_txc`` from an ``ODDRX1F`` on
 ``mac_clk90`` so that its edges fall in the middle of each nibble, and keeps

@@ -246,58 +246,88 @@ module mac_rx (
         else if (write_state == W_COMMIT)
             frame_start <= write_pointer;
 
-    // pointers cross in gray code
-    function [11:0] to_gray;
-        input [11:0] value;
-        to_gray = value ^ (value >> 1);
-    endfunction
+    // Both pointers jump by a whole frame, so each is held on its own side
+    // while a toggle crosses, and the far side loads all bits at once after
+    // the toggle leaves its synchronizer.
+    reg  [11:0] committed_held;
+    reg         committed_request;
+    wire        committed_request_mac;
+    reg         committed_taken;
+    wire        committed_taken_rx;
+    reg  [11:0] committed_mac;
 
-    // each bit is the parity of the bits above it, taken as a tree rather than
-    // a chain through the lower bits
-    function [11:0] from_gray;
-        input [11:0] value;
-        integer      i;
-        for (i = 0; i < 12; i = i + 1)
-            from_gray[i] = ^(value >> i);
-    endfunction
-
-    reg  [11:0] committed_gray;
-    wire [11:0] committed_gray_mac;
     reg  [11:0] released;
-    reg  [11:0] released_gray;
-    reg  [11:0] released_now_gray;
-    wire [11:0] released_gray_rx;
+    reg  [11:0] released_held;
+    reg         released_request;
+    wire        released_request_rx;
+    reg         released_taken;
+    wire        released_taken_mac;
 
+    // committed pointer to mac_clk
     always @(posedge rgmii_rxc or negedge pointer_rst_n)
-        if (!pointer_rst_n)
-            committed_gray <= 12'd0;
-        else
-            committed_gray <= to_gray(frame_start);
-
-    always @(posedge rgmii_rxc or negedge pointer_rst_n)
-        if (!pointer_rst_n)
-            released_rx <= 12'd0;
-        else
-            released_rx <= from_gray(released_gray_rx);
-
-    genvar b;
-    generate
-        for (b = 0; b < 12; b = b + 1) begin : g_pointer_sync
-            sync_bit committed_sync (
-                .clk(mac_clk),
-                .rst_n(mac_rst_n),
-                .d(committed_gray[b]),
-                .q(committed_gray_mac[b])
-            );
-
-            sync_bit released_sync (
-                .clk(rgmii_rxc),
-                .rst_n(pointer_rst_n),
-                .d(released_gray[b]),
-                .q(released_gray_rx[b])
-            );
+        if (!pointer_rst_n) begin
+            committed_held <= 12'd0;
+            committed_request <= 1'b0;
+        end else if (committed_request == committed_taken_rx && committed_held != frame_start) begin
+            committed_held <= frame_start;
+            committed_request <= !committed_request;
         end
-    endgenerate
+
+    sync_bit committed_request_sync (
+        .clk(mac_clk),
+        .rst_n(mac_rst_n),
+        .d(committed_request),
+        .q(committed_request_mac)
+    );
+
+    always @(posedge mac_clk or negedge mac_rst_n)
+        if (!mac_rst_n) begin
+            committed_mac <= 12'd0;
+            committed_taken <= 1'b0;
+        end else if (committed_request_mac != committed_taken) begin
+            committed_mac <= committed_held;
+            committed_taken <= committed_request_mac;
+        end
+
+    sync_bit committed_taken_sync (
+        .clk(rgmii_rxc),
+        .rst_n(pointer_rst_n),
+        .d(committed_taken),
+        .q(committed_taken_rx)
+    );
+
+    // released pointer to rgmii_rxc
+    always @(posedge mac_clk or negedge mac_rst_n)
+        if (!mac_rst_n) begin
+            released_held <= 12'd0;
+            released_request <= 1'b0;
+        end else if (released_request == released_taken_mac && released_held != released) begin
+            released_held <= released;
+            released_request <= !released_request;
+        end
+
+    sync_bit released_request_sync (
+        .clk(rgmii_rxc),
+        .rst_n(pointer_rst_n),
+        .d(released_request),
+        .q(released_request_rx)
+    );
+
+    always @(posedge rgmii_rxc or negedge pointer_rst_n)
+        if (!pointer_rst_n) begin
+            released_rx <= 12'd0;
+            released_taken <= 1'b0;
+        end else if (released_request_rx != released_taken) begin
+            released_rx <= released_held;
+            released_taken <= released_request_rx;
+        end
+
+    sync_bit released_taken_sync (
+        .clk(mac_clk),
+        .rst_n(mac_rst_n),
+        .d(released_taken),
+        .q(released_taken_mac)
+    );
 
     // frame reader, with the buffer output registered before the parser
     reg  [11:0] read_pointer;
@@ -308,8 +338,6 @@ module mac_rx (
     always @(posedge mac_clk or negedge mac_rst_n)
         if (!mac_rst_n) begin
             released <= 12'd0;
-            released_gray <= 12'd0;
-            released_now_gray <= 12'd0;
             read_pointer <= 12'd0;
             fetched <= 1'b0;
             byte_valid <= 1'b0;
@@ -323,13 +351,9 @@ module mac_rx (
                 read_pointer <= released_next;
             else if (fetch)
                 read_pointer <= read_pointer + 12'd1;
-            released_gray <= to_gray(released);
-            released_now_gray <= to_gray(released_next);
         end
 
-    // released_now_gray is the Gray code of released in the same clock, kept
-    // in flops so that the frame compare starts at two registers
-    assign frame_ready = committed_gray_mac != released_now_gray;
+    assign frame_ready = committed_mac != released;
 
     cell_sram_2p #(
         .DEPTH(2048),
