@@ -188,3 +188,32 @@ and on a copy of the seed 1 report with `mac_clk` set to 160 MHz
 (`mac_clk: 160.0 MHz, FAILS 167 MHz`, exit code 1). As before, the RGMII
 pins, their IOLOGIC and MDIO are not in this run. The paths between them
 and the fabric are covered by the RGMII budget and the full runs.
+
+## After the packet FIFO handshake
+
+The committed and released pointers of the receive packet FIFO now cross by
+a toggle handshake on a held binary value instead of twelve Gray-coded
+synchronizers each. The unit was run with the unchanged `tb/bridge/ooc.sh`
+on seeds 1 to 3, once on an export of commit 6f8eada and once at the commit
+that made the change (nextpnr-ecp5 0.11.1, Yosys 0.69):
+
+| Seed | `mac_clk` before | `mac_clk` after | `rgmii_rxc` before | `rgmii_rxc` after | `core_clk` before | `core_clk` after |
+|---|---|---|---|---|---|---|
+| 1 | 184.8 | 183.2 | 239.2 | 225.6 | 248.9 | 255.8 |
+| 2 | 194.6 | 182.5 | 244.1 | 225.1 | 221.6 | 236.1 |
+| 3 | 189.3 | 186.1 | 230.4 | 238.3 | 247.4 | 245.7 |
+
+All figures are in MHz. Every clock meets 167 MHz on every seed. The worst
+paths after the change lie outside the handshake, in `mac_tx` into the read
+address of the response cache on `mac_clk` and in the write state machine of
+`mac_rx` on `rgmii_rxc` (seed 2):
+
+```
+Info:    routing  0.81  5.30 Net cache_read_address[2] (62,45) -> (62,46)
+Info:                          Sink response_data.g_row[0].g_column[0].g_pdpw.tile.ebr.ADB7
+Info: 1.47 ns logic, 4.01 ns routing
+```
+
+The unit takes 2,119 LUT cells and 1,649 flops, against 2,147 and 1,684
+before, because the 24 bit synchronizers and the three Gray registers are gone.
+Seed 4 was not run.
