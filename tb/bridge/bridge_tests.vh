@@ -28,6 +28,18 @@
         end
     endtask
 
+    // the held read is answered at the 900th byte of a frame on the line,
+    // and the line position is kept when the parser has released it
+    integer release_position = -1;
+
+    always @(posedge rgmii_rxc)
+        if (answer_held && line_busy && line_position == 8 + 900)
+            answer_held = 1'b0;
+
+    always @(posedge mac_clk)
+        if (late_rise && release_position < 0 && dut.receive.released == 12'd768)
+            release_position = line_position;
+
     task pad;
         input integer length;
         begin
@@ -366,13 +378,9 @@
         for (i = 0; i < 256; i = i + 1)
             words[i] = 32'hF1F00000 + i;
         build(OP_WRITE_BURST, 16'd404, 16'd256, 32'h06000);
-        fork
-            send(1'b0, -1);
-            begin
-                wait (line_busy && line_position == 8 + 900);
-                answer_held = 1'b0;
-            end
-        join
+        send(1'b0, -1);
+        check(release_position > 8 + 900 && release_position < 8 + 1054,
+              "the read is released while the burst arrives, after its 900th byte");
         for (i = 0; i < 4000 && responses != before + 5; i = i + 1)
             #100000;
         late_rise = 1'b0;
