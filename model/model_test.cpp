@@ -3190,7 +3190,7 @@ void test_aps_acceptance(Checker& check, bool bad)
     feed.frames(8);
     check.expect(feed.unit.aps.accepted(3) == 0xaaaa0003, "three in a row accepted");
 
-    // a frame period out of frame breaks the run of its own level only
+    // a frame period out of frame breaks the run of every level
     feed.value[5] = 0x12345678;
     feed.value[6] = 0x87654321;
     feed.frames(16);
@@ -3199,12 +3199,98 @@ void test_aps_acceptance(Checker& check, bool bad)
     feed.frames(1);
     feed.in_frame = true;
     feed.frames(10);
-    check.expect(feed.unit.aps.accepted(6) == 0x87654321, "level 6 keeps its run across a level 5 frame out of frame");
+    check.expect(feed.unit.aps.accepted(6) == 0x07070707, "level 6 run broken by a level 5 frame out of frame");
     check.expect(feed.unit.aps.accepted(5) == 0x06060606, "level 5 run broken by its frame out of frame");
     feed.frames(8);
+    check.expect(feed.unit.aps.accepted(6) == 0x87654321, "level 6 accepted at its third after the break");
     check.expect(feed.unit.aps.accepted(5) == 0x06060606, "two receptions after the break");
     feed.frames(8);
     check.expect(feed.unit.aps.accepted(5) == 0x12345678, "accepted at the third");
+}
+
+// two receptions of a new value at every level, then a hold; each level
+// accepts at its third frame after the hold and at no other
+void test_aps_runs_after_hold(Checker& check, bool bad)
+{
+    auto expect_thirds = [&check](ApsFeed& feed, std::uint64_t resumed, const std::string& name) {
+        std::vector<int> want;
+        for (int k = 16; k < 24; ++k)
+            want.push_back(static_cast<int>(resumed) + k);
+        std::vector<int> got(feed.changes.end() - static_cast<std::ptrdiff_t>(std::min<std::size_t>(feed.changes.size(), 8)),
+                             feed.changes.end());
+        std::string text;
+        for (int frame : got)
+            text += " " + std::to_string(frame);
+        check.expect(got == want, name + ": changes in frames" + text + ", expected " + std::to_string(resumed + 16) +
+                                      " to " + std::to_string(resumed + 23));
+    };
+    auto start = [](ApsFeed& feed) {
+        feed.value.fill(0x0000a5a5);
+        feed.frames(24);
+        feed.unit.aps.clear_changes(feed.time + 1, 0xff);
+        for (int level = 0; level < aps_levels; ++level)
+            feed.value[level] = 0x5a000000u | static_cast<std::uint32_t>(level);
+        feed.frames(16);
+        feed.changes.clear();
+    };
+
+    // a line down, whose frame periods are all out of frame at level 7,
+    // shorter and longer than eight frame periods
+    for (int down : {1, 3, 9}) {
+        ApsFeed feed;
+        start(feed);
+        feed.defects[sm_trail] |= defect_tsf | defect_los;
+        feed.in_frame = false;
+        for (int i = 0; i < down; ++i) {
+            feed.frame = (feed.frame & ~std::uint64_t{7}) + 7;
+            feed.frames(1);
+        }
+        feed.defects[sm_trail] = defect_monitored;
+        feed.in_frame = true;
+        std::uint64_t resumed = feed.frame;
+        feed.frames(bad ? 16 : 24);
+        check.expect(feed.changes.size() == 8, "line down of " + std::to_string(down) + " periods: " +
+                                                   std::to_string(feed.changes.size()) + " changes after it");
+        expect_thirds(feed, resumed, "line down of " + std::to_string(down) + " periods");
+    }
+
+    // SM TSF in frame over two frames, whose levels alone see it
+    {
+        ApsFeed feed;
+        start(feed);
+        feed.defects[sm_trail] |= defect_tsf | defect_tim;
+        feed.frames(2);
+        feed.defects[sm_trail] = defect_monitored;
+        std::uint64_t resumed = feed.frame;
+        feed.frames(24);
+        expect_thirds(feed, resumed, "sm tsf over two frames");
+    }
+
+    // PM dAIS over three frames
+    {
+        ApsFeed feed;
+        start(feed);
+        feed.defects[pm_trail] |= defect_tsf | defect_ais;
+        feed.frames(3);
+        feed.defects[pm_trail] = defect_monitored | 1u << 16;
+        std::uint64_t resumed = feed.frame;
+        feed.frames(24);
+        expect_thirds(feed, resumed, "pm dAIS over three frames");
+    }
+
+    // SM TSF that rises and falls between two frame decisions
+    {
+        ApsFeed feed;
+        start(feed);
+        std::array<std::uint32_t, trail_count> held = feed.defects;
+        held[sm_trail] |= defect_tsf | defect_tim;
+        if (!bad)
+            feed.unit.defects(feed.time + 100, held);
+        feed.unit.defects(feed.time + 200, feed.defects);
+        std::uint64_t resumed = feed.frame;
+        feed.frames(24);
+        expect_thirds(feed, resumed, "sm tsf between two decisions");
+    }
 }
 
 void test_aps_hold(Checker& check, bool bad)
@@ -3627,6 +3713,7 @@ int main(int argc, char** argv)
         {"sdt_snapshot_and_clear", test_sdt_snapshot_clear},
         {"aps_accept_after_three", test_aps_acceptance},
         {"aps_hold_under_tsf", test_aps_hold},
+        {"aps_runs_after_hold", test_aps_runs_after_hold},
         {"aps_change_flags_and_log", test_aps_change_flags},
         {"event_log_merge", test_event_merge},
         {"event_log_drain_order", test_event_drain_order},

@@ -10,19 +10,22 @@ VERILATOR_FLAGS := --cc --exe --build -j 2 -Wno-fatal -Wno-DECLFILENAME --x-assi
 
 FREQUENCY_SIM := $(BUILD)/frequency/Vrx_frequency
 DISRUPTION_SIM := $(BUILD)/disruption/Vrx_disruption
+APS_SIM := $(BUILD)/aps/Vrx_aps
 
 # unit:part:seed
-RUNS := frequency:short:1 frequency:full:1 disruption:main:1 disruption:long:2
+RUNS := frequency:short:1 frequency:full:1 disruption:main:1 disruption:long:2 aps:holds:1 aps:random:3
 
 WRONG_CHECKS := frequency:short:reset-values frequency:short:model frequency:short:line-rate \
     frequency:short:restart frequency:short:range-rule frequency:short:los-flag \
     frequency:full:reset-gate frequency:full:gate-wrap \
     disruption:main:reset-values disruption:main:model disruption:main:events disruption:main:event-stamps \
-    disruption:long:long-duration disruption:long:total-saturates disruption:long:time-wrap
+    disruption:long:long-duration disruption:long:total-saturates disruption:long:time-wrap \
+    aps:holds:reset-values aps:holds:model aps:holds:change-event aps:holds:after-hold \
+    aps:random:model aps:random:change-event
 
 .PHONY: test bad long build clean
 
-build: $(FREQUENCY_SIM) $(DISRUPTION_SIM)
+build: $(FREQUENCY_SIM) $(DISRUPTION_SIM) $(APS_SIM)
 
 $(FREQUENCY_SIM): frequency_tb.cpp bench.h $(RTL)/rx_frequency.v $(MODEL)/otn_model.cpp $(MODEL)/otn_model.h
 	@mkdir -p $(dir $@)
@@ -34,6 +37,12 @@ $(DISRUPTION_SIM): disruption_tb.cpp bench.h $(RTL)/rx_disruption.v $(MODEL)/otn
 	@mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) --top-module rx_disruption -Mdir $(dir $@) $(RTL)/rx_disruption.v \
 	    $(abspath disruption_tb.cpp) $(MODEL)/otn_model.cpp > $(dir $@)build.txt 2>&1 \
+	    || { tail -30 $(dir $@)build.txt; exit 1; }
+
+$(APS_SIM): aps_tb.cpp bench.h $(RTL)/rx_aps.v $(MODEL)/otn_model.cpp $(MODEL)/otn_model.h
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) --top-module rx_aps -Mdir $(dir $@) $(RTL)/rx_aps.v \
+	    $(abspath aps_tb.cpp) $(MODEL)/otn_model.cpp > $(dir $@)build.txt 2>&1 \
 	    || { tail -30 $(dir $@)build.txt; exit 1; }
 
 test: build

@@ -103,7 +103,7 @@ PM_WRONG_CHECKS := $(addprefix pm_clean:,$(PM_FOLLOW_CHECKS) records-seen clean-
 MEASURE_SCENARIOS := measure_resets
 MEASURE_ETHERNET_SCENARIOS := frequency_offsets dm_loop_nominal dm_loop_fast dm_responder dm_loop_open \
     dm_inversion_returning dm_refusals dm_cable_pull dm_tx_reset dm_ais dm_timeout sdt_cable_pull sdt_ais_bursts \
-    sdt_payload_errors aps_levels aps_hold events_all_trails events_overrun
+    sdt_payload_errors aps_levels aps_hold aps_line_down aps_ais_hold events_all_trails events_overrun
 CI_SCENARIOS += $(MEASURE_SCENARIOS)
 ETHERNET_SCENARIOS += $(MEASURE_ETHERNET_SCENARIOS)
 # a cable pull of 3.5 ms under LOF and TSF, 400 frames
@@ -124,6 +124,7 @@ MEASURE_WRONG_CHECKS := \
     $(addprefix sdt_payload_errors:,sdt-merge sdt-apart sdt-registers) \
     $(addprefix aps_levels:,aps-accepted aps-change-clear aps-registers aps-log event-log) \
     $(addprefix aps_hold:,aps-held aps-registers) \
+    $(foreach s,aps_line_down aps_ais_hold,$(addprefix $(s):,aps-after-hold aps-registers event-log)) \
     $(addprefix events_all_trails:,event-one-clock event-merges event-log) \
     $(addprefix events_overrun:,event-behind event-log event-count) \
     $(addprefix measure_resets:,reset-tx-line reset-rx-line reset-bridge reset-core reset-values time-capture \

@@ -2,6 +2,7 @@
 
 #include "harness.h"
 
+#include <map>
 #include <memory>
 #include <queue>
 #include <set>
@@ -97,6 +98,7 @@ public:
         otn::MeasureFrame frame;
     };
     std::deque<Decided> decided;
+    std::size_t decided_kept = 64;
     std::uint64_t frames_decided = 0;
     std::uint64_t frames_sent = 0;
 
@@ -111,6 +113,8 @@ public:
     std::uint64_t entries_compared = 0;
     std::uint64_t entries_lost = 0;
     std::uint32_t next_entry = 0;
+    // every intact entry that read_log took from the core, in ring order
+    std::vector<otn::EventEntry> entries_got;
 
     // runs the harness until the model has reached the current clock
     void settle();
@@ -185,6 +189,8 @@ private:
     bool resetting = true;
     std::deque<std::shared_ptr<Read>> reads;
     std::deque<std::uint64_t> stamps;
+    // the defect words after each frame step, by the clock of the frame's decision
+    std::map<std::uint64_t, std::array<std::uint32_t, otn::trail_count>> step_words;
     std::array<Time, 1 << 16> edges{};
     std::uint64_t pm_offset = 0;
 

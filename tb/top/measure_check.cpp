@@ -170,7 +170,9 @@ void MeasureFollow::restart()
     stamps.clear();
     sent.clear();
     decided.clear();
+    step_words.clear();
     model_entries.clear();
+    entries_got.clear();
     for (auto& queue : unread)
         queue.clear();
     next_entry = 0;
@@ -280,6 +282,8 @@ void MeasureFollow::defects_changed(std::uint64_t cause, bool frame_step,
         return;
     }
     std::uint64_t at = cause + pm_offset + static_cast<std::uint64_t>(frame_step ? timing.step_lag : timing.defect_lag);
+    if (frame_step)
+        step_words[cause + pm_offset + static_cast<std::uint64_t>(timing.decision_lag)] = words;
     queue(at, rank_defects, [this, words] {
         current_defects = words;
         model.defects(event_time, words);
@@ -432,9 +436,12 @@ void MeasureFollow::tap(const CoreSample& sample)
         auto measured = std::make_shared<otn::MeasureFrame>(otn::measure_frame(frame, false, frame_stamp, later));
         deciding = measured;
         queue(report + static_cast<std::uint64_t>(timing.decision_lag), rank_event, [this, measured] {
-            measured->defects = current_defects;
+            // the words after the frame's own step, which DEFECTS shows two clocks later
+            auto step = step_words.find(event_time);
+            measured->defects = step != step_words.end() ? step->second : current_defects;
+            step_words.erase(step_words.begin(), step_words.upper_bound(event_time));
             decided.push_back({event_time, *measured});
-            while (decided.size() > 64)
+            while (decided.size() > decided_kept)
                 decided.pop_front();
             ++frames_decided;
             model.rx_frame(event_time, *measured);
@@ -695,6 +702,13 @@ void MeasureFollow::read_log(const char* when)
         if (!otn::event_entry_intact(k, n2))
             continue;
         ++entries_read;
+        otn::EventEntry got_entry;
+        got_entry.stamp = static_cast<std::uint64_t>(got[1] & 0xffff) << 32 | got[0];
+        got_entry.type = type;
+        got_entry.source = source;
+        got_entry.data = got[2];
+        got_entry.number = k;
+        entries_got.push_back(got_entry);
         if (unread[key].empty()) {
             h.log.error("event-log: %s, entry %u reads %08x %08x %08x %08x, the model has no further entry of that "
                         "source",
