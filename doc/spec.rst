@@ -1597,9 +1597,18 @@ effect (0.31 to 0.44 ms).
 
 While SM has TSF or PM has dAIS, dOCI or dLCK, no frame qualifies, so every
 level keeps its accepted value (the hold of ``APS_STATUS`` bits 15:8) and
-needs three frames of its level after the hold to accept again. A
-maintenance signal replaces the four bytes with its pattern, which the hold
-and the STAT check together keep from being accepted.
+needs three frames of its level after the hold to accept again. A hold, and
+a frame period received out of frame, set the run of every level to 0. This
+happens in the first clock in which ``APS_STATUS`` shows the hold, before a
+frame decided in that clock counts, and in the decision clock of every
+frame period that was not in frame on all its rows or has the hold after
+its step. A hold that starts and ends between two decisions therefore
+counts as well, and the frame whose step ends a hold is the first that can
+qualify. The frame periods of a line down are decided at level 7, as their
+fill words give it, and those received out of frame while the aligner
+re-acquires at whatever level the stream carries. A maintenance signal
+replaces the four bytes with its pattern, which the hold and the STAT check
+together keep from being accepted.
 
 On transmit, a frame of level *l* carries ``APS_TX`` of level *l* when bit
 *l* of ``APS_TX_ENABLE`` is set, and the template bytes otherwise. Both are

@@ -2160,14 +2160,25 @@ bool aps_hold(const std::array<std::uint32_t, trail_count>& defects)
 
 void ApsMonitor::reset() { *this = ApsMonitor{}; }
 
-void ApsMonitor::defects(const std::array<std::uint32_t, trail_count>& words) { hold = aps_hold(words); }
+// the start of a hold empties the run of every level
+void ApsMonitor::defects(const std::array<std::uint32_t, trail_count>& words)
+{
+    bool now = aps_hold(words);
+    if (now && !hold)
+        matched.fill(0);
+    hold = now;
+}
 
-// a frame that does not qualify empties the run of its own level only
+// a frame out of frame or in a hold empties the run of every level, and one
+// whose own PM STAT is a maintenance signal the run of its level
 int ApsMonitor::frame(std::uint64_t time, const MeasureFrame& frame)
 {
     int level = frame.mfas & 7;
-    bool qualifies = frame.in_frame && !aps_hold(frame.defects) && !maintenance_stat(pm_trail, frame.status[pm_trail]);
-    if (!qualifies) {
+    if (!frame.in_frame || aps_hold(frame.defects)) {
+        matched.fill(0);
+        return -1;
+    }
+    if (maintenance_stat(pm_trail, frame.status[pm_trail])) {
         matched[level] = 0;
         return -1;
     }

@@ -12,7 +12,7 @@ module rx_aps (
     input              sm_tsf_step,
     input              pm_signal_step,
 
-    // live hold for APS_STATUS
+    // live hold, for APS_STATUS and the restart at its start
     input              sm_tsf,
     input              pm_signal,
 
@@ -29,7 +29,20 @@ module rx_aps (
 );
 
     wire pm_stat_signal = frame_pm_stat == 3'b111 || frame_pm_stat == 3'b110 || frame_pm_stat == 3'b101;
-    wire qualified = frame_clean && !sm_tsf_step && !pm_signal_step && !pm_stat_signal;
+    wire frame_held = !frame_clean || sm_tsf_step || pm_signal_step;
+    wire qualified = !frame_held && !pm_stat_signal;
+
+    // restart of every level
+    reg  hold_before;
+    wire hold_now = sm_tsf || pm_signal;
+    wire hold_start = hold_now && !hold_before;
+    wire restart = hold_start || (frame_decided && frame_held);
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            hold_before <= 1'b0;
+        else
+            hold_before <= hold_now;
 
     wire [7:0] accept_now;
     reg  [7:0] ever;
@@ -42,25 +55,28 @@ module rx_aps (
             reg  [31:0] value;
 
             wire        here = frame_decided && frame_level == l;
-            wire [1:0]  run_next = frame_aps != last || run == 2'd0 ? 2'd1
-                                 : run == 2'd3 ? 2'd3 : run + 2'd1;
+
+            // a hold that starts in a decision clock empties the run before the frame counts
+            wire [1:0]  run_now = hold_start ? 2'd0 : run;
+            wire [1:0]  run_next = frame_aps != last || run_now == 2'd0 ? 2'd1
+                                 : run_now == 2'd3 ? 2'd3 : run_now + 2'd1;
 
             assign accept_now[l] = here && qualified && run_next == 2'd3;
             assign change_event[l] = accept_now[l] && frame_aps != value;
             assign accepted[32*l +: 32] = value;
             assign change_data[32*l +: 32] = change_event[l] ? frame_aps : value;
 
-            // a frame of the level that does not qualify ends its run
+            // run and accepted value
             always @(posedge clk or negedge rst_n)
                 if (!rst_n) begin
                     last <= 32'd0;
                     run <= 2'd0;
                     value <= 32'd0;
-                end else if (here) begin
-                    if (qualified) begin
+                end else begin
+                    if (here && qualified) begin
                         last <= frame_aps;
                         run <= run_next;
-                    end else
+                    end else if (here || restart)
                         run <= 2'd0;
                     if (accept_now[l])
                         value <= frame_aps;
