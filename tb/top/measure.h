@@ -115,6 +115,8 @@ public:
     std::uint32_t next_entry = 0;
     // every intact entry that read_log took from the core, in ring order
     std::vector<otn::EventEntry> entries_got;
+    // TIME of each clock in which the APS/PCC hold starts in the defect words
+    std::vector<std::uint64_t> hold_starts;
 
     // runs the harness until the model has reached the current clock
     void settle();

@@ -173,6 +173,7 @@ void MeasureFollow::restart()
     step_words.clear();
     model_entries.clear();
     entries_got.clear();
+    hold_starts.clear();
     for (auto& queue : unread)
         queue.clear();
     next_entry = 0;
@@ -285,6 +286,8 @@ void MeasureFollow::defects_changed(std::uint64_t cause, bool frame_step,
     if (frame_step)
         step_words[cause + pm_offset + static_cast<std::uint64_t>(timing.decision_lag)] = words;
     queue(at, rank_defects, [this, words] {
+        if (!otn::aps_hold(current_defects) && otn::aps_hold(words))
+            hold_starts.push_back(event_time);
         current_defects = words;
         model.defects(event_time, words);
         bool level = tsf_source(words);

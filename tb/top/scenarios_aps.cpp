@@ -120,19 +120,23 @@ struct Expected {
     otn::u8 mfas = 0;
 };
 
-// The specification's rule, kept apart from the model: from the decided
-// frames since the clock since, a frame out of frame or in a hold restarts
-// the run of every level, one whose own PM STAT is a maintenance signal that
-// of its level, and each level accepts its new value at the third
-// qualifying frame in its run.
+// The specification's rule, kept apart from the model: from the clock
+// since, the start of a hold and a decided frame out of frame or in a hold
+// restart the run of every level, a frame whose own PM STAT is a
+// maintenance signal that of its level, and each level accepts its new
+// value at the third qualifying frame in its run.
 std::array<Expected, otn::aps_levels> third_frames(const MeasureFollow& follow, std::uint64_t since,
                                                    const std::array<std::uint32_t, otn::aps_levels>& values)
 {
     std::array<Expected, otn::aps_levels> at{};
     std::array<int, otn::aps_levels> run{};
+    auto start = follow.hold_starts.begin();
     for (const MeasureFollow::Decided& d : follow.decided) {
         if (d.time < since)
             continue;
+        for (; start != follow.hold_starts.end() && *start <= d.time; ++start)
+            if (*start >= since)
+                run.fill(0);
         const otn::MeasureFrame& f = d.frame;
         std::size_t level = f.mfas & 7;
         if (!f.in_frame || otn::aps_hold(f.defects)) {
