@@ -154,13 +154,15 @@ $(BUILD)/synth/$(TOP).json: FORCE
 	    yosys -q -l $(BUILD)/synth/yosys.log -c fpga/synth.tcl
 
 synth: $(BUILD)/synth/$(TOP).json
-	$(PYTHON) scripts/check_synth.py --flat $(BUILD)/synth/stat.txt --json $<
+	$(PYTHON) scripts/check_synth.py --self-test
+	$(PYTHON) scripts/check_synth.py --flat $(BUILD)/synth/stat.txt --json $< --log $(BUILD)/synth/yosys.log
 
 # resources of every unit, from a run that keeps the hierarchy
 unit-stat:
 	@mkdir -p $(BUILD)/units
 	env RTL_FILES="$(FPGA_RTL)" TOP=$(TOP) OUT=$(BUILD)/units \
 	    yosys -q -l $(BUILD)/units/yosys.log -c fpga/synth_units.tcl
+	$(PYTHON) scripts/check_synth.py --log $(BUILD)/units/yosys.log
 	$(PYTHON) scripts/check_synth.py $(BUILD)/units/stat_units.txt
 
 pack: $(BUILD)/synth/$(TOP).json

@@ -2,8 +2,12 @@
 """Resource table from a yosys stat, with sanity checks.
 
   check_synth.py STAT [TOP]                  hierarchical stat: a row per unit
-  check_synth.py --flat STAT --json NETLIST  flattened stat of the whole design
+  check_synth.py --flat STAT --json NETLIST [--log LOG]
+                                             flattened stat of the whole design
+  check_synth.py --log LOG                   tool failures in a yosys log
+  check_synth.py --self-test                 the log check on tests/cases/synth_log
 """
+import os
 import json
 import re
 import sys
@@ -88,9 +92,64 @@ def check_flat(stat_path, netlist_path, top="otn_fpga_top"):
     return status
 
 
+# A crash of ABC inside synth_ecp5 is only a warning to yosys, which then
+# reads whatever mapping ABC wrote before it died, so the log is searched.
+FAILURES = [
+    r"ABC: Aborted",
+    r"failed: return code",
+    r"Assertion .* failed",
+    r"Segmentation fault",
+    r"^ERROR",
+]
+
+
+def check_log(log_path):
+    if not os.path.exists(log_path):
+        print("check_synth: log %s not found" % log_path)
+        return 1
+    status = 0
+    for number, line in enumerate(open(log_path, errors="replace"), 1):
+        for pattern in FAILURES:
+            if re.search(pattern, line):
+                print("check_synth: %s:%d: %s" % (log_path, number, line.rstrip()))
+                status = 1
+                break
+    if status:
+        print("check_synth: a tool failed during synthesis, so its netlist is not used")
+    return status
+
+
+def self_test():
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "synth_log")
+    cases = sorted(name for name in os.listdir(folder) if name.endswith(".log"))
+    if not cases:
+        print("check_synth: no self-test logs in %s" % folder)
+        return 1
+    status = 0
+    for name in cases:
+        wanted = 0 if name.startswith("good") else 1
+        got = 1 if check_log(os.path.join(folder, name)) else 0
+        print("self-test: %s %s" % (name, "behaved as expected" if got == wanted else "WRONG"))
+        if got != wanted:
+            status = 1
+    if os.path.exists(os.path.join(folder, "absent.log")) or check_log(os.path.join(folder, "absent.log")) == 0:
+        print("self-test: a missing log was not refused")
+        status = 1
+    return status
+
+
 def main():
-    if len(sys.argv) == 5 and sys.argv[1] == "--flat" and sys.argv[3] == "--json":
-        return check_flat(sys.argv[2], sys.argv[4])
+    if len(sys.argv) == 2 and sys.argv[1] == "--self-test":
+        return self_test()
+    if len(sys.argv) == 3 and sys.argv[1] == "--log":
+        return check_log(sys.argv[2])
+    if len(sys.argv) in (5, 7) and sys.argv[1] == "--flat" and sys.argv[3] == "--json":
+        status = check_flat(sys.argv[2], sys.argv[4])
+        if len(sys.argv) == 7:
+            if sys.argv[5] != "--log":
+                sys.exit(__doc__)
+            status |= check_log(sys.argv[6])
+        return status
     if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
     top = sys.argv[2] if len(sys.argv) == 3 else "otn_fpga_top"
