@@ -362,6 +362,18 @@ module rx_analyzer #(
 
     reg  [8:0]  step_index;
     reg  [16:0] step_amount;
+    reg  [3:0]  lane_slot;
+
+    // histogram slot of the lane, taken a clock ahead
+    // The slot taken in the lane's third step is used in its fourth, which
+    // always follows it with the same held report, because a new report
+    // restarts the steps at 0. The decode of the held report then stays off
+    // the read address of the delta memory.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            lane_slot <= 4'd0;
+        else
+            lane_slot <= lane_failed ? 4'd3 : 4'd4 + lane_errors;
 
     // the total of counter c sits in lane slot 13 of lane c, which no lane
     // uses, and accounting counter a in slot 14 of lane a. the second page
@@ -383,7 +395,7 @@ module rx_analyzer #(
                     step_amount = lane_corrected ? {10'd0, lane_zeros} : 17'd0;
                 end
                 default: begin
-                    step_index = {1'b0, lane, lane_failed ? 4'd3 : 4'd4 + lane_errors};
+                    step_index = {1'b0, lane, lane_slot};
                     step_amount = {16'd0, held_counted && (lane_failed || lane_in_range)};
                 end
             endcase
