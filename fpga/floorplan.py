@@ -282,3 +282,54 @@ for root in line:
             ctx.constrainCellToRegion(name, "receive_line")
             logic += cells[name].type == "TRELLIS_COMB"
 print("floorplan.py: %d receive line LUT cells within x=1..%d, y=%d..94" % (logic, line_right, line_top))
+
+# receive reset beside its DCCA
+# The route from the receive reset flop into its DCCA has half an rx_sclk
+# period (rx_reset_global). Left free, the buffer and the synchronizer were
+# placed apart, 2.99 ns of route on seed 3 at d551385. The buffer is bound to
+# the DCCA group at the left end of the second EBR row, at the corner of the
+# receive line region, and the synchronizer flops, the inverter into the
+# buffer and the reset gate of the synchronizer are held in the slices around
+# it.
+reset_buffer = cells.get("rx_reset_buffer")
+if reset_buffer is None or reset_buffer.type != "DCCA":
+    raise SystemExit("floorplan.py: no DCCA named rx_reset_buffer")
+
+buffer_sites = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DCCA":
+        loc = ctx.getBelLocation(bel)
+        if loc.x < centre_x and loc.y == second and ctx.checkBelAvail(bel):
+            buffer_sites.append((loc.z, loc.x, bel))
+if not buffer_sites:
+    raise SystemExit("floorplan.py: no free DCCA at the left end of row y=%d" % second)
+buffer_site = min(buffer_sites)
+ctx.bindBel(buffer_site[2], reset_buffer, STRENGTH_USER)
+
+reset_cells = set()
+for name, cell in cells.items():
+    if cell.type == "TRELLIS_FF" and re.match(r"(rx_reset_crossing\.g_async\.target_sync|rx_root_sync)\.", name):
+        reset_cells.add(name)
+if len(reset_cells) != 4:
+    raise SystemExit("floorplan.py: found %d receive reset synchronizer flops, expected 4" % len(reset_cells))
+# the root reset, shared with the other synchronizers, stays free
+drivers = set()
+for name in reset_cells:
+    for port_name, port in ports[name]:
+        if (port_name == "LSR" and name.startswith("rx_reset_crossing.") and port.net is not None
+                and port.net.driver.cell is not None):
+            drivers.add(port.net.driver.cell.name)
+for port_name, port in ports["rx_reset_buffer"]:
+    if port_name == "CLKI" and port.net is not None and port.net.driver.cell is not None:
+        drivers.add(port.net.driver.cell.name)
+for name in drivers:
+    if cells[name].type not in ("TRELLIS_COMB", "TRELLIS_FF"):
+        raise SystemExit("floorplan.py: %s, a %s, drives the receive reset" % (name, cells[name].type))
+    reset_cells.add(name)
+
+buffer_x = buffer_site[1]
+ctx.createRectangularRegion("receive_reset", max(1, buffer_x - 2), second - 2, buffer_x + 4, second + 2)
+for name in sorted(reset_cells):
+    ctx.constrainCellToRegion(name, "receive_reset")
+print("floorplan.py: receive reset DCCA at x=%d y=%d, %d cells of its synchronizer within x=%d..%d, y=%d..%d"
+      % (buffer_x, second, len(reset_cells), max(1, buffer_x - 2), buffer_x + 4, second - 2, second + 2))
