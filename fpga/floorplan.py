@@ -288,9 +288,11 @@ print("floorplan.py: %d receive line LUT cells within x=1..%d, y=%d..94" % (logi
 # period (rx_reset_global). Left free, the buffer and the synchronizer were
 # placed apart, 2.99 ns of route on seed 3 at d551385. The buffer is bound to
 # the DCCA group at the left end of the second EBR row, at the corner of the
-# receive line region, and the synchronizer flops, the inverter into the
-# buffer and the reset gate of the synchronizer are held in the slices around
-# it.
+# receive line region, and the two flops of the crossing's synchronizer, the
+# inverter into the buffer and the reset gate of the two flops are bound to
+# the nearest slices, one tile each. The cells are bound rather than held in a
+# small region, because the strict legaliser of the static placer searched
+# around the solver position of such a cell for over half an hour on seed 2.
 reset_buffer = cells.get("rx_reset_buffer")
 if reset_buffer is None or reset_buffer.type != "DCCA":
     raise SystemExit("floorplan.py: no DCCA named rx_reset_buffer")
@@ -305,31 +307,52 @@ if not buffer_sites:
     raise SystemExit("floorplan.py: no free DCCA at the left end of row y=%d" % second)
 buffer_site = min(buffer_sites)
 ctx.bindBel(buffer_site[2], reset_buffer, STRENGTH_USER)
-
-reset_cells = set()
-for name, cell in cells.items():
-    if cell.type == "TRELLIS_FF" and re.match(r"(rx_reset_crossing\.g_async\.target_sync|rx_root_sync)\.", name):
-        reset_cells.add(name)
-if len(reset_cells) != 4:
-    raise SystemExit("floorplan.py: found %d receive reset synchronizer flops, expected 4" % len(reset_cells))
-# the root reset, shared with the other synchronizers, stays free
-drivers = set()
-for name in reset_cells:
-    for port_name, port in ports[name]:
-        if (port_name == "LSR" and name.startswith("rx_reset_crossing.") and port.net is not None
-                and port.net.driver.cell is not None):
-            drivers.add(port.net.driver.cell.name)
-for port_name, port in ports["rx_reset_buffer"]:
-    if port_name == "CLKI" and port.net is not None and port.net.driver.cell is not None:
-        drivers.add(port.net.driver.cell.name)
-for name in drivers:
-    if cells[name].type not in ("TRELLIS_COMB", "TRELLIS_FF"):
-        raise SystemExit("floorplan.py: %s, a %s, drives the receive reset" % (name, cells[name].type))
-    reset_cells.add(name)
-
 buffer_x = buffer_site[1]
-ctx.createRectangularRegion("receive_reset", max(1, buffer_x - 2), second - 2, buffer_x + 4, second + 2)
-for name in sorted(reset_cells):
-    ctx.constrainCellToRegion(name, "receive_reset")
-print("floorplan.py: receive reset DCCA at x=%d y=%d, %d cells of its synchronizer within x=%d..%d, y=%d..%d"
-      % (buffer_x, second, len(reset_cells), max(1, buffer_x - 2), buffer_x + 4, second - 2, second + 2))
+
+
+def driver_of(name, pin):
+    for port_name, port in ports[name]:
+        if port_name == pin and port.net is not None and port.net.driver.cell is not None:
+            return port.net.driver.cell.name
+    return None
+
+
+# the two flops are found from the buffer backwards, because synthesis names
+# the second one after a neighbouring net
+inverter = driver_of("rx_reset_buffer", "CLKI")
+release = driver_of(inverter, "A") or driver_of(inverter, "B") or driver_of(inverter, "C") \
+    or driver_of(inverter, "D") if inverter is not None else None
+meta = driver_of(release, "DI") or driver_of(release, "M") if release is not None else None
+gate = driver_of(meta, "LSR") if meta is not None else None
+reset_cells = [inverter, release, meta, gate]
+expected = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_FF", "TRELLIS_COMB"]
+if None in reset_cells or [cells[name].type for name in reset_cells] != expected \
+        or driver_of(release, "LSR") != gate or not meta.startswith("rx_reset_crossing.g_async.target_sync."):
+    raise SystemExit("floorplan.py: receive reset synchronizer not found behind rx_reset_buffer (%s)"
+                     % ", ".join(str(name) for name in reset_cells))
+
+tiles = set()
+tile_bels = {}
+for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
+    kind = ctx.getBelType(bel)
+    if kind in ("TRELLIS_FF", "TRELLIS_COMB") and abs(loc.y - second) <= 3 and abs(loc.x - buffer_x) <= 6:
+        tile_bels.setdefault((loc.x, loc.y, kind), []).append((loc.z, bel))
+        if kind == "TRELLIS_FF":
+            tiles.add((abs(loc.x - buffer_x) + abs(loc.y - second), loc.x, loc.y))
+tiles = sorted(tiles)
+if len(tiles) < len(reset_cells):
+    raise SystemExit("floorplan.py: %d slice tiles near the receive reset DCCA, expected %d"
+                     % (len(tiles), len(reset_cells)))
+for name, (_, x, y) in zip(reset_cells, tiles):
+    cell = cells[name]
+    site = None
+    for _, bel in sorted(tile_bels.get((x, y, cell.type), [])):
+        if ctx.checkBelAvail(bel):
+            site = bel
+            break
+    if site is None:
+        raise SystemExit("floorplan.py: no free %s at x=%d y=%d for %s" % (cell.type, x, y, name))
+    ctx.bindBel(site, cell, STRENGTH_USER)
+print("floorplan.py: receive reset DCCA at x=%d y=%d, its synchronizer at %s"
+      % (buffer_x, second, " ".join("(%d,%d)" % (x, y) for _, x, y in tiles[:len(reset_cells)])))
