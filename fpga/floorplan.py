@@ -344,15 +344,32 @@ tiles = sorted(tiles)
 if len(tiles) < len(reset_cells):
     raise SystemExit("floorplan.py: %d slice tiles near the receive reset DCCA, expected %d"
                      % (len(tiles), len(reset_cells)))
+# The packer pairs a LUT with the flop on its output's DI pin, and the placer
+# leaves the flop of a bound LUT unplaced, so that flop is bound beside it.
 for name, (_, x, y) in zip(reset_cells, tiles):
     cell = cells[name]
+    partners = []
+    if cell.type == "TRELLIS_COMB":
+        for port_name, port in ports[name]:
+            if port_name == "F" and port.net is not None:
+                for user in port.net.users:
+                    if user.cell.type == "TRELLIS_FF" and user.port == "DI":
+                        partners.append(user.cell.name)
+    if len(partners) > 1:
+        raise SystemExit("floorplan.py: %s feeds %d flops" % (name, len(partners)))
     site = None
-    for _, bel in sorted(tile_bels.get((x, y, cell.type), [])):
-        if ctx.checkBelAvail(bel):
+    for z, bel in sorted(tile_bels.get((x, y, cell.type), [])):
+        partner_bel = None
+        for partner_z, candidate in tile_bels.get((x, y, "TRELLIS_FF"), []):
+            if partner_z == z + 1:
+                partner_bel = candidate
+        if ctx.checkBelAvail(bel) and (not partners or (partner_bel is not None and ctx.checkBelAvail(partner_bel))):
             site = bel
             break
     if site is None:
         raise SystemExit("floorplan.py: no free %s at x=%d y=%d for %s" % (cell.type, x, y, name))
     ctx.bindBel(site, cell, STRENGTH_USER)
+    if partners:
+        ctx.bindBel(partner_bel, cells[partners[0]], STRENGTH_USER)
 print("floorplan.py: receive reset DCCA at x=%d y=%d, its synchronizer at %s"
       % (buffer_x, second, " ".join("(%d,%d)" % (x, y) for _, x, y in tiles[:len(reset_cells)])))
