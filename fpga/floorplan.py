@@ -289,10 +289,12 @@ print("floorplan.py: %d receive line LUT cells within x=1..%d, y=%d..94" % (logi
 # placed apart, 2.99 ns of route on seed 3 at d551385. The buffer is bound to
 # the DCCA group at the left end of the second EBR row, at the corner of the
 # receive line region, and the two flops of the crossing's synchronizer, the
-# inverter into the buffer and the reset gate of the two flops are bound to
-# the nearest slices, one tile each. The cells are bound rather than held in a
-# small region, because the strict legaliser of the static placer searched
-# around the solver position of such a cell for over half an hour on seed 2.
+# inverter into the buffer and the reset gate of the two flops are held in a
+# region beside it. The region is 10 columns by 9 rows, because the strict
+# legaliser of the static placer searches around the solver position of a
+# cell and did not finish seed 2 with a region of 7 by 5 tiles. The cells are
+# not bound, because the flop that the packer pairs with a bound LUT is left
+# unplaced. The root synchronizer feeds only the reset gate and stays free.
 reset_buffer = cells.get("rx_reset_buffer")
 if reset_buffer is None or reset_buffer.type != "DCCA":
     raise SystemExit("floorplan.py: no DCCA named rx_reset_buffer")
@@ -331,45 +333,10 @@ if None in reset_cells or [cells[name].type for name in reset_cells] != expected
     raise SystemExit("floorplan.py: receive reset synchronizer not found behind rx_reset_buffer (%s)"
                      % ", ".join(str(name) for name in reset_cells))
 
-tiles = set()
-tile_bels = {}
-for bel in ctx.getBels():
-    loc = ctx.getBelLocation(bel)
-    kind = ctx.getBelType(bel)
-    if kind in ("TRELLIS_FF", "TRELLIS_COMB") and abs(loc.y - second) <= 3 and abs(loc.x - buffer_x) <= 6:
-        tile_bels.setdefault((loc.x, loc.y, kind), []).append((loc.z, bel))
-        if kind == "TRELLIS_FF":
-            tiles.add((abs(loc.x - buffer_x) + abs(loc.y - second), loc.x, loc.y))
-tiles = sorted(tiles)
-if len(tiles) < len(reset_cells):
-    raise SystemExit("floorplan.py: %d slice tiles near the receive reset DCCA, expected %d"
-                     % (len(tiles), len(reset_cells)))
-# The packer pairs a LUT with the flop on its output's DI pin, and the placer
-# leaves the flop of a bound LUT unplaced, so that flop is bound beside it.
-for name, (_, x, y) in zip(reset_cells, tiles):
-    cell = cells[name]
-    partners = []
-    if cell.type == "TRELLIS_COMB":
-        for port_name, port in ports[name]:
-            if port_name == "F" and port.net is not None:
-                for user in port.net.users:
-                    if user.cell.type == "TRELLIS_FF" and user.port == "DI":
-                        partners.append(user.cell.name)
-    if len(partners) > 1:
-        raise SystemExit("floorplan.py: %s feeds %d flops" % (name, len(partners)))
-    site = None
-    for z, bel in sorted(tile_bels.get((x, y, cell.type), [])):
-        partner_bel = None
-        for partner_z, candidate in tile_bels.get((x, y, "TRELLIS_FF"), []):
-            if partner_z == z + 1:
-                partner_bel = candidate
-        if ctx.checkBelAvail(bel) and (not partners or (partner_bel is not None and ctx.checkBelAvail(partner_bel))):
-            site = bel
-            break
-    if site is None:
-        raise SystemExit("floorplan.py: no free %s at x=%d y=%d for %s" % (cell.type, x, y, name))
-    ctx.bindBel(site, cell, STRENGTH_USER)
-    if partners:
-        ctx.bindBel(partner_bel, cells[partners[0]], STRENGTH_USER)
-print("floorplan.py: receive reset DCCA at x=%d y=%d, its synchronizer at %s"
-      % (buffer_x, second, " ".join("(%d,%d)" % (x, y) for _, x, y in tiles[:len(reset_cells)])))
+reset_left = max(1, buffer_x - 2)
+reset_right = buffer_x + 7
+ctx.createRectangularRegion("receive_reset", reset_left, second - 4, reset_right, second + 4)
+for name in reset_cells:
+    ctx.constrainCellToRegion(name, "receive_reset")
+print("floorplan.py: receive reset DCCA at x=%d y=%d, its synchronizer within x=%d..%d, y=%d..%d"
+      % (buffer_x, second, reset_left, reset_right, second - 4, second + 4))
