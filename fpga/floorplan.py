@@ -282,3 +282,61 @@ for root in line:
             ctx.constrainCellToRegion(name, "receive_line")
             logic += cells[name].type == "TRELLIS_COMB"
 print("floorplan.py: %d receive line LUT cells within x=1..%d, y=%d..94" % (logic, line_right, line_top))
+
+# receive reset beside its DCCA
+# The route from the receive reset flop into its DCCA has half an rx_sclk
+# period (rx_reset_global). Left free, the buffer and the synchronizer were
+# placed apart, 2.99 ns of route on seed 3 at d551385. The buffer is bound to
+# the DCCA group at the left end of the second EBR row, at the corner of the
+# receive line region, and the two flops of the crossing's synchronizer, the
+# inverter into the buffer and the reset gate of the two flops are held in a
+# region beside it. The region is 10 columns by 9 rows, because the strict
+# legaliser of the static placer searches around the solver position of a
+# cell and did not finish seed 2 with a region of 7 by 5 tiles. The cells are
+# not bound, because the flop that the packer pairs with a bound LUT is left
+# unplaced. The root synchronizer feeds only the reset gate and stays free.
+reset_buffer = cells.get("rx_reset_buffer")
+if reset_buffer is None or reset_buffer.type != "DCCA":
+    raise SystemExit("floorplan.py: no DCCA named rx_reset_buffer")
+
+buffer_sites = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DCCA":
+        loc = ctx.getBelLocation(bel)
+        if loc.x < centre_x and loc.y == second and ctx.checkBelAvail(bel):
+            buffer_sites.append((loc.z, loc.x, bel))
+if not buffer_sites:
+    raise SystemExit("floorplan.py: no free DCCA at the left end of row y=%d" % second)
+buffer_site = min(buffer_sites)
+ctx.bindBel(buffer_site[2], reset_buffer, STRENGTH_USER)
+buffer_x = buffer_site[1]
+
+
+def driver_of(name, pin):
+    for port_name, port in ports[name]:
+        if port_name == pin and port.net is not None and port.net.driver.cell is not None:
+            return port.net.driver.cell.name
+    return None
+
+
+# the two flops are found from the buffer backwards, because synthesis names
+# the second one after a neighbouring net
+inverter = driver_of("rx_reset_buffer", "CLKI")
+release = driver_of(inverter, "A") or driver_of(inverter, "B") or driver_of(inverter, "C") \
+    or driver_of(inverter, "D") if inverter is not None else None
+meta = driver_of(release, "DI") or driver_of(release, "M") if release is not None else None
+gate = driver_of(meta, "LSR") if meta is not None else None
+reset_cells = [inverter, release, meta, gate]
+expected = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_FF", "TRELLIS_COMB"]
+if None in reset_cells or [cells[name].type for name in reset_cells] != expected \
+        or driver_of(release, "LSR") != gate or not meta.startswith("rx_reset_crossing.g_async.target_sync."):
+    raise SystemExit("floorplan.py: receive reset synchronizer not found behind rx_reset_buffer (%s)"
+                     % ", ".join(str(name) for name in reset_cells))
+
+reset_left = max(1, buffer_x - 2)
+reset_right = buffer_x + 7
+ctx.createRectangularRegion("receive_reset", reset_left, second - 4, reset_right, second + 4)
+for name in reset_cells:
+    ctx.constrainCellToRegion(name, "receive_reset")
+print("floorplan.py: receive reset DCCA at x=%d y=%d, its synchronizer within x=%d..%d, y=%d..%d"
+      % (buffer_x, second, reset_left, reset_right, second - 4, second + 4))
