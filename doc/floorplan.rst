@@ -200,9 +200,8 @@ half a period. It is the limiting ``core_clk`` path of that seed (7.08 ns of
 8.33 ns), from the word index of the transmit core, which the placer put in
 the lower half of the die, to the flop at the top edge.
 
-The core and transmit reset buffers are DCCAs too, but they are not clock
-gates and the script leaves them to nextpnr. The receive reset buffer is
-bound (see *Receive reset*).
+The core, receive and transmit reset buffers are DCCAs too, but they are
+not clock gates and the script leaves them to nextpnr.
 
 Ethernet MAC
 ------------
@@ -241,9 +240,10 @@ logic whose outputs feed only such cells are held in a region at x = 1 to
 72 and y = 47 to 94, the lower left quarter beside bank 6 (2,211 LUT cells
 at commit 5bc5040). The flops of the receive reset crossing and of the
 receive root reset synchronizer (``rx_reset_crossing``, ``rx_root_sync``)
-stay outside it. Inside the region they were placed 2.74 to 3.12 ns of route
-from the ``DCCA`` of the receive reset, which they must reach within half an
-``rx_sclk`` period.
+stay outside it, because their output goes to the ``DCCA`` of the receive
+reset within half an ``rx_sclk`` period (the ``rx_reset_global`` entry of
+the crossing list), and inside the region they were placed 2.74 to 3.12 ns
+of route from it.
 
 Without the region, the placer drew the receive synchronizers and the
 training handshake up to their ``core_clk`` neighbours at the top of the
@@ -255,28 +255,6 @@ median x of 48 (``runs/mac-closure.md``). The present region is wide enough
 to take the lanes where the placer puts them. The records are
 ``runs/closure-1.3.md`` and ``runs/closure-four-seeds.md``.
 
-Receive reset
--------------
-
-The receive line reset leaves the synchronizer of ``rx_reset_crossing``
-through an inverter into the ``DCCA`` ``rx_reset_buffer``, and the route
-into the ``DCCA`` has half an ``rx_sclk`` period (entry ``rx_reset_global``
-of the crossing list, 3.33 ns with the 1.0 ns flop allowance). The script
-binds the buffer to the first free site of the ``DCCA`` group at the left
-end of the second EBR row (*x* = 3, *y* = 46), at the corner of the receive
-line region. It then follows the net back from the buffer to the inverter,
-the two synchronizer flops and the gate that resets them, and holds these
-four cells in a region of 10 columns by 9 rows beside the buffer, *x* = 1
-to 10 and *y* = 42 to 50. The receive root synchronizer feeds only the
-reset gate and stays free.
-
-The region is that wide because the strict legalizer of the static placer
-searches for a site around the position that the solver gave a cell. With a
-region of 7 by 5 tiles it did not finish seed 2 in 31 minutes at commit
-9ee1231 (``runs/closure-reset-reads.md``). The cells are not bound to sites,
-because the placer then leaves the flop that the packer pairs with the
-inverter unplaced.
-
 Checks
 ------
 
@@ -284,10 +262,8 @@ The script stops the run before placement, with a message naming the
 count, if the device does not have four EBR rows, if it finds other than 48
 trace EBRs (``trace.g_bank[b].ring.g_row[r].g_column[c]``) and 16 decoder
 EBRs (``core.decoder.g_lane[j].lane.buffer``), or if the number of gate DCCAs
-differs from the number of enable flops. It also stops if it does not find
-the receive reset synchronizer behind ``rx_reset_buffer`` as described
-above, or no free ``DCCA`` for the buffer. A renamed instance therefore
-stops the run instead of leaving its RAMs unbound. The script prints two lines
+differs from the number of enable flops. A renamed instance therefore stops
+the run instead of leaving its RAMs unbound. The script prints two lines
 into the console output of nextpnr (``build/pnr-SEED/stdout.txt``), at
 commit b06b6b6::
 

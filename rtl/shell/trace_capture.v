@@ -219,14 +219,23 @@ module trace_capture (
         endcase
     end
 
-    // word of the ring entry, held until the addressed bank answers
+    // ring read request, held until the addressed bank answers
+    reg         ring_pending;
+    reg  [12:0] ring_entry;
     reg  [2:0]  ring_word;
 
     always @(posedge clk or negedge rst_n)
-        if (!rst_n)
+        if (!rst_n) begin
+            ring_pending <= 1'b0;
+            ring_entry <= 13'd0;
             ring_word <= 3'd0;
-        else if (ring_read)
-            ring_word <= reg_addr[2:0];
+        end else begin
+            ring_pending <= ring_read;
+            if (ring_read) begin
+                ring_entry <= reg_addr[15:3];
+                ring_word <= reg_addr[2:0];
+            end
+        end
 
     // write chain, root to bank 0 and on to bank 11
     wire [143:0] chain_data    [0:BANKS-1];
@@ -257,9 +266,6 @@ module trace_capture (
             reg  [31:0]  word;
             reg  [31:0]  selected;
             reg  [2:0]   word_select;
-            reg          pending;
-            reg          entry_hit;
-            reg  [8:0]   entry_address;
             wire [143:0] read_data;
 
             // keep on the process reaches the flops, so yosys does not merge
@@ -286,33 +292,15 @@ module trace_capture (
                 assign chain_valid[b+1] = branch_valid;
             end
 
-            // ring read request, held until this bank answers
-            // Every bank keeps its own request and entry flops, loaded from
-            // the register port, because one shared copy fanned out along the
-            // EBR row into the twelve read enables took a whole core_clk
-            // period. keep stops yosys from merging the copies.
-            (* keep *)
-            always @(posedge clk or negedge rst_n)
-                if (!rst_n) begin
-                    pending <= 1'b0;
-                    entry_hit <= 1'b0;
-                    entry_address <= 9'd0;
-                end else begin
-                    pending <= ring_read;
-                    if (ring_read) begin
-                        entry_hit <= reg_addr[15:12] == BANK;
-                        entry_address <= reg_addr[11:3];
-                    end
-                end
-
             wire write = branch_valid && branch_bank == BANK;
+            wire hit   = ring_entry[12:9] == BANK;
 
             // a read of the entry that this bank writes in the same clock
             // waits a clock, because the asic macro returns x for a read and
             // a write of one address together
-            wire request   = pending || read_waiting;
-            wire collision = write && branch_address == entry_address;
-            wire read      = request && entry_hit && !collision;
+            wire request   = ring_pending || read_waiting;
+            wire collision = write && branch_address == ring_entry[8:0];
+            wire read      = request && hit && !collision;
 
             always @(posedge clk or negedge rst_n)
                 if (!rst_n) begin
@@ -320,7 +308,7 @@ module trace_capture (
                     fetched <= 1'b0;
                     found <= 1'b0;
                 end else begin
-                    read_waiting <= request && entry_hit && collision;
+                    read_waiting <= request && hit && collision;
                     fetched <= read;
                     found <= fetched;
                 end
@@ -335,7 +323,7 @@ module trace_capture (
                 .wr_data(branch_data),
                 .rd_clk(clk),
                 .rd_en(read),
-                .rd_addr(entry_address),
+                .rd_addr(ring_entry[8:0]),
                 .rd_data(read_data)
             );
 
