@@ -274,10 +274,10 @@ Placement
 ---------
 
 .. image:: ../runs/pnr-full-placement.png
-   :alt: placement of seed 2 at commit ff0f85b
+   :alt: placement of seed 1 at commit 2a757a5
 
-The picture is seed 2, the committed seed, of ``make pnr-seeds`` at commit
-ff0f85b (``runs/closure-four-seeds.md``), drawn by
+The picture is seed 1 of ``make pnr-seeds`` at commit 2a757a5, the one seed
+of that run that meets every clock (``runs/closure-fault-mends.md``), drawn by
 ``scripts/placement_png.py`` from the post-route placement with 4 pixels a
 tile. The colours are red for the decoder lanes, green for the transmit
 core, yellow for the aligner, blue for the analyzer, orange for the trace,

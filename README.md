@@ -36,12 +36,15 @@ table check, the self-test of the release summary, the model's unit tests,
 the decoder lane, bridge, trace, clock gate, trail trace, cell, PM record
 and measurement unit testbenches (lint and the PM record testbench also at
 the longest PM period of a 400 MHz core clock, `PM_PERIOD_LONGEST`
-400,000,000), the proof of the receive MAC's write side with its planted
+400,000,000), the frame aligner's line-down testbench and the register map
+testbench, both on `otn_core` at its ports (the register map at the
+prototype's clock counts and at those of a 400 MHz core clock), the proof of the receive MAC's write side with its planted
 faults, the top-level testbench on the FPGA
 cells and on the ASIC cell models (after a stage that builds its six
 simulators side by side), the end-to-end tests of `otnctl` on the
 simulated top level, a four-state Icarus run of the top level after reset,
-synthesis of the whole design, nextpnr's packer with the constraints, the
+synthesis of the whole design (which fails when its log shows an ABC abort,
+a failed tool command or an error), nextpnr's packer with the constraints, the
 pin and clock check, the crossing check (every crossing of the netlist must
 be listed), the netlist reset check and the planted faults. `.ci/run` runs
 the same stages in chains side by side (`make ci-chains`), keeps each
@@ -163,6 +166,26 @@ program's unit tests and two of its six new end-to-end tests pass (the other
 four fail in the server's transmit check, known issue 30), and the planted faults F44 to F54
 are 9 live rows caught and 2 shown equivalent. The image does not yet close
 (known issue 26).
+
+Since then, at 2a757a5: the aligner takes no FAS from before a line down
+as a candidate after it (`make aligner-tb`, 52 cases, 46 of which failed
+before), the 32-word record ring of a 400 MHz core keeps slots 32 to 63 at
+0x01C00 to 0x01FFF, off the measurement registers (`make regmap-tb`, every
+core address at both clock counts), the receive packet FIFO's committed and
+released pointers cross by a toggle handshake on held binary values, with a
+bridge testbench whose synchronizer model takes rising bits a clock late
+(98 of 98, 3 failing before), and a hold or a frame period out of frame
+restarts the APS/PCC run of every level (`runs/aps-restart.md`, 21
+measurement scenarios, 62 model tests). The analyzer's histogram slot is
+registered a step ahead, and the synthesis check fails on an ABC abort,
+which the per-bank trace read copies caused and which is why they were
+taken out again. On this RTL the top-level set passes 139 of 139, the four-state
+run, the crossing (35 crossings, 560 sinks), reset and pin checks pass, and
+the five netlist scenarios pass on the RTL and on the netlist. `make
+pnr-seeds` meets every clock, hold included, with every crossing within its
+bound on seed 1 (`core_clk` 60.51 MHz), but seeds 3 and 4 miss `core_clk`
+(55.75 and 56.53 MHz) and the committed seed 2 did not route (router2 diverged)
+(`runs/closure-fault-mends.md`), so the closure bar is not met.
 
 Met in release 1.3:
 
@@ -460,8 +483,20 @@ Known issues:
     60) and seed 1 too (57.84 MHz), on the trace ring's enable routes and
     the analyzer's delta memory address, seed 3 meets every clock but puts
     `rx_reset_global` over its bound (3.992 against 3.33 ns), and seed 4
-    was stopped unrouted. Two attempts are recorded
-    (`runs/closure-measurements.md`); the third is open.
+    was stopped unrouted (`runs/closure-measurements.md`). Per-bank trace
+    read copies, the analyzer's slot register and four floorplans of the
+    receive reset followed (`runs/closure-reset-reads.md`): one seed met
+    every clock, but the trace copies made ABC abort in synthesis and the
+    floorplans stopped nextpnr or left router2 diverging. At 2a757a5, with
+    the slot register alone, seed 1 meets every clock and every crossing,
+    seeds 3 and 4 miss `core_clk` at 55.75 and 56.53 MHz and the committed
+    seed 2 did not route (`runs/closure-fault-mends.md`). What limits it is
+    routing at 74 % of the device: router2 diverged on three of four seeds
+    of the mends alone, and the worst paths are almost all route, from the
+    register request address of `rx_registers` across the die into its
+    local read multiplexer (13.94 of 17.00 ns) and from the shell's
+    `rx_line_down` through the defect monitor into the measurement unit
+    (15.38 of 17.94 ns). Three different attempts have missed the bar.
 27. **Release 1.4.** `make release` has not been run on the measurement
     function, so its coverage, the long runs, the netlist scenarios (one of
     which is to measure the loop delay and an SDT on a cable pull) and the
@@ -485,6 +520,29 @@ Known issues:
     a scratch build of the branch RTL. They are in the `all` set of
     `make host-e2e-all`, out of the CI set, until the server follows those
     registers (`host/e2e/README.rst`).
+31. **Maintenance signals in the measurement scenarios.** The far-end
+    helper of `tb/top/scenarios_measure.cpp` that forces a PM STAT writes
+    the line bits without the scrambler mask, so `dm_ais` and
+    `sdt_ais_bursts` send STAT 110 (ODU-OCI) where their names say AIS.
+    Both still end a measurement or start a disruption as a maintenance
+    signal must, but a received ODU-AIS is tested there only through
+    `aps_ais_hold`, whose helper applies the mask.
+32. **Measurement follower and dTIM.** The measurement follower of the
+    top-level testbench places a dTIM change from a `TIM_CTRL` write in the
+    clock of the write, where the RTL shows it 4, 19 or 35 clocks after the
+    request as the specification states. An SM TSF hold made through dTIM
+    is therefore not among the top-level APS/PCC scenarios; the unit
+    testbench of `rx_aps` and the model test cover SM TSF holds.
+33. **In-frame allowance of the top-level testbench.** The top-level
+    harness allows 45 us between the model's in-frame declaration and the
+    RTL's, about two and a half frames, so it cannot see an in-frame that
+    comes one frame late. The frame aligner's line-down testbench checks
+    the frame number exactly.
+34. **Frames without a preamble.** Whether the MAC keeps a frame whose SFD
+    is its first byte depends on how `IDDRX1F` pairs the nibbles (host
+    protocol, "Frames that are dropped"). Both pairings were simulated
+    with the testbench models of `IDDRX1F`; the pairing of the board's
+    PHY and input delay was not measured.
 
 ## Layout
 
