@@ -120,85 +120,144 @@ module rx_registers #(
     // decode or read multiplexer hangs on the router's address flop
     reg        request_valid;
     reg        request_write;
-    reg [17:0] request_addr;
+    reg [2:0]  request_addr;
     reg [31:0] request_wdata;
 
-    // the trace decode is taken with the request, so that its range compares
-    // are off the path from the request flops into the trace read selects
-    reg        request_tti_pair;
-    reg        request_tti_tcm;
+    // Each consumer of a request has its own flops, decoded from reg_addr
+    // with the request: the read strobes, the counter, expected trace,
+    // record and overhead word addresses (loaded only for their own range,
+    // so that they stay flops apart from request_addr), and one-hot selects
+    // of the local read multiplexer and of the trail. No range compare sits
+    // behind a request flop, and no request flop drives more than one block.
     reg [6:0]  request_tti_word;
-    reg        request_measure;
+    reg        request_tti_read;
+    reg        request_exp_read;
+    reg        request_exp_write;
+    reg [6:0]  request_exp_word;
+    reg [31:0] request_exp_wdata;
+    reg        request_counter_read;
+    reg [8:0]  request_counter_index;
+    reg        request_counter_high;
+    reg        request_record_read;
+    reg [RING_ADDRESS_WIDTH-1:0] request_record_address;
+    reg        request_measure_read;
+    reg        request_local_read;
+    reg [3:0]  request_oh_word;
+    reg [9:0]  request_group;
+    reg [7:0]  request_trail;
 
+    // decode of reg_addr, in the order in which a read is answered
+    wire [14:0] next_octet = reg_addr[17:3];
     wire       next_tti_pair = reg_addr[17:5] == 13'h0090;
     wire       next_tti_tcm = reg_addr[17:4] >= 14'h0124 && reg_addr[17:4] <= 14'h0129;
     wire [2:0] next_tcm_trail = reg_addr[6:4] - 3'd2;
     wire       next_measure = reg_addr[17:8] == 10'h018 || reg_addr[17:11] == 7'h05;
+    wire       next_exp = reg_addr[17:7] == 11'h026;
+    wire [4:0] next_counter_lane = reg_addr[9:5];
+    wire [3:0] next_counter_number = reg_addr[4:1];
+    wire       next_counter_hit = reg_addr[17:10] == 8'h08
+                               && (next_counter_lane == 5'd16 || (!next_counter_lane[4] && next_counter_number <= 4'd12));
+    wire       next_accounting = reg_addr[17:5] == 13'h0120 && next_counter_number <= 4'd12;
+    wire       next_bip_accounting = reg_addr[17:5] == 13'h0121 && next_counter_number <= 4'd5;
+    wire [2:0] next_tcm_level = reg_addr[6:4];
+    wire       next_tcm = reg_addr[17:7] == 11'h04c && next_tcm_level <= 3'd5 && !reg_addr[3];
+    wire       next_counter_any = next_counter_hit || next_accounting || next_bip_accounting || next_tcm;
+    wire [8:0] next_counter_index = next_tcm ? {4'b1000, next_tcm_level + 3'd2, reg_addr[2:1]}
+                                  : next_bip_accounting ? {4'b1000, 1'b0, next_counter_number}
+                                  : next_accounting ? {1'b0, next_counter_number, 4'd14}
+                                  : next_counter_lane[4] ? {1'b0, next_counter_number, 4'd13}
+                                  : {1'b0, next_counter_lane[3:0], next_counter_number};
+    wire       next_oh_pre = reg_addr[17:4] == 14'h0110;
+    wire       next_oh_post = reg_addr[17:4] == 14'h0111;
+    wire       next_record;
+    wire [RING_ADDRESS_WIDTH-1:0] next_record_address;
+
+    // slots 32 to 63 of 32-word records sit at 0x01C00, above the measurement registers
+    generate
+        if (RECORD_WORDS == 16) begin : g_ring
+            assign next_record = reg_addr[17:10] == 8'h05;
+            assign next_record_address = reg_addr[9:0];
+        end else begin : g_long_ring
+            assign next_record = reg_addr[17:10] == 8'h05 || reg_addr[17:10] == 8'h07;
+            assign next_record_address = {reg_addr[11], reg_addr[9:0]};
+        end
+    endgenerate
+
+    wire next_read = reg_valid && !tx_hit && !reg_write;
+    wire next_tti = next_tti_pair || next_tti_tcm;
+    wire [9:0] next_group = {next_oh_post, next_oh_pre,
+                             next_octet == 15'h0244, next_octet == PM_PERIOD[17:3],
+                             next_octet == DEG_CTRL, next_octet == TIM_CTRL,
+                             next_octet == DEFECT_LATCH, next_octet == DEFECTS,
+                             next_octet == 15'h0201, next_octet == 15'h0200};
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             request_valid <= 1'b0;
             request_write <= 1'b0;
-            request_addr <= 18'd0;
+            request_addr <= 3'd0;
             request_wdata <= 32'd0;
-            request_tti_pair <= 1'b0;
-            request_tti_tcm <= 1'b0;
             request_tti_word <= 7'd0;
-            request_measure <= 1'b0;
+            request_tti_read <= 1'b0;
+            request_exp_read <= 1'b0;
+            request_exp_write <= 1'b0;
+            request_exp_word <= 7'd0;
+            request_exp_wdata <= 32'd0;
+            request_counter_read <= 1'b0;
+            request_counter_index <= 9'd0;
+            request_counter_high <= 1'b0;
+            request_record_read <= 1'b0;
+            request_record_address <= {RING_ADDRESS_WIDTH{1'b0}};
+            request_measure_read <= 1'b0;
+            request_local_read <= 1'b0;
+            request_oh_word <= 4'd0;
+            request_group <= 10'd0;
+            request_trail <= 8'd0;
         end else begin
             request_valid <= reg_valid && !tx_hit;
-            request_measure <= reg_valid && next_measure;
+            request_counter_read <= next_read && next_counter_any;
+            request_tti_read <= next_read && !next_counter_any && next_tti;
+            request_exp_read <= next_read && !next_counter_any && !next_tti && next_exp;
+            request_exp_write <= reg_valid && !tx_hit && reg_write && next_exp;
+            request_record_read <= next_read && !next_counter_any && !next_tti && !next_exp && next_record;
+            request_measure_read <= next_read && !next_counter_any && !next_tti && !next_exp && !next_record
+                                 && next_measure;
+            request_local_read <= next_read && !next_counter_any && !next_tti && !next_exp && !next_record
+                               && !next_measure;
             if (reg_valid) begin
                 request_write <= reg_write;
-                request_addr <= reg_addr;
+                request_addr <= reg_addr[2:0];
                 request_wdata <= reg_wdata;
-                request_tti_pair <= next_tti_pair;
-                request_tti_tcm <= next_tti_tcm;
                 request_tti_word <= next_tti_pair ? {2'd0, reg_addr[4:0]} : {next_tcm_trail, reg_addr[3:0]};
+                request_group <= next_group;
+                request_trail <= 8'd1 << reg_addr[2:0];
             end
+            if (reg_valid && next_exp) begin
+                request_exp_word <= reg_addr[6:0];
+                request_exp_wdata <= reg_wdata;
+            end
+            if (reg_valid && next_counter_any) begin
+                request_counter_index <= next_counter_index;
+                request_counter_high <= reg_addr[0];
+            end
+            if (reg_valid && next_record)
+                request_record_address <= next_record_address;
+            if (reg_valid && (next_oh_pre || next_oh_post))
+                request_oh_word <= reg_addr[3:0];
         end
 
     // request decode
-    wire [17:0] address = request_addr;
-    wire        read = request_valid && !request_write;
     wire        write = request_valid && request_write;
-    wire [2:0]  trail = address[2:0];
-    wire [14:0] octet = address[17:3];
-    wire        oh_pre_hit = address[17:4] == 14'h0110;
-    wire        oh_post_hit = address[17:4] == 14'h0111;
-    wire        tti_pair_hit = request_tti_pair;
-    wire        tti_tcm_hit = request_tti_tcm;
-    wire        exp_hit = address[17:7] == 11'h026;
-    wire        record_hit;
-    wire [4:0]  counter_lane = address[9:5];
-    wire [3:0]  counter_number = address[4:1];
-    wire        counter_hit = address[17:10] == 8'h08
-                           && (counter_lane == 5'd16 || (!counter_lane[4] && counter_number <= 4'd12));
-    wire        accounting_hit = address[17:5] == 13'h0120 && counter_number <= 4'd12;
-    wire        bip_accounting_hit = address[17:5] == 13'h0121 && counter_number <= 4'd5;
-    wire [2:0]  tcm_level = address[6:4];
-    wire        tcm_hit = address[17:7] == 11'h04c && tcm_level <= 3'd5 && !address[3];
-    wire        counter_any = counter_hit || accounting_hit || bip_accounting_hit || tcm_hit;
 
-    assign oh_word = address[3:0];
-    assign tti_read = read && (tti_pair_hit || tti_tcm_hit);
+    assign oh_word = request_oh_word;
+    assign tti_read = request_tti_read;
     assign tti_word = request_tti_word;
-    assign exp_read = read && exp_hit;
-    assign exp_write = write && exp_hit;
-    assign exp_word = address[6:0];
-    assign exp_wdata = request_wdata;
-    assign record_read = read && record_hit;
-
-    // slots 32 to 63 of 32-word records sit at 0x01C00, above the measurement registers
-    generate
-        if (RECORD_WORDS == 16) begin : g_ring
-            assign record_hit = address[17:10] == 8'h05;
-            assign record_address = address[9:0];
-        end else begin : g_long_ring
-            assign record_hit = address[17:10] == 8'h05 || address[17:10] == 8'h07;
-            assign record_address = {address[11], address[9:0]};
-        end
-    endgenerate
+    assign exp_read = request_exp_read;
+    assign exp_write = request_exp_write;
+    assign exp_word = request_exp_word;
+    assign exp_wdata = request_exp_wdata;
+    assign record_read = request_record_read;
+    assign record_address = request_record_address;
 
     // measurement registers and the event log, bit 11 for the log
     // These leave in the clock of reg_valid, because rx_measure registers the
@@ -211,15 +270,12 @@ module rx_registers #(
 
     // totals live in lane slot 13 of the counter memory, accounting in slot 14,
     // and the second page holds bip-8 accounting in slot b and tcm t in {t + 1, q}
-    assign counter_read = read && counter_any;
-    assign counter_index = tcm_hit ? {4'b1000, tcm_level + 3'd2, address[2:1]}
-                         : bip_accounting_hit ? {4'b1000, 1'b0, counter_number}
-                         : accounting_hit ? {1'b0, counter_number, 4'd14}
-                         : counter_lane[4] ? {1'b0, counter_number, 4'd13} : {1'b0, counter_lane[3:0], counter_number};
-    assign counter_high = address[0];
+    assign counter_read = request_counter_read;
+    assign counter_index = request_counter_index;
+    assign counter_high = request_counter_high;
 
-    assign latch_clear = write && octet == DEFECT_LATCH;
-    assign latch_trail = trail;
+    assign latch_clear = write && request_group[3];
+    assign latch_trail = request_addr;
     assign latch_bits = request_wdata[12:0];
 
     // status and alarms
@@ -280,15 +336,17 @@ module rx_registers #(
             pm_close <= 1'b0;
         end else begin
             tim_write <= 8'd0;
-            if (write && octet == TIM_CTRL) begin
-                tim_setting[trail] <= {request_wdata[4], request_wdata[1:0]};
-                tim_write[trail] <= 1'b1;
+            for (t = 0; t < 8; t = t + 1) begin
+                if (write && request_group[4] && request_trail[t]) begin
+                    tim_setting[t] <= {request_wdata[4], request_wdata[1:0]};
+                    tim_write[t] <= 1'b1;
+                end
+                if (write && request_group[5] && request_trail[t] && request_wdata[DEG_WIDTH-1 -: 4] != 4'd0)
+                    deg_setting[t] <= request_wdata[DEG_WIDTH-1:0];
             end
-            if (write && octet == DEG_CTRL && request_wdata[DEG_WIDTH-1 -: 4] != 4'd0)
-                deg_setting[trail] <= request_wdata[DEG_WIDTH-1:0];
-            if (write && address == PM_PERIOD && request_wdata >= PERIOD_LOW && request_wdata <= PERIOD_HIGH)
+            if (write && request_group[6] && request_trail[PM_PERIOD[2:0]] && request_wdata >= PERIOD_LOW && request_wdata <= PERIOD_HIGH)
                 pm_period <= request_wdata[PERIOD_WIDTH-1:0];
-            pm_close <= write && address == PM_CTRL && request_wdata[0];
+            pm_close <= write && request_group[6] && request_trail[PM_CTRL[2:0]] && request_wdata[0];
         end
 
     // live words as they were in the clock of the request
@@ -329,45 +387,47 @@ module rx_registers #(
             pm_seconds_held <= pm_seconds;
         end
 
-    // read multiplexer, one group of eight addresses at a time
-    reg [31:0] group_data;
+    // read multiplexer, an AND-OR of the one-hot group and trail selects
     reg [31:0] local_data;
+    integer    k;
 
     always @* begin
-        group_data = 32'd0;
-        case (octet)
-            15'h0200:
-                case (trail)
-                    3'd1:    group_data = {24'd0, core_status_held};
-                    3'd2:    group_data = {29'd0, alarm_latch_held};
-                    3'd3:    group_data = {28'd0, oof_threshold};
-                    3'd4:    group_data = oof_count_held;
-                    3'd5:    group_data = frame_count_held;
-                    3'd6:    group_data = {24'd0, rx_mfas_held};
-                    3'd7:    group_data = {26'd0, tcm_select};
-                    default: group_data = 32'd0;
-                endcase
-            15'h0201:     group_data = trail == 3'd0 ? {6'd0, tcm_status_held} : 32'd0;
-            DEFECTS:      group_data = defects[32*trail +: 32];
-            DEFECT_LATCH: group_data = defect_latch[32*trail +: 32];
-            TIM_CTRL:     group_data = {27'd0, tim_setting[trail][2], 2'd0, tim_setting[trail][1:0]};
-            DEG_CTRL:     group_data[DEG_WIDTH-1:0] = deg_setting[trail];
-            15'h0206:
-                case (trail)
-                    3'd0:    group_data[PERIOD_WIDTH-1:0] = pm_period;
-                    3'd2:    group_data = pm_seconds_held;
-                    default: group_data = 32'd0;
-                endcase
-            15'h0244:
-                case (trail)
-                    3'd0:    group_data = tti_status_held;
-                    3'd1:    group_data = {24'd0, tti_changed_held};
-                    3'd2:    group_data = tti_tcm_status_held;
-                    default: group_data = 32'd0;
-                endcase
-            default:      group_data = 32'd0;
-        endcase
-        local_data = oh_pre_hit ? oh_pre_data : oh_post_hit ? oh_post_data : group_data;
+        local_data = 32'd0;
+        for (k = 0; k < 8; k = k + 1)
+            if (request_trail[k]) begin
+                if (request_group[2])
+                    local_data = local_data | defects[32*k +: 32];
+                if (request_group[3])
+                    local_data = local_data | defect_latch[32*k +: 32];
+                if (request_group[4])
+                    local_data = local_data | {27'd0, tim_setting[k][2], 2'd0, tim_setting[k][1:0]};
+                if (request_group[5])
+                    local_data[DEG_WIDTH-1:0] = local_data[DEG_WIDTH-1:0] | deg_setting[k];
+            end
+        if (request_group[0]) begin
+            if (request_trail[1]) local_data = local_data | {24'd0, core_status_held};
+            if (request_trail[2]) local_data = local_data | {29'd0, alarm_latch_held};
+            if (request_trail[3]) local_data = local_data | {28'd0, oof_threshold};
+            if (request_trail[4]) local_data = local_data | oof_count_held;
+            if (request_trail[5]) local_data = local_data | frame_count_held;
+            if (request_trail[6]) local_data = local_data | {24'd0, rx_mfas_held};
+            if (request_trail[7]) local_data = local_data | {26'd0, tcm_select};
+        end
+        if (request_group[1] && request_trail[0])
+            local_data = local_data | {6'd0, tcm_status_held};
+        if (request_group[6]) begin
+            if (request_trail[0]) local_data[PERIOD_WIDTH-1:0] = local_data[PERIOD_WIDTH-1:0] | pm_period;
+            if (request_trail[2]) local_data = local_data | pm_seconds_held;
+        end
+        if (request_group[7]) begin
+            if (request_trail[0]) local_data = local_data | tti_status_held;
+            if (request_trail[1]) local_data = local_data | {24'd0, tti_changed_held};
+            if (request_trail[2]) local_data = local_data | tti_tcm_status_held;
+        end
+        if (request_group[8])
+            local_data = local_data | oh_pre_data;
+        if (request_group[9])
+            local_data = local_data | oh_post_data;
     end
 
     // one request at a time
@@ -395,19 +455,17 @@ module rx_registers #(
                 reg_rdata <= 32'd0;
             end
 
-            if (read) begin
-                if (counter_any)
-                    waiting_counter <= 1'b1;
-                else if (tti_pair_hit || tti_tcm_hit || exp_hit)
-                    waiting_tti <= 1'b1;
-                else if (record_hit)
-                    waiting_record <= 1'b1;
-                else if (request_measure)
-                    waiting_measure <= 1'b1;
-                else begin
-                    reg_ready <= 1'b1;
-                    reg_rdata <= local_data;
-                end
+            if (request_counter_read)
+                waiting_counter <= 1'b1;
+            if (request_tti_read || request_exp_read)
+                waiting_tti <= 1'b1;
+            if (request_record_read)
+                waiting_record <= 1'b1;
+            if (request_measure_read)
+                waiting_measure <= 1'b1;
+            if (request_local_read) begin
+                reg_ready <= 1'b1;
+                reg_rdata <= local_data;
             end
 
             if (waiting_tx && tx_reg_ready) begin

@@ -160,8 +160,20 @@ module rx_line_control #(
                 endcase
         end
 
+    // line_down leaves a flop of its own, set in the clock in which state
+    // leaves RUN and cleared in the clock in which it enters it, so that it
+    // equals state != RUN without a decode between the flop and the core
+    reg running;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            running <= 1'b0;
+        else
+            running <= !host_hold && ((state == SETTLE && settle_count == SETTLE_LIMIT)
+                                      || (state == RUN && !clock_lost));
+
     assign line_request = state != RUN;
-    assign line_down = state != RUN;
+    assign line_down = !running;
     assign los = los_declared;
     assign sync_running = ignore_gap;
 
