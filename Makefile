@@ -29,10 +29,10 @@ CCACHE_BASEDIR := $(shell $(PYTHON) -c \
 endif
 export CCACHE_BASEDIR
 
-.PHONY: FORCE unit-stat test lint host-test host-e2e host-e2e-all model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb aligner-tb regmap-tb line-down-proof tb-build tb synth pack pins crossings resets faults faults-pins faults-sim \
+.PHONY: FORCE unit-stat test lint host-test host-e2e host-e2e-all model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb aligner-tb regmap-tb flop-invariants tb-build tb synth pack pins crossings resets faults faults-pins faults-sim \
         icarus icarus-bad netlist netlist-bad model mac-rx-equiv pnr pnr-seeds long coverage release release-summary-test ci-stages ci-chains clean
 
-CI_STAGES := lint host-test release-summary-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb aligner-tb regmap-tb mac-rx-equiv line-down-proof tb-build tb host-e2e icarus synth pack pins crossings resets faults-pins faults-sim
+CI_STAGES := lint host-test release-summary-test model-test decoder-tb bridge-tb trace-tb gate-tb tti-tb cells-tb pm-tb measure-tb aligner-tb regmap-tb mac-rx-equiv flop-invariants tb-build tb host-e2e icarus synth pack pins crossings resets faults-pins faults-sim
 
 test: $(CI_STAGES)
 	@echo "make test: every stage passed"
@@ -54,7 +54,7 @@ ci-chains:
 	@echo "tb-build>host-e2e"
 	@echo "lint,host-test,release-summary-test,model-test,decoder-tb,bridge-tb,trace-tb"
 	@echo "gate-tb,cells-tb"
-	@echo "tti-tb,regmap-tb,line-down-proof"
+	@echo "tti-tb,regmap-tb,flop-invariants"
 	@echo "icarus"
 	@echo "aligner-tb"
 	@echo "pm-tb,mac-rx-equiv,measure-tb"
@@ -226,8 +226,8 @@ model:
 mac-rx-equiv:
 	scripts/mac_rx_equiv.sh
 
-line-down-proof:
-	scripts/line_down_proof.sh
+flop-invariants:
+	scripts/flop_invariants.sh
 
 # line coverage over the unit and top-level testbenches, about 7 minutes
 COVERAGE := $(BUILD)/coverage

@@ -58,18 +58,28 @@ module rx_event_log (
     // A write to the slot that the memory reads in the same clock waits a
     // clock with its entry pending, because the memory returns X on a read
     // and a write of one address.
+    // first is the lowest pending source, held & (~held + 1), taken into a
+    // flop from held_next so that the entry multiplexer into the memories
+    // starts at a flop
     reg  [SOURCES-1:0]    held;
+    reg  [SOURCES-1:0]    first;
     reg  [SOURCES-1:0]    held_merged;
     reg  [48*SOURCES-1:0] held_time;
     reg  [32*SOURCES-1:0] held_data;
 
     wire [8:0]            write_slot = event_count[8:0];
     wire                  write_go = |held && !(read_memory && read_held[10:2] == write_slot);
-    wire [SOURCES-1:0]    first = held & (~held + 1'b1);
     wire [SOURCES-1:0]    drained = write_go ? first : {SOURCES{1'b0}};
     wire [SOURCES-1:0]    merging = change & held & ~drained;
     wire [SOURCES-1:0]    held_next = held & ~drained | change;
+    wire [SOURCES-1:0]    first_next = held_next & (~held_next + 1'b1);
     wire [7*SOURCES-1:0]  kind;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            first <= {SOURCES{1'b0}};
+        else
+            first <= first_next;
 
     genvar s;
 
