@@ -255,6 +255,25 @@ median x of 48 (``runs/mac-closure.md``). The present region is wide enough
 to take the lanes where the placer puts them. The records are
 ``runs/closure-1.3.md`` and ``runs/closure-four-seeds.md``.
 
+Measurement unit
+----------------
+
+Every carry chain and cell whose name lies under ``core.measure`` (7,239
+cells at commit 9e8f0f6) is held in a region at x = 40 to 112 and y = 24
+to 60, from two rows below the top EBR row to fourteen rows below the second,
+where the event log's three memories are. The region does not keep other
+logic out. Synthesis names some cells of the unit after nets of other units,
+so a few of its cells stay free.
+
+Without the region, router2 diverged on six of eight seeds at commits
+d78fa47 and 9e8f0f6. A router heat map of seed 1 at d78fa47 put the overuse
+at x = 64 to 88 and y = 8 to 32, charged mostly to the event log and the
+disruption monitor, which the placer had drawn up between the trace EBRs of
+the top row and the MAC region. With the region, the same netlist of
+9e8f0f6 routed on seeds 1, 3 and 4 without overuse in 101 to 164
+iterations (``runs/closure-request-decode.md``). The script stops the run if
+it finds fewer than 5,000 cells of the unit.
+
 Checks
 ------
 

@@ -282,3 +282,27 @@ for root in line:
             ctx.constrainCellToRegion(name, "receive_line")
             logic += cells[name].type == "TRELLIS_COMB"
 print("floorplan.py: %d receive line LUT cells within x=1..%d, y=%d..94" % (logic, line_right, line_top))
+
+# measurement unit below the top EBR row
+# Router2 diverged on most seeds at 74 % of the device. A heat map of seed 1
+# at d78fa47 put the overuse at x = 64 to 88, y = 8 to 32, charged mostly to
+# the measurement unit's event log and disruption monitor, which the placer
+# had drawn up between the trace EBRs of the top row and the MAC region,
+# while the event log's memories sit in the second row. Every carry chain and
+# cell of the unit (names under core.measure) is held in a region from two
+# rows below the top EBR row to 14 rows below the second, x = 40 to 112. The
+# region does not keep other logic out.
+measure_top = row_order[0] + 2
+measure_bottom = row_order[1] + 14
+ctx.createRectangularRegion("measure", 40, measure_top, 112, measure_bottom)
+measure = 0
+for root, names in members.items():
+    if any(name.startswith("core.measure.") for name in names) \
+            and all(cells[name].type in ("TRELLIS_COMB", "TRELLIS_FF") for name in names):
+        for name in names:
+            ctx.constrainCellToRegion(name, "measure")
+            measure += 1
+if measure < 5000:
+    raise SystemExit("floorplan.py: found %d measurement unit cells, expected 5,000 or more" % measure)
+print("floorplan.py: %d measurement unit cells within x=40..112, y=%d..%d"
+      % (measure, measure_top, measure_bottom))

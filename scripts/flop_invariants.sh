@@ -1,7 +1,8 @@
 #!/bin/bash
 # Flops kept equal to an expression of other state, each proved by induction
 # with yosys on a copy of its module that carries the invariant as the wire
-# proof_ok, then each with a planted fault that must fail the same proof.
+# proof_ok (with a reference register where the invariant needs one), then
+# each with a planted fault that must fail the same proof.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 command -v yosys > /dev/null || { echo "flop-invariants: yosys is not installed"; exit 1; }
@@ -10,10 +11,11 @@ out=build/flop_invariants
 rm -rf "$out"
 mkdir -p "$out"
 
-# name | module file | top | other files | invariant | planted fault (sed on the module)
+# name | module file | top | other files | proof lines, which define proof_ok | planted fault (sed on the module)
 cases=(
-"line_down|rtl/shell/rx_line_control.v|rx_line_control|rtl/shell/eclk_sync_sequence.v|line_down == (state != RUN)|s/|| (state == RUN \&\& !clock_lost)/|| (state == RUN)/"
-"event_log_first|rtl/core/rx_event_log.v|rx_event_log|tests/cases/flop_invariants/sram_2p_box.v|first == (held & (~held + 1'b1))|s/first_next = held_next \& (~held_next + 1'b1)/first_next = held \& (~held + 1'b1)/"
+"line_down|rtl/shell/rx_line_control.v|rx_line_control|rtl/shell/eclk_sync_sequence.v|(* keep *) wire proof_ok = line_down == (state != RUN);|s/|| (state == RUN \&\& !clock_lost)/|| (state == RUN)/"
+"event_log_merges|rtl/core/rx_event_log.v|rx_event_log|tests/cases/flop_invariants/sram_2p_box.v|reg [15:0] proof_merges; always @(posedge clk or negedge rst_n) if (!rst_n) proof_merges <= 16'd0; else proof_merges <= proof_merges + {11'd0, merged_sum}; (* keep *) wire proof_ok = proof_merges == merges;|s/merges_base <= merges_base + {11'd0, merges_late};/merges_base <= merges_base;/"
+"event_log_first|rtl/core/rx_event_log.v|rx_event_log|tests/cases/flop_invariants/sram_2p_box.v|(* keep *) wire proof_ok = first == (held & (~held + 1'b1));|s/first_next = held_next \& (~held_next + 1'b1)/first_next = held \& (~held + 1'b1)/"
 )
 
 # the outcome of one proof: proved, failed (a counterexample) or undecided
@@ -31,10 +33,10 @@ prove() {
     echo "$name: $outcome ($log)"
 }
 
-# a copy of the module with the invariant added before its last endmodule
+# a copy of the module with the proof lines added before its last endmodule
 with_invariant() {
     local source=$1 invariant=$2 target=$3
-    awk -v line="    (* keep *) wire proof_ok = $invariant;" '
+    awk -v line="    $invariant" '
         { lines[NR] = $0; if ($0 ~ /^endmodule/) last = NR }
         END { for (i = 1; i <= NR; i++) { if (i == last) print line; print lines[i] } }' "$source" > "$target"
     grep -q "proof_ok" "$target"

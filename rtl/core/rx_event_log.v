@@ -25,7 +25,7 @@ module rx_event_log (
 
     output reg [31:0]  event_count,
     output reg         pending,
-    output reg [15:0]  merges
+    output     [15:0]  merges
 );
 
     localparam SOURCES = 18;
@@ -136,17 +136,28 @@ module rx_event_log (
             merged_sum = merged_sum + {4'd0, merging[j]};
     end
 
+    // The merge count is kept as a base and the merges of the clock before,
+    // so that the sum of the merges of a clock goes into a flop of its own
+    // and the 16-bit add is off the path from the change inputs; base plus
+    // late equals the count that adding each clock's merges at once gives.
+    reg [15:0] merges_base;
+    reg [4:0]  merges_late;
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             event_count <= 32'd0;
             pending <= 1'b0;
-            merges <= 16'd0;
+            merges_base <= 16'd0;
+            merges_late <= 5'd0;
         end else begin
             if (write_go)
                 event_count <= event_count + 32'd1;
             pending <= |held_next;
-            merges <= merges + {11'd0, merged_sum};
+            merges_base <= merges_base + {11'd0, merges_late};
+            merges_late <= merged_sum;
         end
+
+    assign merges = merges_base + {11'd0, merges_late};
 
     // ring, one cell per entry word
     wire [35:0] write_word [0:2];

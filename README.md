@@ -39,7 +39,9 @@ the longest PM period of a 400 MHz core clock, `PM_PERIOD_LONGEST`
 400,000,000), the frame aligner's line-down testbench and the register map
 testbench, both on `otn_core` at its ports (the register map at the
 prototype's clock counts and at those of a 400 MHz core clock), the proof of the receive MAC's write side with its planted
-faults, the top-level testbench on the FPGA
+faults, the induction proofs of the flops kept equal to a decode of other
+state (the receive line control's `line_down`, the event log's first pending
+source) with a planted fault each, the top-level testbench on the FPGA
 cells and on the ASIC cell models (after a stage that builds its six
 simulators side by side), the end-to-end tests of `otnctl` on the
 simulated top level, a four-state Icarus run of the top level after reset,

@@ -1,0 +1,128 @@
+# Request decode, line-down flop, event log select and router rip-up
+
+Run C at 2a757a5 (`runs/closure-fault-mends.md`) met every clock on seed 1
+only. Its failing paths began at the shared request address flop of
+`rx_registers` and at the decode of `rx_line_down` in the shell. This record
+follows the changes made against them, a router heat map of the congestion
+that stops router2 converging, and the runs of `make pnr-seeds` that
+followed.
+
+## Changes
+
+| commit | change | against |
+|---|---|---|
+| d78fa47 | `rx_registers` decodes `reg_addr` with the request into flops of each consumer (read strobes, counter index, expected trace word and data, record and overhead word addresses loaded only for their own range, one-hot group and trail selects of the local read multiplexer) | the request address flop fanning across the die into the expected-trace and local read decode (seed 4 of run C) |
+| d78fa47 | `rx_line_control` drives `line_down` from a flop set with the state change into or out of RUN, proved equal to `state != RUN` | two LUTs and a route between the state flops and the core (seed 3 of run C, 17.94 ns) |
+| 9e8f0f6 | `rx_event_log` keeps the lowest pending source in a flop loaded from `held_next`, proved equal to `held & (~held + 1)` | the priority carry chain ahead of the 18-way entry multiplexer (run D seed 2 with rip-up, 16.74 ns) |
+| 9e8f0f6 | `run_pnr.sh` routes with `--tmg-ripup` | detours of failing nets around congested tiles (below) |
+
+The answers of the register map and their clocks are unchanged by
+d78fa47 (`make regmap-tb` 2 of 2 at both clock counts, top-level set 139 of
+139, measure, trail trace and trace testbenches), and the events and their
+clocks by 9e8f0f6 (measure testbench, top-level set 139 of 139).
+
+## Run D, d78fa47
+
+Synthesis: 59,855 LUTs, 46,740 flops, 113 EBRs (61,636 `TRELLIS_COMB`
+placed). `make pnr-seeds`, achieved MHz with the setup slack in ns:
+
+| seed | `core_clk` 60 | `mac_clk` 125 | `rgmii_rxc` 125 | `rx_sclk` 150 | `tx_sclk` 150 | routing |
+|---|---|---|---|---|---|---|
+| 1 | | | | | | diverged: 156 overused wires at iteration 50, 960 at 100, 4,747 at 121, stopped |
+| 2 | 55.53 (-1.343) | 127.91 (0.182) | 196.89 (2.921) | 183.15 (1.206) | 230.47 (2.327) | 124 iterations |
+| 3 | | | | | | diverged: 1 at 159, 1 at 219, 83 at 539, 2,512 at 587, stopped |
+| 4 | 60.33 (0.090) | 113.96 (-0.775) | 167.67 (2.036) | 204.16 (1.768) | 199.04 (1.642) | routed |
+
+No hold violation on the routed seeds. `rx_reset_global` came to 1.195 ns
+of route on seed 2 and 2.477 ns on seed 4 (3.477 ns with the flop
+allowance, over its bound of 3.33 ns).
+
+The worst `core_clk` path of seed 2 runs from a trail trace frame counter
+through its TCM status into the trace match flops, 16.53 of 18.01 ns route,
+one route of 6.25 ns between (56,19) and (58,23). The `mac_clk` miss of
+seed 4 is the bridge's response cache read address, 4.57 ns of route from
+(84,20) to the EBR at (84,22). Both are detours two to four tiles long.
+
+## Where the router is congested
+
+Seed 1 was placed again with `--router2-heatmap` (same netlist and seed,
+so the same placement; the first 18 iterations of that log were written
+by two processes and are not used). It took the same course, 2,452 overused
+wires at iteration 10, 156 at 50, 2,116 at 110. Overuse summed over blocks
+of 8 by 8 tiles at iteration 103 (2,675 in all):
+
+| block x, y | 72, 16 | 64, 16 | 72, 24 | 64, 24 | 80, 16 | 80, 24 | 72, 8 | 56, 16 |
+|---|---|---|---|---|---|---|---|---|
+| overuse | 469 | 340 | 279 | 226 | 204 | 138 | 112 | 110 |
+
+The same region, x 64 to 88 and y 8 to 32, leads from iteration 40 on.
+Charged to nets at iteration 89 (844 in all), the measurement unit takes
+433 (its event log and disruption monitor most of it), the trace capture 298
+and the bridge 56. The placement puts the event log's 3,081 cells around
+(77, 18) and the disruption monitor's 3,017 around (81, 30), between the
+top EBR row (y = 22, 48 trace EBRs) and the bridge region at the top right,
+while the event log's three memories sit in the second row at y = 46. The
+LUT density of the die is even (55 % to 90 % per block of 6 by 6 tiles on
+seed 4), so the congestion is of wires, not of cells.
+
+## Rip-up trial on the placements of run D
+
+`PNR_DIR=... PNR_OPTIONS=--tmg-ripup scripts/run_pnr.sh` on seeds 2 and 4,
+the same placement as run D:
+
+| seed | `core_clk` 60 | `mac_clk` 125 | `rgmii_rxc` 125 | `rx_sclk` 150 | `tx_sclk` 150 | routing |
+|---|---|---|---|---|---|---|
+| 2 | 59.76 (-0.069) | 129.89 (0.301) | 196.89 (2.921) | 183.15 (1.206) | 230.47 (2.327) | 488 iterations, 1,655 s |
+| 4 | 60.33 (0.090) | 125.63 (0.040) | 167.67 (2.036) | 204.16 (1.768) | 199.04 (1.642) | exit 0, 914 s |
+
+Seed 4 meets every clock with rip-up, no hold violation, but keeps
+`rx_reset_global` at 3.477 ns against 3.33, so it does not pass the crossing
+check. Its worst `core_clk` path runs from the shell's `line_down` flop at
+(58,66), 3.89 ns of route up to the defect monitor at (58,16), through the
+trail signal fail into the disruption monitor (16.58 ns). On seed 2 the
+worst path became the event log's entry select (16.74 ns, 14.56 ns route),
+which 9e8f0f6 takes off the carry chain.
+
+## Run E, 9e8f0f6 with rip-up
+
+Synthesis: 59,786 LUTs, 46,758 flops, 113 EBRs. `make pnr-seeds` with
+`--tmg-ripup` in `run_pnr.sh`. Router2 diverged on all four seeds, which
+were stopped after about 2,400 s:
+
+| seed | least overuse | last reported |
+|---|---|---|
+| 1 | 13 at iteration 202 | 5,046 at 410 |
+| 2 | 591 at 42 | 8,054 at 88 |
+| 3 | 20 at 140 | 5,753 at 248 |
+| 4 | 215 at 46 | 7,441 at 130 |
+
+## Measurement region trial on the netlist of 9e8f0f6
+
+The heat map put the congestion on the measurement unit between the top
+EBR row and the MAC region, so a pre-place script added after
+`fpga/floorplan.py` held every carry chain and cell named under
+`core.measure` (7,239 cells) in a region at x = 40 to 112, y = 24 to 60.
+Four seeds with rip-up and four without, side by side:
+
+| seed | flow | `core_clk` 60 | `mac_clk` 125 | `rgmii_rxc` 125 | `rx_sclk` 150 | `tx_sclk` 150 | routing |
+|---|---|---|---|---|---|---|---|
+| 1 | rip-up | 63.50 (0.919) | 124.25 (-0.048) | 182.28 (2.514) | 175.41 (0.965) | 216.08 (2.038) | 101 iterations |
+| 2 | rip-up | | | | | | diverged: 33 at 141, 3,776 at 248 |
+| 3 | rip-up | | | | | | diverged: 20 at 108, 2,914 at 249 |
+| 4 | rip-up | 59.61 (-0.110) | 130.58 (0.342) | 191.61 (2.781) | 183.62 (1.220) | 195.66 (1.555) | 148 iterations |
+| 1 | plain | 63.08 (0.814) | 137.97 (0.752) | 182.28 (2.514) | 175.41 (0.965) | 216.08 (2.038) | 101 iterations, exit 0 |
+| 2 | plain | | | | | | diverged: 4 at 253, 3,360 at 386 |
+| 3 | plain | 59.02 (-0.276) | 141.34 (0.925) | 201.61 (3.040) | 190.51 (1.417) | 204.54 (1.777) | 164 iterations |
+| 4 | plain | 57.33 (-0.778) | 128.88 (0.241) | 191.61 (2.781) | 183.62 (1.220) | 195.66 (1.555) | 106 iterations |
+
+No routed seed has a hold violation. Seed 1 without rip-up meets every
+clock with every crossing within its bound (`rx_reset_global` 1.001 ns of
+route). With the region, five of the eight runs routed, against none of the four
+of run E on the same netlist without it; without rip-up three of four
+routed, with it two of four.
+
+The worst `core_clk` path of seeds 3 and 4 (and of seed 4 with rip-up) is
+one path: a flop of the received APS/PCC bytes (`frame_aps`, around x = 56,
+y = 26), 7.1 to 8.2 ns of route east to the APS/PCC change detection, then
+the event log's merge flags, the sum of the merges of the clock and the
+16-bit add of the merge count (16.94 ns on seed 3, 17.44 ns on seed 4).
