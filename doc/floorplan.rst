@@ -293,17 +293,18 @@ Placement
 ---------
 
 .. image:: ../runs/pnr-full-placement.png
-   :alt: placement of seed 1 at commit 2a757a5
+   :alt: placement of seed 2 at commit 44212a4
 
-The picture is seed 1 of ``make pnr-seeds`` at commit 2a757a5, the one seed
-of that run that meets every clock (``runs/closure-fault-mends.md``), drawn by
-``scripts/placement_png.py`` from the post-route placement with 4 pixels a
+The picture is seed 2, the committed seed, of ``make pnr-seeds`` at commit
+44212a4, which meets every clock (``runs/closure-request-decode.md``), drawn
+by ``scripts/placement_png.py`` from the post-route placement with 4 pixels a
 tile. The colours are red for the decoder lanes, green for the transmit
 core, yellow for the aligner, blue for the analyzer, orange for the trace,
 purple for the line receiver, cyan for the line transmitter, magenta for the
 MAC and bridge and grey for the rest. The orange dotted line near the top is
 the bound trace row, and the magenta block at the top right is the MAC
 region beside bank 1. The purple block at the lower left is the receive
-line region. The ``TRAIN_RESULT`` copy of the shell registers, whose cells
+line region, and the grey block in the middle under the trace row is
+mostly the measurement unit in its region. The ``TRAIN_RESULT`` copy of the shell registers, whose cells
 carry receive names after synthesis, stays near the register router at the
 top.

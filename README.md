@@ -189,6 +189,21 @@ bound on seed 1 (`core_clk` 60.51 MHz), but seeds 3 and 4 miss `core_clk`
 (55.75 and 56.53 MHz) and the committed seed 2 did not route (router2 diverged)
 (`runs/closure-fault-mends.md`), so the closure bar is not met.
 
+Since then, at 44212a4 (`runs/closure-request-decode.md`): `rx_registers`
+decodes each request into flops of each consumer, `line_down` leaves a flop
+of the receive line control, the event log takes its entry select and its
+merge count from flops (the three flops proved equal to the decode they
+replace by `make flop-invariants`), the measurement unit is held in a
+floorplan region below the top EBR row, and router2 runs with timing-driven
+rip-up. On this RTL the top-level set passes 139 of 139, the register map,
+aligner and measurement testbenches, the four-state run, the planted pin
+fault and the crossing (35 crossings, 560 sinks), reset and pin checks
+pass. `make pnr-seeds` meets every clock, hold included, with every
+crossing within its bound on the committed seed 2 (`core_clk` 62.39 MHz,
+`mac_clk` 137.55, `rgmii_rxc` 185.98, `rx_sclk` 201.21, `tx_sclk` 187.37)
+and on seed 3 (`core_clk` 60.41 MHz); seed 1 misses `core_clk` (59.64 MHz)
+and seed 4 did not route, so the closure bar is not met (known issue 26).
+
 Met in release 1.3:
 
 - **Closure.** nextpnr meets every clock, hold included, on the committed
@@ -492,13 +507,20 @@ Known issues:
     floorplans stopped nextpnr or left router2 diverging. At 2a757a5, with
     the slot register alone, seed 1 meets every clock and every crossing,
     seeds 3 and 4 miss `core_clk` at 55.75 and 56.53 MHz and the committed
-    seed 2 did not route (`runs/closure-fault-mends.md`). What limits it is
-    routing at 74 % of the device: router2 diverged on three of four seeds
-    of the mends alone, and the worst paths are almost all route, from the
-    register request address of `rx_registers` across the die into its
-    local read multiplexer (13.94 of 17.00 ns) and from the shell's
-    `rx_line_down` through the defect monitor into the measurement unit
-    (15.38 of 17.94 ns). Three different attempts have missed the bar.
+    seed 2 did not route (`runs/closure-fault-mends.md`). At 44212a4
+    (`runs/closure-request-decode.md`) the request decode of `rx_registers`
+    per consumer, a flop for the shell's `line_down`, the event log's entry
+    select and merge count from flops, a floorplan region for the
+    measurement unit (which a router heat map showed to be where router2
+    diverged) and router2's timing-driven rip-up give the committed seed 2
+    and seed 3 every clock, hold and crossing (`core_clk` 62.39 and 60.41
+    MHz); seed 1 misses `core_clk` by 0.101 ns and seed 4 does not route
+    (router2 diverged at 73 % of the device, with and without rip-up), so it
+    has no report and the bar, which needs all four seeds reported, is not
+    met. What limits it is routing: the remaining failing paths run from the
+    received APS/PCC bytes through the change detection into the event log
+    (16.77 ns, 15.11 ns of it route), and where seed 4's congestion lies was
+    not yet found. More than three different attempts have missed the bar.
 27. **Release 1.4.** `make release` has not been run on the measurement
     function, so its coverage, the long runs, the netlist scenarios (one of
     which is to measure the loop delay and an SDT on a cable pull) and the

@@ -126,3 +126,43 @@ one path: a flop of the received APS/PCC bytes (`frame_aps`, around x = 56,
 y = 26), 7.1 to 8.2 ns of route east to the APS/PCC change detection, then
 the event log's merge flags, the sum of the merges of the clock and the
 16-bit add of the merge count (16.94 ns on seed 3, 17.44 ns on seed 4).
+
+## Run F, 44212a4
+
+The region went into `fpga/floorplan.py` (7,798 cells of the unit on this
+netlist) and the merge count was split. Synthesis: 59,645 LUTs, 46,763
+flops, 113 EBRs (61,418 `TRELLIS_COMB`, 73 %). `make pnr-seeds` with the
+committed flow (rip-up on), and beside it the same seeds without rip-up
+(`scripts/run_pnr.sh` without `--tmg-ripup`, in a folder of its own), so the
+placements of each seed are the same:
+
+| seed | flow | `core_clk` 60 | `mac_clk` 125 | `rgmii_rxc` 125 | `rx_sclk` 150 | `tx_sclk` 150 | routing |
+|---|---|---|---|---|---|---|---|
+| 1 | rip-up | 59.64 (-0.101) | 139.26 (0.819) | 204.37 (3.107) | 199.12 (1.644) | 206.10 (1.814) | 104 iterations |
+| 2 | rip-up | 62.39 (0.639) | 137.55 (0.730) | 185.98 (2.623) | 201.21 (1.696) | 187.37 (1.329) | 128 iterations, exit 0 |
+| 3 | rip-up | 60.41 (0.113) | 131.11 (0.373) | 169.87 (2.113) | 186.46 (1.303) | 205.76 (1.806) | 118 iterations, exit 0 |
+| 4 | rip-up | | | | | | diverged: 95 at 78, 3,638 at 141, stopped at 1,886 s |
+| 1 | plain | 55.91 (-1.219) | same | same | same | same | 154 iterations |
+| 2 | plain | 59.19 (-0.228) | same | same | same | same | 110 iterations |
+| 3 | plain | 55.74 (-1.274) | same | same | same | same | 150 iterations |
+| 4 | plain | | | | | | diverged: 37 at 125, 3,159 at 217, stopped |
+
+On the committed seed 2 and on seed 3 nextpnr exits 0 with every clock met,
+no hold violation, `ecppack` writes the bitstream, the gated injector branch
+reaches 145.14 and 144.80 MHz and passes its gate checks, the twelve
+analyzer, trail trace and PM memories are in the decoder buffer row, and
+every one of the 35 crossings is within its bound; the tightest against
+its bound is `rx_reset_global`, 1.250 and 1.183 ns of route (2.250 and 2.183
+ns with the flop allowance, bound 3.33). Rip-up made the difference on
+`core_clk` on every routed seed (0.87 to 1.39 ns of slack), so it stays
+in the flow.
+
+Seed 1 misses `core_clk` by 0.101 ns on a path from a flop of the received
+APS/PCC bytes (`frame_aps`, x = 54, y = 25) through the APS/PCC change
+detection into the clock enable of the event log's held entry (16.77 ns,
+15.11 ns of it route, one route of 3.39 ns and one of 2.08 ns).
+
+Seed 4 did not route in either flow, so it has no timing report. The
+project's release summary counts a seed without a report as not reported,
+and the closure bar needs all four reported, so the bar is not met by this
+run although the committed seed and one other meet every clock.
