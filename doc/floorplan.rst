@@ -4,10 +4,12 @@ Floorplan
 The design is placed by nextpnr with its static placer. The I/O sides are
 fixed by the pin plan, and a pre-place script, ``fpga/floorplan.py``, binds
 the 64 block RAMs that caused routing congestion and the one clock gate whose
-enable route nextpnr cannot time. Every other cell, the logic beside the bound
-RAMs included, is placed freely. The script runs as ``--pre-place`` in
+enable route nextpnr cannot time, holds the twelve analyzer-side RAMs in the
+second EBR row, and holds the MAC, the receive line and the measurement unit
+in regions that do not keep other logic out (sections below). Every other
+cell is placed freely. The script runs as ``--pre-place`` in
 ``scripts/run_pnr.sh``, so every ``make pnr`` and ``make pnr-seeds`` run uses
-it.
+it, and router2 routes with timing-driven rip-up (``--tmg-ripup``).
 
 Coordinates are those of the nextpnr grid of the LFE5U-85F: *x* is the
 column, from 0 at the left edge to 126 at the right, and *y* the row, from 0

@@ -166,3 +166,30 @@ Seed 4 did not route in either flow, so it has no timing report. The
 project's release summary counts a seed without a report as not reported,
 and the closure bar needs all four reported, so the bar is not met by this
 run although the committed seed and one other meet every clock.
+
+## Where seed 4 is congested at 44212a4
+
+Seed 4 was run again with `--router2-heatmap` (the committed flow, so the
+same placement). It took the same course: 2,956 overused wires at
+iteration 10, 105 at 80, 800 at 120, when it was stopped. Overuse by block
+of 8 by 8 tiles at iteration 110 (833 in all):
+
+| block x, y | 40, 16 | 48, 16 | 56, 16 | 32, 16 | 48, 24 | 40, 24 | 56, 24 | 32, 24 |
+|---|---|---|---|---|---|---|---|---|
+| overuse | 130 | 113 | 100 | 96 | 88 | 86 | 52 | 40 |
+
+Charged to nets, the trace capture takes 432 (its write chain 141, the
+banks' read data 112, their fetched flags 63), the defect monitor 78, the
+analyzer 69 and the measurement unit 67. The congestion has moved from the
+measurement unit to the trace row left of the MAC region, x = 32 to 64,
+y = 16 to 32, where the trace buses run along the top EBR row and the
+defect monitor and the analyzer sit beside them. No change was tried
+against it.
+
+## Checks at 44212a4
+
+A clean `.ci/run` from a fresh clone of f380689 (the run record commit
+over 44212a4) with an empty HOME passed 27 of 27 stages in 17 min 42 s,
+with the place and route runs beside it. `make netlist` passed the five
+netlist scenarios on the RTL and on the netlist, and `make faults-sim`
+caught 40 of 40 live faults.
