@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 BUILD := build
 TOP := otn_fpga_top
-SEED ?= 2
+SEED ?= 4
 LPF := fpga/otn_fpga_top.lpf
 
 CORE_RTL := $(sort $(wildcard rtl/core/*.v))

@@ -306,3 +306,25 @@ if measure < 5000:
     raise SystemExit("floorplan.py: found %d measurement unit cells, expected 5,000 or more" % measure)
 print("floorplan.py: %d measurement unit cells within x=40..112, y=%d..%d"
       % (measure, measure_top, measure_bottom))
+
+# analyzer and defect monitor below the top EBR row
+# With the measurement unit in its region, seed 4 at 44212a4 still diverged:
+# its heat map put the overuse on the trace capture's write chain and read
+# data along the top EBR row at x = 32 to 64, where the analyzer and the
+# defect monitor spread across the row (from y = 16), while the measurement
+# unit that takes their wide outputs sits below it. Every carry chain and
+# cell of the two units (names under core.analyzer and core.defect_monitor,
+# none of the measurement unit's) is held below the row, y = 24 to 94, over
+# the whole width. The region does not keep other logic out.
+below = 0
+ctx.createRectangularRegion("below_trace", 1, row_order[0] + 2, 125, 94)
+for root, names in members.items():
+    if any(name.startswith("core.analyzer.") or name.startswith("core.defect_monitor.") for name in names) \
+            and not any(name.startswith("core.measure.") for name in names) \
+            and all(cells[name].type in ("TRELLIS_COMB", "TRELLIS_FF") for name in names):
+        for name in names:
+            ctx.constrainCellToRegion(name, "below_trace")
+            below += 1
+if below < 5000:
+    raise SystemExit("floorplan.py: found %d analyzer and defect monitor cells, expected 5,000 or more" % below)
+print("floorplan.py: %d analyzer and defect monitor cells within y=%d..94" % (below, row_order[0] + 2))
