@@ -5,8 +5,9 @@ The design is placed by nextpnr with its static placer. The I/O sides are
 fixed by the pin plan, and a pre-place script, ``fpga/floorplan.py``, binds
 the 64 block RAMs that caused routing congestion and the one clock gate whose
 enable route nextpnr cannot time, holds the twelve analyzer-side RAMs in the
-second EBR row, and holds the MAC, the receive line and the measurement unit
-in regions that do not keep other logic out (sections below). Every other
+second EBR row, and holds the MAC, the receive line, the measurement unit
+and the analyzer with the defect monitor in regions that do not keep other
+logic out (sections below). Every other
 cell is placed freely. The script runs as ``--pre-place`` in
 ``scripts/run_pnr.sh``, so every ``make pnr`` and ``make pnr-seeds`` run uses
 it, and router2 routes with timing-driven rip-up (``--tmg-ripup``).
@@ -276,6 +277,25 @@ the top row and the MAC region. With the region, the same netlist of
 iterations (``runs/closure-request-decode.md``). The script stops the run if
 it finds fewer than 5,000 cells of the unit.
 
+Analyzer and defect monitor
+---------------------------
+
+Every carry chain and cell whose name lies under ``core.analyzer`` or
+``core.defect_monitor`` and none under ``core.measure`` (9,208 cells at
+commit 44212a4) is held in a region at x = 1 to 125 and y = 24 to 94, below
+the top EBR row. The region does not keep other logic out, and the
+analyzer's memories stay held in the second row.
+
+With the measurement unit in its region, seed 4 at commit 44212a4 still
+diverged. Its router heat map put the overuse on the trace capture's write
+chain and read data along the top EBR row at x = 32 to 64, where the
+analyzer and the defect monitor spread across the row from y = 16, while the
+measurement unit that takes their wide outputs sits below it. With both
+units held below the row, seeds 1, 3 and 4 of the same netlist routed and
+met every clock, and seed 2 diverged (``runs/closure-request-decode.md``).
+The script stops the run if it finds fewer than 5,000 cells of the two
+units.
+
 Checks
 ------
 
@@ -295,10 +315,10 @@ Placement
 ---------
 
 .. image:: ../runs/pnr-full-placement.png
-   :alt: placement of seed 2 at commit 44212a4
+   :alt: placement of seed 4 at commit d112e01
 
-The picture is seed 2, the committed seed, of ``make pnr-seeds`` at commit
-44212a4, which meets every clock (``runs/closure-request-decode.md``), drawn
+The picture is seed 4, the committed seed, of ``make pnr-seeds`` at commit
+d112e01, which meets every clock (``runs/closure-request-decode.md``), drawn
 by ``scripts/placement_png.py`` from the post-route placement with 4 pixels a
 tile. The colours are red for the decoder lanes, green for the transmit
 core, yellow for the aligner, blue for the analyzer, orange for the trace,
@@ -306,7 +326,8 @@ purple for the line receiver, cyan for the line transmitter, magenta for the
 MAC and bridge and grey for the rest. The orange dotted line near the top is
 the bound trace row, and the magenta block at the top right is the MAC
 region beside bank 1. The purple block at the lower left is the receive
-line region, and the grey block in the middle under the trace row is
-mostly the measurement unit in its region. The ``TRAIN_RESULT`` copy of the shell registers, whose cells
+line region, the grey block in the middle under the trace row is mostly
+the measurement unit in its region, and the blue analyzer lies below the
+trace row. The ``TRAIN_RESULT`` copy of the shell registers, whose cells
 carry receive names after synthesis, stays near the register router at the
 top.

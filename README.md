@@ -88,7 +88,7 @@ Other targets, outside CI:
 | `make netlist` | the synthesized netlist in Verilator: a clean loop, a cable pull with re-acquisition, counted injection, a core reset in traffic and ODU-AIS read back as PM defects, each first on the RTL and then on the netlist, checked at the pins and registers (`make netlist-bad` runs them with wrong expectations and must fail) |
 | `make icarus-bad` | the four-state run with an unreset router state planted, which must fail |
 | `make model` | the Murphi models of the host protocol (installs Debian's `rumur`), about 10 minutes |
-| `make pnr` | place and route on the committed seed 2 with `ecppack`, figures in `build/pnr-2/summary.md` |
+| `make pnr` | place and route on the committed seed 4 with `ecppack`, figures in `build/pnr-4/summary.md` |
 | `make unit-stat` | resources of every unit from a synthesis that keeps the hierarchy |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make -C model miscorrection` | miscorrection rates of the decoder model (`miscorrection-burst` for bursts) |
@@ -166,8 +166,8 @@ top-level testbench, the measurement unit testbenches (with the full 2^26
 gate and a disruption longer than 2^32 clocks), 61 model tests, the host
 program's unit tests and two of its six new end-to-end tests pass (the other
 four fail in the server's transmit check, known issue 30), and the planted faults F44 to F54
-are 9 live rows caught and 2 shown equivalent. The image does not yet close
-(known issue 26).
+are 9 live rows caught and 2 shown equivalent. The image did not close
+then; it does at d112e01 (below).
 
 Since then, at 2a757a5: the aligner takes no FAS from before a line down
 as a candidate after it (`make aligner-tb`, 52 cases, 46 of which failed
@@ -202,10 +202,21 @@ pass. `make pnr-seeds` meets every clock, hold included, with every
 crossing within its bound on the committed seed 2 (`core_clk` 62.39 MHz,
 `mac_clk` 137.55, `rgmii_rxc` 185.98, `rx_sclk` 201.21, `tx_sclk` 187.37)
 and on seed 3 (`core_clk` 60.41 MHz); seed 1 misses `core_clk` (59.64 MHz)
-and seed 4 did not route, so the closure bar is not met (known issue 26).
-The five netlist scenarios pass on the RTL and on the netlist, the planted
-faults are 40 of 40 caught, and a clean `.ci/run` passed 27 of 27 stages in
-17 min 42 s.
+and seed 4 did not route. The five netlist scenarios pass on the RTL and on
+the netlist, the planted faults are 40 of 40 caught, and a clean `.ci/run`
+passed 27 of 27 stages in 17 min 42 s.
+
+At d112e01 (same netlist as 44212a4) the analyzer and the defect monitor
+are also held below the top EBR row, where a heat map of seed 4 had put its
+congestion, and the committed seed is 4. `make pnr-seeds` meets the
+closure bar: on all four seeds nextpnr exits 0 and meets every clock, hold
+included, with all 35 crossings within their bounds and the bitstream
+packed (`runs/closure-request-decode.md`, run G). On the committed seed 4
+`core_clk` reaches 60.80 MHz (60), `mac_clk` 140.33 (125), `rgmii_rxc`
+208.42 (125), `rx_sclk` 195.05 and `tx_sclk` 193.99 (150) and the gated
+injector branch 150.85 MHz (60); the least slack of any seed is 0.014 ns
+(`core_clk`, seed 2) and the tightest crossing `rx_reset_global`, 3.097 ns
+with the flop allowance against 3.33 (seed 1).
 
 Met in release 1.3:
 
@@ -495,37 +506,17 @@ Known issues:
     slack is 0.158 ns, `mac_clk` of seed 4 in the MDIO master's edge
     decode; the next closest is 0.762 ns. The placed image is 56,345
     `TRELLIS_COMB` (67 %).
-26. **Closure with the measurement unit.** The measurement logic grows the
-    image by 5,151 LUTs, 4,036 flops and 3 EBRs to 61,652 `TRELLIS_COMB`
-    (74 %), twice the plan's estimate, mostly in the event log's pending
-    entries and the disruption monitor's 48-bit results. At d551385 (RTL
-    of 01032c7) the committed seed 2 misses `core_clk` (58.73 MHz against
-    60) and seed 1 too (57.84 MHz), on the trace ring's enable routes and
-    the analyzer's delta memory address, seed 3 meets every clock but puts
-    `rx_reset_global` over its bound (3.992 against 3.33 ns), and seed 4
-    was stopped unrouted (`runs/closure-measurements.md`). Per-bank trace
-    read copies, the analyzer's slot register and four floorplans of the
-    receive reset followed (`runs/closure-reset-reads.md`): one seed met
-    every clock, but the trace copies made ABC abort in synthesis and the
-    floorplans stopped nextpnr or left router2 diverging. At 2a757a5, with
-    the slot register alone, seed 1 meets every clock and every crossing,
-    seeds 3 and 4 miss `core_clk` at 55.75 and 56.53 MHz and the committed
-    seed 2 did not route (`runs/closure-fault-mends.md`). At 44212a4
-    (`runs/closure-request-decode.md`) the request decode of `rx_registers`
-    per consumer, a flop for the shell's `line_down`, the event log's entry
-    select and merge count from flops, a floorplan region for the
-    measurement unit (which a router heat map showed to be where router2
-    diverged) and router2's timing-driven rip-up give the committed seed 2
-    and seed 3 every clock, hold and crossing (`core_clk` 62.39 and 60.41
-    MHz); seed 1 misses `core_clk` by 0.101 ns and seed 4 does not route
-    (router2 diverged at 73 % of the device, with and without rip-up), so it
-    has no report and the bar, which needs all four seeds reported, is not
-    met. What limits it is routing: the remaining failing paths run from the
-    received APS/PCC bytes through the change detection into the event log
-    (16.77 ns, 15.11 ns of it route), and a heat map of seed 4 puts its
-    congestion on the trace capture's write chain and read data along the
-    top EBR row at x = 32 to 64, beside the defect monitor and the
-    analyzer. More than three different attempts have missed the bar.
+26. **Closure margins.** At d112e01 all four seeds meet every clock and
+    crossing (`runs/closure-request-decode.md`), but with little room: the
+    least `core_clk` slack is 0.014 to 0.405 ns, the device is 73 % full,
+    and `rx_reset_global` comes to 2.501 to 3.097 ns against 3.33. Seed 2
+    placed differently in two runs of the same netlist and floorplan (it
+    diverged in one and met every clock in the other), for a reason not
+    found, so a seed's result is not assured to repeat. The paths that
+    limit `core_clk` run from the received APS/PCC bytes through the
+    change detection into the event log, almost all route. The earlier
+    attempts are in `runs/closure-measurements.md`,
+    `runs/closure-reset-reads.md` and `runs/closure-fault-mends.md`.
 27. **Release 1.4.** `make release` has not been run on the measurement
     function, so its coverage, the long runs, the netlist scenarios (one of
     which is to measure the loop delay and an SDT on a cable pull) and the

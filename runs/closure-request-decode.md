@@ -193,3 +193,37 @@ over 44212a4) with an empty HOME passed 27 of 27 stages in 17 min 42 s,
 with the place and route runs beside it. `make netlist` passed the five
 netlist scenarios on the RTL and on the netlist, and `make faults-sim`
 caught 40 of 40 live faults.
+
+## Run G, d112e01: analyzer and defect monitor below the top EBR row
+
+From the seed 4 heat map, a pre-place script added after
+`fpga/floorplan.py` held every carry chain and cell of the analyzer and the
+defect monitor (9,208 cells, none of the measurement unit's) below the top
+EBR row, y = 24 to 94, on the netlist of 44212a4. In that trial seeds 1, 3
+and 4 met every clock, hold and crossing, and seed 2 diverged (283 overused
+wires at iteration 40, 1,542 at 90, stopped). The region then went into
+`fpga/floorplan.py` and the committed seed became 4, the one of the three
+with the most crossing margin (d112e01). `make pnr-seeds` at d112e01, the
+same netlist:
+
+| seed | `core_clk` 60 | `mac_clk` 125 | `rgmii_rxc` 125 | `rx_sclk` 150 | `tx_sclk` 150 | gated branch 60 | routing |
+|---|---|---|---|---|---|---|---|
+| 1 | 60.86 (0.234) | 135.56 (0.623) | 192.75 (2.812) | 185.80 (1.284) | 216.03 (2.037) | 141.54 | 110 iterations, exit 0 |
+| 2 | 60.05 (0.014) | 154.63 (1.533) | 184.03 (2.566) | 183.52 (1.217) | 175.19 (0.958) | 144.03 | 88 iterations, exit 0 |
+| 3 | 61.50 (0.405) | 130.41 (0.332) | 193.24 (2.825) | 192.16 (1.462) | 188.68 (1.366) | 146.28 | 103 iterations, exit 0 |
+| 4 (committed) | 60.80 (0.218) | 140.33 (0.874) | 208.42 (3.202) | 195.05 (1.539) | 193.99 (1.511) | 150.85 | 166 iterations, exit 0 |
+
+`make pnr-seeds` exits 0: on all four seeds nextpnr exits 0, every clock is
+met, there is no hold violation, `ecppack` writes the bitstream, the gated
+branch passes its gate checks, the twelve analyzer, trail trace and PM
+memories are in the decoder buffer row, and all 35 crossings are within
+their bounds. The tightest crossing is `rx_reset_global`: 2.097, 1.753,
+2.024 and 1.501 ns of route on seeds 1 to 4 (3.097, 2.753, 3.024 and 2.501
+ns with the flop allowance, bound 3.33). The least setup slack of any
+clock is 0.014 ns, `core_clk` on seed 2.
+
+Seeds 1, 3 and 4 reproduced the trial's figures exactly. Seed 2 placed
+differently from the trial (its pre-route placement files differ, where
+those of seed 4 are the same), for a reason not found, and routed. So a
+seed's outcome here is not assured to repeat from run to run, and the
+margins are small: 0.014 to 0.405 ns on `core_clk`.
